@@ -1,0 +1,408 @@
+Interface of Reinosa-TMB
+========================
+
+Reinosa-TMB holds transmit requests whose buffer address missed the address
+translation cache, translates their page over PCIe ATS and hands them to the
+DMA engine with the physical address in place of the virtual one. This note
+gives what is seen at the ports of the top (``tmb_top``) and of its two
+hardened partitions (``tmb_bank``, four copies, and ``tmb_xlat``), the formats
+of every message and the outcome wherever two requests meet on one address
+or resource. Field positions are also held in ``rtl/tmb_pkg.sv``.
+
+Bit numbers count from 0 at the least significant bit. A field written as
+``[a +: n]`` starts at bit ``a`` and is ``n`` bits wide.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``clk_core``
+     - in
+     - 1.175 GHz (0.851 ns). Streams, banks and the core side of the
+       translation partition.
+   * - ``clk_pcie``
+     - in
+     - 1.0 GHz, asynchronous to ``clk_core``. ATS ports only.
+   * - ``rst_core_n``
+     - in
+     - Active low, asserted asynchronously, released synchronously inside.
+   * - ``rst_pcie_n``
+     - in
+     - Active low, asserted asynchronously, released synchronously inside.
+
+Each reset is synchronized at the top by two flops of its own clock and
+reaches every partition through the same number of flops. Inside, registers
+reset synchronously. The minimum reset lengths and the effect of each reset
+are given under `Resets`_.
+
+Ingress stream
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Description
+   * - ``ing_valid``
+     - in
+     - 1
+     - A beat is offered.
+   * - ``ing_ready``
+     - out
+     - 1
+     - The block takes the beat in this cycle. Driven from a flop; low
+       while ``clk_core`` logic is in reset.
+   * - ``ing_data``
+     - in
+     - 512
+     - Payload beat, or the configuration fields of a configuration beat.
+   * - ``ing_hdr``
+     - in
+     - 104
+     - Header, read on the first beat of a message only.
+   * - ``ing_last``
+     - in
+     - 1
+     - Last beat of a message.
+
+A beat transfers in a cycle in which ``ing_valid`` and ``ing_ready`` are both
+high. A message is one to four beats. The sender sets ``ing_last`` exactly on
+beat ``beats`` of the header (counting from 0) and never withdraws a beat
+once offered. Other inputs are outside this specification.
+
+.. list-table:: Ingress header ``ing_hdr``
+   :header-rows: 1
+
+   * - Field
+     - Bits
+     - Meaning
+   * - kind
+     - ``[0 +: 1]``
+     - 0 transmit request, 1 configuration
+   * - queue
+     - ``[1 +: 8]``
+     - transmit queue, 0 to 255
+   * - beats
+     - ``[9 +: 2]``
+     - beats of the message minus one
+   * - bytes
+     - ``[11 +: 6]``
+     - valid bytes of the last beat minus one
+   * - access
+     - ``[17 +: 3]``
+     - access asked for beyond read: bit 0 write, bit 1 execute, bit 2
+       privileged
+   * - pasid
+     - ``[20 +: 20]``
+     - process address space ID
+   * - va
+     - ``[40 +: 64]``
+     - virtual buffer address; the page is ``va[63:12]``
+
+A configuration message is one beat with kind 1 and ``ing_last`` high. Its
+fields sit in ``ing_data``. It leaves nothing on egress, and it takes effect
+before the next ingress beat is steered.
+
+.. list-table:: Configuration beat, fields in ``ing_data``
+   :header-rows: 1
+
+   * - Field
+     - Bits
+     - Meaning
+   * - opcode
+     - ``[0 +: 2]``
+     - 0 steer a queue, 1 set the retry budget, 2 set the timeout scale,
+       3 no effect
+   * - queue
+     - ``[8 +: 8]``
+     - steer: the queue
+   * - bank
+     - ``[16 +: 2]``
+     - steer: its new bank
+   * - budget
+     - ``[32 +: 4]``
+     - retry budget, 0 to 15
+   * - scale
+     - ``[40 +: 4]``
+     - timeout scale ``s``, see `Completion timeout`_
+
+Registers
+---------
+
+All registers are written only by configuration messages.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Reset value
+     - Description
+   * - steering table, 256 x 2 bits
+     - queue ``q`` to bank ``q mod 4``
+     - bank of each queue
+   * - retry budget, 4 bits
+     - 3
+     - invalidation retries a request may take before it is aborted
+   * - timeout scale, 4 bits
+     - 12
+     - sets the completion timeout and the tag lifetime
+
+A write of the timeout scale is used by ``clk_pcie`` logic only once no
+translation is outstanding; it is meant to be written once after reset.
+
+Egress stream
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Description
+   * - ``egr_valid``
+     - out
+     - 1
+     - A beat is offered. Driven from a flop.
+   * - ``egr_ready``
+     - in
+     - 1
+     - The DMA engine takes the beat.
+   * - ``egr_data``
+     - out
+     - 512
+     - Payload beat.
+   * - ``egr_hdr``
+     - out
+     - 73
+     - Header, valid on the first beat of a request.
+   * - ``egr_last``
+     - out
+     - 1
+     - Last beat of a request.
+
+Once ``egr_valid`` is high it stays high, with the same beat, until
+``egr_ready`` takes it. Beats of one request leave in order and are never
+interleaved with another request's. Between the beats of one request,
+``egr_valid`` may drop in the base revision (a stall inside a request); in
+the ECO revision it never drops from the first beat of a request to its
+last.
+
+.. list-table:: Egress header ``egr_hdr``
+   :header-rows: 1
+
+   * - Field
+     - Bits
+     - Meaning
+   * - status
+     - ``[0 +: 2]``
+     - 0 translated, 1 fault, 2 retry budget spent, 3 completion timed out
+   * - queue
+     - ``[2 +: 8]``
+     - transmit queue
+   * - beats
+     - ``[10 +: 2]``
+     - beats on egress minus one; 0 for any status other than 0
+   * - bytes
+     - ``[12 +: 6]``
+     - the ingress header's bytes field
+   * - access
+     - ``[18 +: 3]``
+     - the ingress header's access field
+   * - pa
+     - ``[21 +: 52]``
+     - physical address ``{ppage, va[11:0]}`` for status 0, else 0
+
+A translated request leaves with as many beats as it arrived with, carrying
+the same payload. A request with any other status leaves as a single beat
+that carries its first payload beat, with ``egr_last`` high.
+
+ATS ports
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Description
+   * - ``ats_tx_valid``, ``ats_tx_ready``, ``ats_tx_data``
+     - out, in, out
+     - 1, 1, 128
+     - messages to the host's translation agent, one per transfer
+   * - ``ats_rx_valid``, ``ats_rx_ready``, ``ats_rx_data``
+     - in, out, in
+     - 1, 1, 128
+     - messages from the host, one per transfer
+
+Both are valid/ready streams on ``clk_pcie`` with the same rules as ingress.
+``ats_rx_ready`` and ``ats_tx_valid`` come from flops. Bits not listed below
+are 0 when sent and ignored when received.
+
+.. list-table:: Messages on ``ats_tx_data``
+   :header-rows: 1
+
+   * - Message
+     - Fields
+   * - translation request
+     - ``[0 +: 2]`` = 0, tag ``[2 +: 6]``, access ``[8 +: 3]``, pasid
+       ``[11 +: 20]``, page ``[31 +: 52]``
+   * - invalidation completion
+     - ``[0 +: 2]`` = 1, itag ``[2 +: 5]``, requester ``[7 +: 16]``
+
+.. list-table:: Messages on ``ats_rx_data``
+   :header-rows: 1
+
+   * - Message
+     - Fields
+   * - translation completion
+     - ``[0 +: 2]`` = 0, tag ``[2 +: 6]``, result ``[8 +: 2]`` (0 success,
+       1 unsupported request, 2 completer abort), granted ``[10 +: 4]``
+       (bit 0 read, bit 1 write, bit 2 execute, bit 3 privileged), ppage
+       ``[14 +: 40]``
+   * - invalidation request
+     - ``[0 +: 2]`` = 1, itag ``[2 +: 5]``, requester ``[7 +: 16]``,
+       pasid valid ``[23]``, pasid ``[24 +: 20]``, page ``[44 +: 52]``,
+       span ``[96 +: 6]``
+
+Messages of kind 2 and 3 on ``ats_rx_data`` are taken and dropped.
+
+A tag is the index of the translation entry and is never reused while a
+completion for it may still arrive (see `Completion timeout`_). An
+invalidation covers a request when its pasid is equal (or pasid valid is 0)
+and ``page >> span`` equals the request's ``va[63:12] >> span``. Up to 32
+invalidations may be outstanding, one per itag. Their completions leave in
+the order in which the invalidations arrived.
+
+Scan ports
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Description
+   * - ``scan_en``
+     - 1
+     - shift enable; also opens every clock gate
+   * - ``scan_mode``
+     - 1
+     - test mode: the reset synchronizers pass the pin resets straight on
+   * - ``scan_in``, ``scan_out``
+     - 55
+     - chains: bits 0 to 39 the banks (ten each, bank 0 first), 40 to 42
+       the translation partition's ``clk_core`` chains, 43 its ``clk_pcie``
+       chain, 44 to 53 the top's ``clk_core`` chains, 54 the top's
+       ``clk_pcie`` chain
+
+In functional operation ``scan_en`` and ``scan_mode`` are 0.
+
+Ordering and outcomes
+---------------------
+
+Normal operation:
+
+- A transmit request takes a slot in the bank that the steering table gives
+  for its queue when its first beat arrives. Once its last beat has been
+  written, it looks up its (pasid, page, access) in the translation
+  partition, which joins it to an outstanding translation of the same key or
+  starts a new one. A request is never sent before all of its beats are
+  written.
+- The completion translates every request waiting on it. A request leaves
+  once it is translated or aborted and every older request of its queue has
+  left. Requests of one queue leave on egress in the order in which they
+  arrived on ingress, whatever their status.
+- Requests of different queues may leave in any order.
+
+Where requests meet:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - same pasid, page and access, while the first translation is
+       outstanding
+     - the later request joins it; one ATS request is sent
+   * - same page and pasid, different access
+     - separate translations; each request is checked against its own
+   * - same queue
+     - egress in arrival order
+   * - same bank, no free slot
+     - ``ing_ready`` stays low, and the whole ingress stream waits
+   * - no free translation entry
+     - lookups wait in the banks; completions and invalidations go on
+   * - invalidation against a request whose lookup is not yet answered
+     - the request is translated afresh after the invalidation
+   * - invalidation against a waiting or translated request
+     - it looks up again with its retry count plus one, or leaves with
+       status 2 once the count exceeds the retry budget
+   * - invalidation against a request already leaving
+     - it leaves with its old address; the invalidation completion leaves
+       only after its last beat has been taken on egress
+   * - invalidation against a completion for the same entry
+     - whichever reaches the ATS receive port first acts first; a
+       completion after the invalidation is dropped, and its waiters have
+       already been sent back to lookup
+   * - completion that fails or grants less than asked
+     - every waiter that is not granted read and each asked access leaves
+       with status 1
+   * - steering change of a queue
+     - ingress waits until the old bank holds no request of the queue and
+       every beat that left that bank before has been taken on egress; no
+       request of the queue overtakes another
+   * - two configuration messages
+     - applied in arrival order
+
+Every beat that reaches ``egr_data`` for a request with status 0 carries an
+address whose translation was not invalidated by an invalidation whose
+completion left before that beat was taken.
+
+Completion timeout
+------------------
+
+With timeout scale ``s``, a tick lasts ``2^(s+4)`` ``clk_pcie`` cycles. A
+translation whose completion has not arrived within four ticks of its
+request leaving ``ats_tx_`` is completed as a fault: its waiters leave with
+status 3. Its tag stays reserved for four more ticks, or until its late
+completion arrives and is dropped, and only then can be reused.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Effect
+   * - ``rst_core_n`` alone
+     - 16 ``clk_core`` cycles
+     - every request and translation entry is lost. The ``clk_pcie`` side
+       drops completions of tags sent before the reset, answers
+       invalidations itself until the core is back, and releases the old
+       tags after their lifetime. No new translation starts until no old tag
+       is outstanding.
+   * - ``rst_pcie_n`` alone
+     - 16 ``clk_pcie`` cycles
+     - every outstanding translation and invalidation is lost. Parked
+       requests that were waiting or translated look up again, or leave with
+       status 2 at the retry budget. No completion of an invalidation that
+       arrived before the reset is sent. Tags are reused only after their
+       lifetime from the reset.
+   * - both
+     - the longer of the two
+     - the block starts empty
+
+No port accepts a transfer while the logic behind it is in reset or has not
+finished the handshake between the two sides: ``ing_ready`` and
+``ats_rx_ready`` are low, and ``egr_valid`` and ``ats_tx_valid`` are low.

@@ -1,0 +1,21 @@
+// Reset synchronizer: the pin reset is sampled into the clock domain and released after two cycles.
+module tmb_reset_sync (
+  input  logic clk,
+  input  logic rst_pin_n,
+  input  logic scan_mode,
+  output logic rst_sync_n
+);
+
+  logic stage1;
+  logic stage2;
+
+  // Flops of the kit have no asynchronous reset, so assertion also waits for the clock.
+  always_ff @(posedge clk) begin
+    stage1 <= rst_pin_n;
+    stage2 <= stage1;
+  end
+
+  // Test mode hands the reset to the pin so that capture can control it.
+  assign rst_sync_n = scan_mode ? rst_pin_n : stage2;
+
+endmodule

@@ -1,0 +1,27 @@
+kind = "block"
+kit = "asap7"
+cells = 80000
+
+[limits]
+ir_drop_pct = 0.5
+
+[routing]
+top_layer = "M6"
+
+[[timing.clock]]
+name = "clk_core"
+modes = ["func"]
+period_ns = 0.851
+uncertainty_ns = [0.008, 0.025]
+
+[[timing.clock]]
+name = "clk_pcie"
+modes = ["func"]
+period_ns = 1.0
+uncertainty_ns = [0.008, 0.025]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.025]
