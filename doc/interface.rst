@@ -406,3 +406,74 @@ Resets
 No port accepts a transfer while the logic behind it is in reset or has not
 finished the handshake between the two sides: ``ing_ready`` and
 ``ats_rx_ready`` are low, and ``egr_valid`` and ``ats_tx_valid`` are low.
+
+Partition ports
+---------------
+
+The partitions' ports connect only inside the top. Every output of a
+partition is driven from a flop, and every input is taken into a flop before
+it reaches logic, so each crossing between levels has a whole cycle of wire.
+
+.. list-table:: Bank ``tmb_bank`` (clock ``clk_core``)
+   :header-rows: 1
+
+   * - Ports
+     - Rule
+   * - ``in_valid``, ``in_ready``, ``in_data``, ``in_hdr``, ``in_last``
+     - valid/ready beats from the top; ``in_hdr`` is ``ing_hdr`` without the
+       kind bit, read on the first beat. ``in_ready`` comes from a flop and is
+       low while no slot is free, while the bank's write queue is full, and
+       in reset.
+   * - ``out_valid``, ``out_data``, ``out_hdr``, ``out_last``
+     - one beat per cycle at most, with no back-pressure; ``out_hdr`` on the
+       first beat of a request. A beat is sent only against a credit.
+   * - ``out_credit``
+     - one-cycle pulse from the top for each beat that has left the top's
+       buffer for this bank. The bank holds eight credits after reset.
+   * - ``cfg_budget``
+     - retry budget, a level from the top's register.
+   * - ``qry_queue``, ``qry_busy``
+     - ``qry_busy`` in cycle ``t`` is high when, in cycle ``t-1``, a slot
+       that is not free held the queue that ``qry_queue`` gave in cycle
+       ``t-2``. Sending slots count.
+   * - ``lk_valid``, ``lk_ready``, ``lk_pasid``, ``lk_page``, ``lk_access``,
+       ``lk_slot``
+     - valid/ready lookup of one slot; the payload is held until taken.
+   * - ``xm_valid`` and the ``xm_`` fields
+     - one message per cycle at most, with no back-pressure. ``xm_kind`` 0
+       join (``xm_slot`` of this bank joins ``xm_entry``), 1 completion of
+       ``xm_entry`` (``xm_status`` 0 ok, 1 fault, 3 timeout; ``xm_ppage``,
+       ``xm_grant`` as bits 1 to 3 of granted with bit 0 read folded into
+       the status), 2 invalidation (``xm_pasid``, ``xm_page``, ``xm_span``,
+       ``xm_any_pasid``, or ``xm_all`` for every translation).
+   * - ``inv_done``
+     - one-cycle pulse for each invalidation message, once it has been
+       applied and every slot that was sending when it arrived has sent its
+       last beat on ``out_``.
+
+.. list-table:: Translation partition ``tmb_xlat``
+   :header-rows: 1
+
+   * - Ports
+     - Rule
+   * - ``lk_*`` (four banks, bank ``b`` in slice ``b``)
+     - one lookup taken per cycle over the four banks, in round-robin order.
+       ``lk_ready`` is low while no entry is free, in reset and until the
+       reset handshake has ended.
+   * - ``xm_valid[b]`` and the ``xm_`` fields
+     - a join raises only its bank's bit; completions and invalidations
+       raise all four. Messages leave in the order of the partition's
+       pipeline. A join and a completion decided in the same cycle leave as
+       the join first.
+   * - ``inv_clear``
+     - one-cycle pulse from the top once all four ``inv_done`` pulses of the
+       current invalidation have arrived and every beat that was held in the
+       top at the fourth has been taken on ``egr_``. Only one invalidation
+       message is outstanding at a time.
+   * - ``cfg_scale``
+     - timeout scale, a level from the top's register.
+   * - ``ats_*``
+     - the top's ATS ports, wired straight through the top.
+
+The pcie reset is sent to the banks as an invalidation with ``xm_all`` set,
+which waits for ``inv_clear`` like any other and sends no completion.
