@@ -8,7 +8,7 @@ package tmb_pkg;
   localparam int QUEUES = 256;
   localparam int BEAT_BITS = 512;
   localparam int MAX_BEATS = 4;
-  localparam int BUFFER_BEATS = 8;         // top buffer per bank: credit loop of five plus three
+  localparam int BUFFER_BEATS = 9;         // top buffer per bank: credit loop of six plus three
   localparam int ATS_BITS = 128;
 
   // SCAN CHAINS

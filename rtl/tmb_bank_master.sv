@@ -1,0 +1,146 @@
+// Bank scheduler: starts the oldest slot that may leave, at most one a cycle.
+module tmb_bank_master
+  import tmb_pkg::*;
+#(
+  parameter int SLOTS = BANK_SLOTS
+) (
+  input  logic                   clk_core,
+  input  logic                   rst_core_n,
+  input  logic                   scan_en,
+
+  // SLOT STATUS
+  input  logic [SLOTS-1:0]       slot_ready,      // translated or aborted
+  input  logic [SLOTS-1:0]       slot_present,    // holds a request that has not started
+  // The beat count is read only by the revision that reserves a whole request's credits.
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [SLOTS-1:0][1:0]  slot_beats,      // beats on egress minus one
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  // ALLOCATION
+  input  logic [SLOTS-1:0]       alloc_slot,      // one-hot, zero without an allocation
+  input  logic [SLOTS-1:0]       alloc_same,      // slots holding the new request's queue
+
+  // START CONDITION AND CREDITS
+  input  logic                   start_ok,        // payload port free for a new request
+  input  logic                   beat_credit,     // a later beat of the started request takes a credit
+  input  logic                   credit_return,
+  output logic                   credit_avail,
+
+  // PICK
+  output logic [SLOTS-1:0]       pick,            // one-hot winner, enters sending
+  output logic                   pick_any
+);
+
+  localparam int CREDITS = BUFFER_BEATS;
+
+  // Row i, bit j: slot j arrived before slot i and has not started.
+  logic [SLOTS-1:0][SLOTS-1:0] older;
+  // Row i, bit j: slot j held the queue of slot i when slot i was allocated.
+  logic [SLOTS-1:0][SLOTS-1:0] same_queue;
+
+  logic [CREDITS-1:0]          credit;            // thermometer, bit k set with more than k credits
+  logic [SLOTS-1:0]            credit_ok;
+  logic [SLOTS-1:0]            eligible;
+  logic [SLOTS-1:0]            blocked;
+  logic [SLOTS-1:0]            column_keep;
+  logic [SLOTS-1:0]            row_older;
+  logic [SLOTS-1:0]            row_same;
+  logic                        credit_take;
+
+  // CREDIT TERM
+  always_comb begin
+    for (int i = 0; i < SLOTS; i++) begin
+      credit_ok[i] = credit[0];
+    end
+  end
+
+  // ELIGIBILITY
+  always_comb begin
+    for (int i = 0; i < SLOTS; i++) begin
+      eligible[i] = slot_ready[i] & ~(|(older[i] & same_queue[i]));
+    end
+  end
+
+  // OLDEST-FIRST PICK
+  // The credit term is applied to the oldest eligible slot only, so a younger request never
+  // starts ahead of an older one that waits for credits.
+  always_comb begin
+    for (int i = 0; i < SLOTS; i++) begin
+      blocked[i] = |(older[i] & eligible);
+      pick[i] = start_ok & credit_ok[i] & eligible[i] & ~blocked[i];
+    end
+    pick_any = start_ok & (|(credit_ok & eligible & ~blocked));
+  end
+
+  // COLUMN CLEAR AND NEW ROW
+  // The winner leaves every age row in its pick cycle, including the row of a slot allocated
+  // then. The same-queue rows are read through the age rows, so they need no clear.
+  always_comb begin
+    for (int j = 0; j < SLOTS; j++) begin
+      column_keep[j] = ~pick[j];
+      row_older[j] = slot_present[j] & ~pick[j];
+      row_same[j] = slot_present[j] & alloc_same[j];
+    end
+  end
+
+  // AGE MATRIX
+  for (genvar i = 0; i < SLOTS; i++) begin : g_age_row
+    for (genvar j = 0; j < SLOTS; j++) begin : g_bit
+      if (i == j) begin : g_diagonal
+        assign older[i][j] = 1'b0;
+      end else begin : g_flop
+        always_ff @(posedge clk_core) begin
+          if (!rst_core_n) begin
+            older[i][j] <= 1'b0;
+          end else if (alloc_slot[i]) begin
+            older[i][j] <= row_older[j];
+          end else begin
+            older[i][j] <= older[i][j] & column_keep[j];
+          end
+        end
+      end
+    end
+  end
+
+  // SAME-QUEUE MATRIX
+  // Rows are written only at allocation, so each row has its own clock gate and no reset.
+  for (genvar i = 0; i < SLOTS; i++) begin : g_queue_row
+    logic             row_clk;
+    logic [SLOTS-1:0] row;
+
+    tmb_clock_gate u_row_gate (
+      .clk         (clk_core),
+      .enable      (alloc_slot[i]),
+      .test_enable (scan_en),
+      .gated_clk   (row_clk)
+    );
+
+    for (genvar j = 0; j < SLOTS; j++) begin : g_bit
+      if (i == j) begin : g_diagonal
+        assign row[j] = 1'b0;
+      end else begin : g_flop
+        always_ff @(posedge row_clk) begin
+          row[j] <= row_same[j];
+        end
+      end
+    end
+
+    assign same_queue[i] = row;
+  end
+
+  // CREDITS
+  // A start takes the credit of its first beat in the pick cycle, so the next pick sees it spent.
+  assign credit_take = pick_any | beat_credit;
+  assign credit_avail = credit[0];
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_core_n) begin
+      credit <= '1;
+    end else if (credit_return & ~credit_take) begin
+      credit <= {credit[CREDITS-2:0], 1'b1};
+    end else if (credit_take & ~credit_return) begin
+      credit <= {1'b0, credit[CREDITS-1:1]};
+    end
+  end
+
+endmodule
