@@ -110,12 +110,23 @@ module tmb_bank
   logic [63:0]                       record_data;
   /* verilator lint_on UNUSEDSIGNAL */
 
+  logic                              reset_q;
+  logic                              reset_n;
+
+  // RESET INPUT REGISTER
+  // The top counts this flop in its reset distribution. Test mode passes the pin through.
+  always_ff @(posedge clk_core) begin
+    reset_q <= rst_core_n;
+  end
+
+  assign reset_n = scan_mode ? rst_core_n : reset_q;
+
   // INGRESS
   tmb_bank_ingress #(
     .SLOTS (SLOTS)
   ) u_ingress (
     .clk_core      (clk_core),
-    .rst_core_n    (rst_core_n),
+    .rst_core_n    (reset_n),
     .scan_en       (scan_en),
     .in_valid      (in_valid),
     .in_ready      (in_ready),
@@ -144,7 +155,7 @@ module tmb_bank
     .SLOTS (SLOTS)
   ) u_slots (
     .clk_core        (clk_core),
-    .rst_core_n      (rst_core_n),
+    .rst_core_n      (reset_n),
     .scan_en         (scan_en),
     .alloc_slot      (alloc_slot),
     .alloc_queue     (alloc_queue),
@@ -190,7 +201,7 @@ module tmb_bank
     .SLOTS (SLOTS)
   ) u_lookup (
     .clk_core     (clk_core),
-    .rst_core_n   (rst_core_n),
+    .rst_core_n   (reset_n),
     .scan_en      (scan_en),
     .slot_pending (slot_pending),
     .slot_pasid   (slot_pasid),
@@ -210,7 +221,7 @@ module tmb_bank
     .SLOTS (SLOTS)
   ) u_master (
     .clk_core      (clk_core),
-    .rst_core_n    (rst_core_n),
+    .rst_core_n    (reset_n),
     .scan_en       (scan_en),
     .slot_ready    (slot_ready),
     .slot_present  (slot_present),
@@ -230,7 +241,7 @@ module tmb_bank
     .SLOTS (SLOTS)
   ) u_egress (
     .clk_core        (clk_core),
-    .rst_core_n      (rst_core_n),
+    .rst_core_n      (reset_n),
     .scan_en         (scan_en),
     .pick            (pick),
     .pick_any        (pick_any),

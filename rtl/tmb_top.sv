@@ -49,6 +49,10 @@ module tmb_top
   logic [BANKS-1:0]        bank_reset_q;
   logic                    xlat_core_reset_q;
   logic                    xlat_pcie_reset_q;
+  logic                    ingress_reset_p;
+  logic [BANKS-1:0]        buffer_reset_p;
+  logic                    east_reset_p;
+  logic                    egress_reset_p;
   logic                    ingress_reset_q;
   logic [BANKS-1:0]        buffer_reset_q;
   logic                    east_reset_q;
@@ -141,15 +145,21 @@ module tmb_top
   );
 
   // RESET DISTRIBUTION
-  // Every level and every group of the top's own logic gets its own flop after the synchronizer,
-  // so all leave reset in the same cycle. Test mode passes the pin through, as the synchronizers do.
+  // Every level and every group of the top's own logic gets its own flops after the synchronizer.
+  // Each partition registers its reset input once more, so the top's own groups take two flops
+  // here and all levels leave reset in the same cycle. Test mode passes the pin through, as the
+  // synchronizers do.
   always_ff @(posedge clk_core) begin
     bank_reset_q <= {BANKS{core_reset_sync_n}};
     xlat_core_reset_q <= core_reset_sync_n;
-    ingress_reset_q <= core_reset_sync_n;
-    buffer_reset_q <= {BANKS{core_reset_sync_n}};
-    east_reset_q <= core_reset_sync_n;
-    egress_reset_q <= core_reset_sync_n;
+    ingress_reset_p <= core_reset_sync_n;
+    buffer_reset_p <= {BANKS{core_reset_sync_n}};
+    east_reset_p <= core_reset_sync_n;
+    egress_reset_p <= core_reset_sync_n;
+    ingress_reset_q <= ingress_reset_p;
+    buffer_reset_q <= buffer_reset_p;
+    east_reset_q <= east_reset_p;
+    egress_reset_q <= egress_reset_p;
   end
 
   always_ff @(posedge clk_pcie) begin
