@@ -51,9 +51,9 @@ module tmb_bank
 
   // SCAN
   input  logic                       scan_en,
+  input  logic                       scan_mode,
   // Scan inputs are read only after chain stitching.
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic                       scan_mode,
   input  logic [BANK_CHAINS-1:0]     scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
   output logic [BANK_CHAINS-1:0]     scan_out
