@@ -376,6 +376,15 @@ request leaving ``ats_tx_`` is completed as a fault: its waiters leave with
 status 3. Its tag stays reserved for four more ticks, or until its late
 completion arrives and is dropped, and only then can be reused.
 
+Ticks come from one counter shared by all tags, so the timeout falls between
+three and four tick lengths after the request left, and the release four tick
+lengths after the timeout. A completion that arrives within three tick
+lengths is always used, and one that arrives after four is always dropped.
+The host must answer a translation request within seven tick lengths, the
+earliest release, or its answer may be taken for a later request with the
+same tag. After a ``clk_pcie`` reset every tag counts as expired and is
+reused no earlier than four tick lengths after the reset ends.
+
 Resets
 ------
 
@@ -474,6 +483,13 @@ it reaches logic, so each crossing between levels has a whole cycle of wire.
      - timeout scale, a level from the top's register.
    * - ``ats_*``
      - the top's ATS ports, wired straight through the top.
+
+Credit timing. While ``egr_`` is free, the top raises ``out_credit`` two
+cycles after the beat's cycle on ``out_`` (the beat leaves the buffer in the
+next cycle, and the pulse follows from a flop). A bank that waits only for a
+credit puts the beat on ``out_`` three cycles after the ``out_credit`` pulse
+that allows it. A credit is then taken again five cycles after it was taken,
+and the eight-beat buffer keeps one beat per cycle in both revisions.
 
 The pcie reset is sent to the banks as an invalidation with ``xm_all`` set,
 which waits for ``inv_clear`` like any other and sends no completion.
