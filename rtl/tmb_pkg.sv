@@ -16,7 +16,7 @@ package tmb_pkg;
   localparam int XLAT_CORE_CHAINS = 3;
   localparam int XLAT_PCIE_CHAINS = 1;
   localparam int XLAT_CHAINS = XLAT_CORE_CHAINS + XLAT_PCIE_CHAINS;
-  localparam int TOP_CORE_CHAINS = 10;
+  localparam int TOP_CORE_CHAINS = 12;
   localparam int TOP_PCIE_CHAINS = 1;
   localparam int TOP_OWN_CHAINS = TOP_CORE_CHAINS + TOP_PCIE_CHAINS;
   localparam int SCAN_CHAINS = BANKS * BANK_CHAINS + XLAT_CHAINS + TOP_OWN_CHAINS;
