@@ -298,11 +298,11 @@ Scan ports
      - 1
      - test mode: the reset synchronizers pass the pin resets straight on
    * - ``scan_in``, ``scan_out``
-     - 57
-     - chains: bits 0 to 39 the banks (ten each, bank 0 first), 40 to 42
-       the translation partition's ``clk_core`` chains, 43 its ``clk_pcie``
-       chain, 44 to 55 the top's ``clk_core`` chains, 56 the top's
-       ``clk_pcie`` chain
+     - 61
+     - chains: bits 0 to 39 the banks (ten each, bank 0 first), 40 to 45
+       the translation partition's ``clk_core`` chains, 46 and 47 its
+       ``clk_pcie`` chains, 48 to 59 the top's ``clk_core`` chains, 60 the
+       top's ``clk_pcie`` chain
 
 In functional operation ``scan_en`` and ``scan_mode`` are 0.
 

@@ -13,8 +13,8 @@ package tmb_pkg;
 
   // SCAN CHAINS
   localparam int BANK_CHAINS = 10;
-  localparam int XLAT_CORE_CHAINS = 3;
-  localparam int XLAT_PCIE_CHAINS = 1;
+  localparam int XLAT_CORE_CHAINS = 6;
+  localparam int XLAT_PCIE_CHAINS = 2;
   localparam int XLAT_CHAINS = XLAT_CORE_CHAINS + XLAT_PCIE_CHAINS;
   localparam int TOP_CORE_CHAINS = 12;
   localparam int TOP_PCIE_CHAINS = 1;
