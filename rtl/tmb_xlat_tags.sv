@@ -1,0 +1,186 @@
+// Tag lifetimes on the clk_pcie side: completion timeout and reuse hold-off for every ATS tag.
+module tmb_xlat_tags
+  import tmb_pkg::ENTRIES;
+  import tmb_pkg::ENTRY_BITS;
+(
+  input  logic                  clk_pcie,
+  input  logic                  rst_pcie_n,
+  input  logic [3:0]            cfg_scale,          // level from the clk_core register
+  input  logic                  core_reset,         // core reset seen in clk_pcie
+  input  logic [ENTRIES-1:0]    core_mask,          // entries in use at clk_core, synchronized
+
+  // EVENTS
+  input  logic                  send,               // request left on ats_tx_
+  input  logic [ENTRY_BITS-1:0] send_tag,
+  input  logic                  complete,           // completion taken from ats_rx_
+  input  logic [ENTRY_BITS-1:0] complete_tag,
+  output logic [2:0]            complete_state,
+  input  logic                  notice_sent,        // the notice below was written
+
+  // NOTICES TO CLK_CORE
+  output logic                  notice,
+  output logic [ENTRY_BITS-1:0] notice_tag,
+  output logic                  notice_release,     // 0 timeout, 1 release
+  output logic [ENTRIES-1:0]    busy                // tags not idle
+);
+
+  localparam logic [2:0] TAG_IDLE = 3'd0;
+  localparam logic [2:0] TAG_OUTSTANDING = 3'd1;
+  localparam logic [2:0] TAG_TIMEOUT_DUE = 3'd2;      // timed out, notice not yet written
+  localparam logic [2:0] TAG_EXPIRED = 3'd3;
+  localparam logic [2:0] TAG_RELEASE_DUE = 3'd4;      // lifetime over, notice not yet written
+  localparam logic [1:0] LAST_TICK = 2'd3;            // the fourth tick ends a phase
+  localparam int TICK_STAGES = 19;                    // 2^(15+4) cycles at the largest scale
+
+  logic [3:0]             scale_sync;
+  logic [3:0]             scale_seen;
+  logic [3:0]             scale;
+  logic [TICK_STAGES-1:0] half;
+  logic [TICK_STAGES:0]   pulse;
+  logic                   tick;
+  logic [2:0]             state [ENTRIES];
+  logic [1:0]             age [ENTRIES];
+  logic [ENTRIES-1:0]     timeout_due;
+  logic [ENTRIES-1:0]     release_due;
+  logic [ENTRY_BITS-1:0]  timeout_next;
+  logic [ENTRY_BITS-1:0]  release_next;
+  logic [ENTRY_BITS-1:0]  timeout_tag;
+  logic [ENTRY_BITS-1:0]  release_tag;
+  logic                   timeout_pick;
+  logic                   release_pick;
+  logic                   timeout_ready;
+  logic                   release_ready;
+  logic                   all_idle;
+
+  // TIMEOUT SCALE
+  // The scale is quasi-static. It is taken once two samples agree and no
+  // tag is in use, so a change never cuts a running lifetime short.
+  tmb_sync #(
+    .WIDTH (4)
+  ) u_scale_sync (
+    .clk      (clk_pcie),
+    .rst_n    (1'b1),
+    .async_in (cfg_scale),
+    .sync_out (scale_sync)
+  );
+
+  always_ff @(posedge clk_pcie) begin
+    scale_seen <= scale_sync;
+    if (scale_sync == scale_seen && (!rst_pcie_n || all_idle)) begin
+      scale <= scale_sync;
+    end
+  end
+
+  // TICK
+  // A chain of halving stages, each with a registered pulse, keeps every
+  // path short. Pulse k comes once every 2^k cycles.
+  assign pulse[0] = 1'b1;
+
+  always_ff @(posedge clk_pcie) begin
+    if (!rst_pcie_n) begin
+      half <= '0;
+      pulse[TICK_STAGES:1] <= '0;
+      tick <= 1'b0;
+    end else begin
+      for (int k = 0; k < TICK_STAGES; k++) begin
+        half[k] <= half[k] ^ pulse[k];
+        pulse[k + 1] <= pulse[k] && half[k];
+      end
+      tick <= pulse[{1'b0, scale} + 5'd4];
+    end
+  end
+
+  // TAG STATES
+  // A reset of clk_pcie loses what was sent before. The tag of every entry
+  // that the core still holds starts expired and is released after a full
+  // lifetime, and the others start idle. A core reset turns every
+  // outstanding tag expired, since its waiters are gone.
+  always_ff @(posedge clk_pcie) begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      if (!rst_pcie_n) begin
+        state[i] <= core_mask[i] ? TAG_EXPIRED : TAG_IDLE;
+        age[i] <= '0;
+      end else if (send && send_tag == ENTRY_BITS'(i)) begin
+        state[i] <= TAG_OUTSTANDING;
+        age[i] <= '0;
+      end else if (complete && complete_tag == ENTRY_BITS'(i)) begin
+        if (state[i] != TAG_RELEASE_DUE) begin
+          state[i] <= TAG_IDLE;
+        end
+      end else if (notice_sent && notice_tag == ENTRY_BITS'(i)) begin
+        state[i] <= notice_release ? TAG_IDLE : TAG_EXPIRED;
+        age[i] <= '0;
+      end else if (core_reset && (state[i] == TAG_OUTSTANDING || state[i] == TAG_TIMEOUT_DUE)) begin
+        state[i] <= TAG_EXPIRED;
+        age[i] <= '0;
+      end else if (tick && state[i] == TAG_OUTSTANDING) begin
+        if (age[i] != LAST_TICK) begin
+          age[i] <= age[i] + 2'd1;
+        end else begin
+          state[i] <= TAG_TIMEOUT_DUE;
+        end
+      end else if (tick && state[i] == TAG_EXPIRED) begin
+        if (age[i] != LAST_TICK) begin
+          age[i] <= age[i] + 2'd1;
+        end else begin
+          state[i] <= TAG_RELEASE_DUE;
+        end
+      end
+    end
+  end
+
+  assign complete_state = state[complete_tag];
+
+  // NOTICE PICK
+  // Timeout and release picks are registered to keep the priority encoders
+  // off the state update. A pick leaves out the tag picked in the cycle
+  // before, and a pick whose tag has changed state meanwhile is not offered.
+  always_comb begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      timeout_due[i] = state[i] == TAG_TIMEOUT_DUE && !(timeout_pick && timeout_tag == ENTRY_BITS'(i));
+      release_due[i] = state[i] == TAG_RELEASE_DUE && !(release_pick && release_tag == ENTRY_BITS'(i));
+      busy[i] = state[i] != TAG_IDLE;
+    end
+  end
+
+  always_comb begin
+    logic [ENTRIES-1:0] timeout_below;
+    logic [ENTRIES-1:0] release_below;
+    timeout_below = timeout_due << 1;
+    release_below = release_due << 1;
+    for (int step = 1; step < ENTRIES; step = step * 2) begin
+      timeout_below = timeout_below | (timeout_below << step);
+      release_below = release_below | (release_below << step);
+    end
+    timeout_next = '0;
+    release_next = '0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      if (timeout_due[i] && !timeout_below[i]) begin
+        timeout_next = timeout_next | ENTRY_BITS'(i);
+      end
+      if (release_due[i] && !release_below[i]) begin
+        release_next = release_next | ENTRY_BITS'(i);
+      end
+    end
+  end
+
+  always_ff @(posedge clk_pcie) begin
+    if (!rst_pcie_n) begin
+      timeout_pick <= 1'b0;
+      release_pick <= 1'b0;
+    end else begin
+      timeout_pick <= |timeout_due;
+      release_pick <= |release_due;
+    end
+    timeout_tag <= timeout_next;
+    release_tag <= release_next;
+  end
+
+  assign timeout_ready = timeout_pick && state[timeout_tag] == TAG_TIMEOUT_DUE;
+  assign release_ready = release_pick && state[release_tag] == TAG_RELEASE_DUE;
+  assign notice = timeout_ready || release_ready;
+  assign notice_release = !timeout_ready;
+  assign notice_tag = timeout_ready ? timeout_tag : release_tag;
+  assign all_idle = ~|busy;
+
+endmodule
