@@ -1,0 +1,51 @@
+# EQUIVALENCE OF EACH LEVEL'S LAST NETLIST WITH ITS RTL
+EQ_EXE = eqcheck
+EQ_THREADS ?= 4
+EQ_WALL_S ?= 360
+EQ_TIMEOUT ?= 420
+EQ_STEP_TIMEOUT ?= 600
+
+# The placed database is proved by default. EQ_FROM=synth takes the synthesized netlist instead, and
+# EQ_NETLIST names any flat netlist of the level.
+EQ_FROM ?= place
+EQ_DIR ?=
+
+eq_clocks.tmb_bank = clk_core
+eq_clocks.tmb_xlat = clk_core clk_pcie
+eq_clocks.tmb_top = clk_core clk_pcie
+
+EQ_TARGETS = $(addprefix equiv-,$(LEVELS))
+EQ_RUNS = $(addprefix run-equiv-,$(LEVELS))
+.PHONY: equiv $(EQ_TARGETS) $(EQ_RUNS)
+
+equiv: $(EQ_TARGETS)
+
+$(EQ_TARGETS): equiv-%: $(EQ_FROM)-%
+	@$(MAKE) --no-print-directory run-equiv-$*
+
+$(EQ_RUNS): run-equiv-%:
+	@EQ_LEVEL=$* \
+	EQ_DIR=$(or $(EQ_DIR),build/eq/$*) \
+	EQ_ODB=build/$*/$(EQ_FROM).odb \
+	EQ_NETLIST=$(or $(EQ_NETLIST),$(if $(filter synth,$(EQ_FROM)),build/$*/synth.v)) \
+	EQ_FLOW_NETLIST=build/$*/synth.v \
+	EQ_CLOCKS="$(eq_clocks.$*)" \
+	EQ_THREADS=$(EQ_THREADS) \
+	EQ_WALL_S=$(EQ_WALL_S) \
+	EQ_TIMEOUT=$(EQ_TIMEOUT) \
+	EQ_STEP_TIMEOUT=$(EQ_STEP_TIMEOUT) \
+	EQ_EXE=$(EQ_EXE) \
+	SYNTH_EXE=$(SYNTH_EXE) \
+	PNR_EXE=$(PNR_EXE) \
+	SYNTH_TOP=$* \
+	SYNTH_THREADS=$(EQ_THREADS) \
+	SYNTH_LIBS="$(SLOW_STD_LIBS)" \
+	SYNTH_MACRO_LIBS="$($*.macro_libs)" \
+	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
+	SYNTH_KEEP_MODULES="$($*.keep_modules)" \
+	SYNTH_BLACKBOXES="$($*.blackboxes)" \
+	SYNTH_INCLUDE=rtl \
+	SYNTH_FILES="$($*.rtl)" \
+	SYNTH_SDC=$(call level_sdc,$*) \
+	SYNTH_SDC_DIR=$(SIGNOFF_SDC_DIR) \
+	tools/equiv/run.sh

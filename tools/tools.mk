@@ -1,0 +1,60 @@
+# SYNTHESIS, LAYOUT, SIMULATION AND EQUIVALENCE TOOLS
+# Every command that names a tool of the flow stands here; the Makefile calls these by stage.
+
+SYNTH_EXE = gatesyn
+PNR_EXE = /usr/local/bin/laypnr
+FLOW_HOME ?= /opt/orfs/flow
+
+SYNTH_THREADS ?= 8
+PNR_THREADS ?= 6
+SYNTH_TIMEOUT ?= 1800
+PNR_TIMEOUT ?= 5400
+
+# SYNTHESIS
+# $(call synth_run,LEVEL,SDC)
+define synth_run
+	mkdir -p build/$(1)/synth
+	SYNTH_TOP=$(1) \
+	SYNTH_NETLIST=build/$(1)/synth.v \
+	SYNTH_REPORTS=build/$(1)/synth \
+	SYNTH_THREADS=$(SYNTH_THREADS) \
+	SYNTH_LIBS="$(SLOW_STD_LIBS)" \
+	SYNTH_MACRO_LIBS="$($(1).macro_libs)" \
+	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
+	SYNTH_KEEP_MODULES="$($(1).keep_modules)" \
+	SYNTH_BLACKBOXES="$($(1).blackboxes)" \
+	SYNTH_INCLUDE=rtl \
+	SYNTH_FILES="$($(1).rtl)" \
+	SYNTH_SDC=$(2) \
+	SYNTH_SDC_DIR=$(SIGNOFF_SDC_DIR) \
+	timeout $(SYNTH_TIMEOUT) $(SYNTH_EXE) --run-record build/$(1)/synth/run.json tools/synth.tcl \
+	  > build/$(1)/synth/synth.log 2>&1 || { tail -20 build/$(1)/synth/synth.log; exit 1; }
+	grep -h "FLOW-040" build/$(1)/synth/synth.log
+endef
+
+# LAYOUT STEPS OF THE STOCK FLOW
+# $(call flow_run,LEVEL,SDC,STEPS)
+# The flow runs its steps unconditionally (do-*); the Makefile decides by content stamps what to redo.
+# The platform sets the dont-use list and the wire parasitics after the level's settings, so both go
+# on the command line.
+define flow_run
+	mkdir -p build/$(1)/orfs
+	timeout $(PNR_TIMEOUT) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	  DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
+	  WORK_HOME=$(CURDIR)/build/$(1)/orfs \
+	  FLOW_VARIANT=base \
+	  OPENROAD_EXE=$(PNR_EXE) \
+	  NUM_CORES=$(PNR_THREADS) \
+	  DONT_USE_CELLS="$(TMB_DONT_USE)" \
+	  SET_RC_TCL=$(SET_RC_TCL) \
+	  SDC_FILE=$(CURDIR)/$(2) \
+	  SYNTH_NETLIST_FILES=$(CURDIR)/build/$(1)/synth.v \
+	  $(3) > build/$(1)/orfs/$(word 1,$(3)).log 2>&1 || { tail -30 build/$(1)/orfs/$(word 1,$(3)).log; exit 1; }
+endef
+
+# OWN SCRIPTS IN THE ROUTER
+# $(call pnr_script,LEVEL,SCRIPT,LOG)
+define pnr_script
+	timeout $(PNR_TIMEOUT) $(PNR_EXE) -exit -no_init -threads $(PNR_THREADS) $(2) \
+	  > $(3) 2>&1 || { tail -30 $(3); exit 1; }
+endef
