@@ -1,0 +1,137 @@
+SHELL = /bin/bash
+.DEFAULT_GOAL = place
+
+include flow/common.mk
+include tools/tools.mk
+-include tools/sim.mk
+-include model/model.mk
+-include tb/tb.mk
+-include tools/checks.mk
+-include tools/equiv.mk
+
+SIGNOFF_SDC_DIR = /opt/signoff
+STAGE = scripts/stage.sh
+
+# Constraints of a level: the functional SDC once it is written, else a trial one under build/.
+level_sdc = $(firstword $(wildcard constraints/$(1).func.sdc) build/$(1)/trial.sdc)
+level_sdc_files = $(call level_sdc,$(1)) $(wildcard constraints/$(1).common.sdc)
+stamp = build/$(1)/stamps/$(2).sha256
+results = build/$(1)/orfs/results/asap7/$(1)/base
+level_libs = $(SLOW_STD_LIBS) $($(1).macro_libs) $(foreach part,$($(1).blackboxes),build/$(part)/abstract/$(part)_slow.lib)
+
+.PHONY: synth floorplan place abstracts check-floorplan check-pins pictures pins-table ci
+synth: $(addprefix synth-,$(LEVELS))
+floorplan: $(addprefix floorplan-,$(LEVELS))
+place: $(addprefix place-,$(LEVELS))
+abstracts: $(addprefix abstract-,$(PARTITIONS))
+check-floorplan: $(addprefix check-floorplan-,$(LEVELS)) check-pins
+pictures: $(addprefix picture-,$(LEVELS))
+
+# PER-LEVEL STAGES
+# Each stage is redone when the content of its inputs changes; its stamp holds their digest.
+define level_rules
+
+.PHONY: synth-$(1) floorplan-$(1) place-$(1) abstract-$(1) check-floorplan-$(1) picture-$(1)
+
+# SYNTHESIS
+synth-$(1):
+	@STAGE_SETTINGS="$(SLOW_STD_LIBS) $($(1).macro_libs) $(SYNTH_DONT_USE) $($(1).keep_modules) $($(1).blackboxes)" \
+	  $(STAGE) $(call stamp,$(1),synth) build/$(1)/synth.v \
+	  $($(1).rtl) tools/synth.tcl tools/tools.mk flow/common.mk flow/levels.mk $(call level_sdc_files,$(1)) \
+	  -- $(MAKE) --no-print-directory run-synth-$(1)
+
+run-synth-$(1):
+	$(call synth_run,$(1),$(call level_sdc,$(1)))
+
+# FLOORPLAN, PINS, MACROS, TAPS, POWER GRID AND SCAN SWAP
+floorplan-$(1): synth-$(1) $(foreach part,$($(1).blackboxes),abstract-$(part))
+	@STAGE_SETTINGS="$(TMB_DONT_USE) $(VT_FLAVORS) $(PNR_THREADS)" \
+	  $(STAGE) $(call stamp,$(1),floorplan) build/$(1)/floorplan.odb \
+	  $(call stamp,$(1),synth) $(foreach part,$($(1).blackboxes),$(call stamp,$(part),abstract)) \
+	  flow/$(1) flow/common flow/pins flow/scan/swap.tcl flow/common.mk flow/geometry.mk flow/levels.mk tools/tools.mk \
+	  $(call level_sdc_files,$(1)) \
+	  -- $(MAKE) --no-print-directory run-floorplan-$(1)
+
+run-floorplan-$(1):
+	mkdir -p $(call results,$(1))
+	cp build/$(1)/synth.v $(call results,$(1))/1_2_yosys.v
+	echo "source $(CURDIR)/$(call level_sdc,$(1))" > $(call results,$(1))/1_2_yosys.sdc
+	$(call flow_run,$(1),$(call level_sdc,$(1)),do-1_synth do-floorplan)
+	cp $(call results,$(1))/2_floorplan.odb build/$(1)/floorplan.odb
+	# The scan swap rebuilds every flop under its own name, which detaches the exceptions that name
+	# flops; later steps therefore read the committed constraints afresh.
+	echo "source $(CURDIR)/$(call level_sdc,$(1))" > $(call results,$(1))/2_floorplan.sdc
+	mkdir -p build/$(1)/floorplan
+	UTIL_ODB=build/$(1)/floorplan.odb UTIL_OUT=build/$(1)/floorplan/figures.txt \
+	$(call pnr_script,$(1),scripts/utilization.tcl,build/$(1)/floorplan/utilization.log)
+	cat build/$(1)/floorplan/figures.txt
+
+# PLACEMENT, SCAN STITCH AND PLACED TIMING
+place-$(1): floorplan-$(1)
+	@STAGE_SETTINGS="$(TMB_DONT_USE) $(VT_FLAVORS) $(PNR_THREADS) $(SCAN_MAX_FLOPS)" \
+	  $(STAGE) $(call stamp,$(1),place) build/$(1)/place.def \
+	  $(call stamp,$(1),floorplan) flow/scan/stitch.tcl flow/common/after_global_place.tcl flow/$(1) flow/common/repair_place.tcl flow/common/report_place.tcl flow/common/rc.tcl \
+	  flow/$(1)/config.mk flow/common.mk tools/tools.mk $(call level_sdc_files,$(1)) \
+	  -- $(MAKE) --no-print-directory run-place-$(1)
+
+run-place-$(1):
+	$(call flow_run,$(1),$(call level_sdc,$(1)),do-place)
+	cp $(call results,$(1))/3_place.odb build/$(1)/place.odb
+	cp $(call results,$(1))/scan_chains.tsv build/$(1)/scan_chains.tsv
+	mkdir -p build/$(1)/place
+	REPORT_DIR=build/$(1)/place REPORT_ODB=build/$(1)/place.odb REPORT_DEF=build/$(1)/place.def \
+	REPORT_SDC=$(call results,$(1))/3_place.sdc REPORT_LIBS="$(call level_libs,$(1))" REPORT_LOOP="$($(1).loop)" \
+	$(call pnr_script,$(1),flow/common/report_place.tcl,build/$(1)/place/report.log)
+	cat build/$(1)/place/figures.txt
+
+# ABSTRACT FOR THE TOP: LEF WITH PINS AND SIZE, AND SLOW TIMING, FROM THE PLACED DATABASE
+abstract-$(1): place-$(1)
+	@$(STAGE) $(call stamp,$(1),abstract) build/$(1)/abstract/$(1).lef \
+	  $(call stamp,$(1),place) flow/common/abstract.tcl \
+	  -- $(MAKE) --no-print-directory run-abstract-$(1)
+
+run-abstract-$(1):
+	mkdir -p build/$(1)/abstract
+	ABSTRACT_NAME=$(1) ABSTRACT_DIR=build/$(1)/abstract ABSTRACT_ODB=build/$(1)/place.odb \
+	ABSTRACT_SDC=$(call results,$(1))/3_place.sdc ABSTRACT_LIBS="$(call level_libs,$(1))" \
+	$(call pnr_script,$(1),flow/common/abstract.tcl,build/$(1)/abstract/abstract.log)
+
+# FLOORPLAN AND SCAN TARGETS ON THE PLACED DESIGN
+check-floorplan-$(1): place-$(1)
+	CHECK_LEVEL=$(1) CHECK_ODB=build/$(1)/place.odb CHECK_CHAINS=build/$(1)/scan_chains.tsv \
+	CHECK_FLOORPLAN_FIGURES=build/$(1)/floorplan/figures.txt CHECK_PLACE_FIGURES=build/$(1)/place/figures.txt \
+	$(call pnr_script,$(1),scripts/check_floorplan.tcl,build/$(1)/check_floorplan.log)
+	@tail -3 build/$(1)/check_floorplan.log
+
+# PICTURE OF THE PLACED LEVEL
+picture-$(1): place-$(1)
+	mkdir -p doc/images
+	PICTURE_DEF=build/$(1)/place.def PICTURE_PNG=$(CURDIR)/doc/images/$(1)_place.png \
+	PICTURE_LEFS="$(ASAP7_PLATFORM)/lef/asap7_tech_1x_201209.lef $(STD_LEFS) $(wildcard $(ASAP7_PLATFORM)/lef/fakeram_256x128.lef $(ASAP7_PLATFORM)/lef/fakeregfile_64x64.lef) $(foreach part,$($(1).blackboxes),build/$(part)/abstract/$(part).lef)" \
+	QT_QPA_PLATFORM=offscreen timeout 600 openroad -no_init -exit flow/common/picture.tcl \
+	  > build/$(1)/picture.log 2>&1 || { tail -20 build/$(1)/picture.log; exit 1; }
+	timeout 120 klayout -zz -rd picture=$(CURDIR)/doc/images/$(1)_place.png -rd width=640 \
+	  -r flow/common/shrink_picture.py >> build/$(1)/picture.log 2>&1
+
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
+# SOUTH-EDGE PIN TABLE
+pins-table:
+	tclsh flow/pins/south_edge.tcl rtl/tmb_pkg.sv $(PIN_START) $(PIN_PITCH) > $(PIN_TABLE)
+
+# The committed table must be the one that the generator gives for the package as it stands.
+check-pins:
+	@tclsh flow/pins/south_edge.tcl rtl/tmb_pkg.sv $(PIN_START) $(PIN_PITCH) | diff -q - $(PIN_TABLE) \
+	  || { echo "flow/pins/south_edge.csv is stale: run make pins-table"; exit 1; }
+	@echo "south-edge pin table is current"
+
+# CONTINUOUS INTEGRATION
+ci: place check-floorplan
+
+# LATER STAGES
+.PHONY: cts route gds views signoff handoff
+cts route gds views signoff handoff:
+	@echo "make $@: this stage is not built yet"
+	@exit 1

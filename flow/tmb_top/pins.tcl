@@ -1,0 +1,28 @@
+source $::env(FLOW_DIR)/common/pins.tcl
+
+set width $::env(TOP_WIDTH)
+set height $::env(TOP_HEIGHT)
+set pitch $::env(PIN_PITCH)
+
+# SOUTH: STREAMS IN THE TABLE'S ORDER
+# Ingress and egress interleave by byte lane from the west corner, under bank0's own stream pins.
+foreach row [read_pin_table $::env(PIN_TABLE)] {
+  lassign $row slot x top bank
+  if {$top ne "-"} {
+    place_edge_pin $top south M5 [expr {$::env(TOP_EDGE) + $x}]
+  }
+}
+
+# SOUTH: CORE CLOCK AND RESET AT THE MIDDLE
+place_edge_pin clk_core south M5 [expr {$width / 2}]
+place_edge_pin rst_core_n south M5 [expr {$width / 2 + 2.0}]
+
+# EAST: ATS PORTS, LEVEL WITH THE TRANSLATION PARTITION'S OWN
+set ats [concat [pin_bits ats_rx_*] [pin_bits ats_tx_*] [pin_bits clk_pcie]]
+set xlat_middle [expr {$::env(STRIP_HEIGHT) + $::env(XLAT_HEIGHT) / 2}]
+set above [place_edge_row $ats east M4 [expr {$xlat_middle - [llength $ats] * $pitch / 2}] $pitch]
+place_edge_pin rst_pcie_n east M4 [expr {$above + $pitch}]
+
+# WEST: SCAN
+set scan [concat [pin_bits scan_en] [pin_bits scan_mode] [pin_bits scan_in*] [pin_bits scan_out*]]
+place_edge_row $scan west M4 [expr {$height / 2 - [llength $scan] * $pitch / 2}] $pitch
