@@ -1,0 +1,3 @@
+# NETLIST OF A PLACED LEVEL
+read_db $::env(SCAN_ODB)
+write_verilog $::env(SCAN_NETLIST)
