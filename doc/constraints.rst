@@ -1,0 +1,350 @@
+Reinosa-TMB timing constraints
+==============================
+
+Reinosa-TMB is timed as three levels, each in two modes. The top
+``tmb_top`` holds the chip's pins, and the partitions ``tmb_bank`` (four
+copies) and ``tmb_xlat`` connect only inside it. Each level has one SDC file
+for each mode in ``constraints/``, and the parts that both modes share stand
+in a third file that they source:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Functional mode
+     - Shift mode
+     - Shared part
+   * - ``tmb_top``
+     - ``tmb_top.func.sdc``
+     - ``tmb_top.shift.sdc``
+     - ``tmb_top.common.sdc``
+   * - ``tmb_bank``
+     - ``tmb_bank.func.sdc``
+     - ``tmb_bank.shift.sdc``
+     - ``tmb_bank.common.sdc``
+   * - ``tmb_xlat``
+     - ``tmb_xlat.func.sdc``
+     - ``tmb_xlat.shift.sdc``
+     - ``tmb_xlat.common.sdc``
+
+A fourth file per level, ``<level>.flow.sdc``, serves synthesis, placement
+and repair (see `Constraints for the flow`_). Times in the SDC files are in
+ps and loads in fF, the units of the ASAP7 libraries. The sign-off
+configurations and the design descriptions give times in ns.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Functional period
+     - Shift period
+     - Levels
+   * - ``clk_core``
+     - 851 ps (1.175 GHz)
+     - 10 ns
+     - all
+   * - ``clk_pcie``
+     - 1000 ps, asynchronous to ``clk_core``
+     - 10 ns, still asynchronous
+     - ``tmb_top``, ``tmb_xlat``
+
+Every clock has a setup uncertainty of 25 ps and a hold uncertainty of 8 ps
+in both modes. Cells and nets are derated by 5%, early and late. The two
+memories of the bank (``fakeram_256x128`` and ``fakeregfile_64x64``) have a
+typical view only, which is used at every corner, so their cells are
+derated by 10%.
+
+Apart from the periods, the modes differ only in the test controls, which
+are held by case analysis:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Functional
+     - Shift
+   * - ``scan_en``
+     - 0
+     - 1: every clock gate is open and the scan flops take their scan input
+   * - ``scan_mode``
+     - 0
+     - 1: the reset synchronizers of the top and the reset input flops of
+       the partitions pass the pin resets straight on
+   * - ``scan_in``
+     - 0, since no chain shifts
+     - timed against the chain's clock
+
+Chains belong to one clock. At the top, chains 46, 47 and 60 shift on
+``clk_pcie`` and the other 58 on ``clk_core``. In the translation partition,
+chains 6 and 7 shift on ``clk_pcie`` and chains 0 to 5 on ``clk_core``.
+
+Top-level ports
+---------------
+
+The budgets of the stream and ATS ports are the specification's. Every
+input is driven by a ``BUFx2_ASAP7_75t_L`` and every output drives 5 fF. Port
+delays count from the mean clock arrival at the registers, through the
+sign-off helper ``at_mean_arrival``, which is called after the clocks, the
+case analysis and the loads are set.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Functional mode, max (min 0)
+     - Shift mode, max (min 0)
+   * - ``ing_*``, ``egr_*``
+     - ``clk_core``
+     - 340 ps in and out
+     - 340 ps in and out
+   * - ``ats_*``
+     - ``clk_pcie``
+     - 500 ps in and out
+     - 500 ps in and out
+   * - ``rst_core_n``, ``rst_pcie_n``
+     - their own
+     - asynchronous (see `Exceptions`_)
+     - 2.5 ns in
+   * - ``scan_in``
+     - the chain's
+     - held at 0
+     - 2.5 ns in
+   * - ``scan_out``
+     - the chain's
+     - 100 ps out
+     - 2.5 ns out
+
+In shift mode the tester drives the chains and the resets, and a quarter of
+the 10 ns period is left to the tester and the package on each side. Outside
+shift, ``scan_out`` carries the last flop of each chain and nothing samples
+it. It gets a short budget only so that no output is left untimed. The
+stream and ATS ports keep their functional budgets in shift, where the
+10 ns clock leaves them far from binding.
+
+Partition port budgets
+----------------------
+
+Every output of a partition is driven from a flop and every input goes into
+a flop before any logic (Interface of Reinosa-TMB, "Partition ports"). A
+signal between two partitions, or between a partition and the top's own
+logic, therefore crosses in one cycle that holds the clock-to-output of the
+launching flop, the route to the partition's pin, the top-level wire, the
+route from the far pin and the setup of the capturing flop. We split the
+cycle as:
+
+- a quarter inside the driving partition (213 ps of 851),
+- half on the top-level wire (425 ps),
+- a quarter inside the receiving partition (213 ps).
+
+Each partition thus sees 75% of the period outside it, on inputs and on
+outputs alike. The longest top-level runs come from the floorplan of the
+plan (die about 470 x 320 um, banks 200 x 120 um in two rows above a 60 um
+stream strip, the translation partition 40 x 250 um at the east edge):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Route at the top
+     - Longest run
+   * - ``xm_*`` (out of the xlat, into every bank), ``lk_*``
+     - from the xlat's west edge to the banks' east edges
+     - about 450 um, to the far bank of the west column
+   * - ``in_*``, ``out_*``, ``out_credit``
+     - from the stream strip to each bank's south edge, over the lower row
+       on M7 for the upper banks
+     - about 190 um
+   * - ``cfg_*``, ``qry_*``, ``inv_done``, ``inv_clear``, ``rst_*``
+     - from the strip logic and the reset distribution flops
+     - under 450 um
+
+The worst run, ``xm_*`` to the far bank, gets the 425 ps of the top's share
+less the 25 ps uncertainty, or about 0.9 ps per um of repeated wire. The
+top-level timing with the partitions' views holds each of these paths to
+the whole cycle, so a share that one side does not use stays available to
+the other.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Ports
+     - Budget, in and out (min 0)
+     - Functional
+     - Shift
+   * - ``tmb_bank``
+     - every port but the clock and ``scan_en``, ``scan_mode``
+     - 75% of the period
+     - 638 ps
+     - 7.5 ns
+   * - ``tmb_xlat``
+     - ``clk_core`` ports
+     - 75% of the period
+     - 638 ps
+     - 7.5 ns
+   * - ``tmb_xlat``
+     - ``rst_pcie_n`` and the ``clk_pcie`` chain
+     - 75% of the period
+     - 750 ps
+     - 7.5 ns
+   * - ``tmb_xlat``
+     - ``ats_*``
+     - 55% of the period
+     - 550 ps
+     - 5.5 ns
+
+The ATS ports of the partition run straight to the top's east pins. The
+chip's 500 ps outside and about 50 ps of top-level wire, from the east edge
+across a channel of at most 12 um to the partition's east edge, count as
+outside, which leaves 450 ps inside the partition for its port registers.
+
+The minimum delays are 0 on every port of every level, so each side holds
+its own hold time without credit from the other.
+
+The drivers and loads of the partitions are those of the top:
+``BUFx2_ASAP7_75t_L`` on every input and 5 fF on every output. The
+partitions' timing views must be written from a copy of the SDC without the
+``set_driving_cell`` lines, because the writer counts the clock port's driver
+into every arc.
+
+Clock crossings
+---------------
+
+``clk_pcie`` and ``clk_core`` meet only inside the translation partition.
+The top's own ``clk_pcie`` logic (the reset synchronizer of ``rst_pcie_n``
+and its distribution flop) feeds only ``u_xlat``. Inside the partition every
+crossing is one of these, each listed as a ``[[crossing]]`` entry of the
+partition's sign-off configuration:
+
+.. list-table::
+   :header-rows: 1
+
+   * - From
+     - Into
+     - Scheme
+     - Why it is safe
+   * - Gray pointers ``write_gray``, ``read_gray`` of ``u_rx_fifo`` and
+       ``u_tx_fifo``
+     - ``tmb_sync`` of the reading side
+     - synchroniser
+     - one bit changes per write or read, and each bit passes two flops of
+       the reading clock
+   * - FIFO words ``storage`` of both FIFOs
+     - the reading side's registers, through the read multiplexer
+     - qualified
+     - a word is written before the write pointer passes it and is read
+       only once the synchronized pointer shows it
+   * - ``core_reset_q``, ``pcie_reset_q``, the partition's input flops of
+       ``rst_core_n`` and ``rst_pcie_n``
+     - ``u_link.u_core_reset_sync``, ``u_link.u_pcie_reset_sync``
+     - reset
+     - a level that lasts at least 16 cycles of its clock
+   * - ``rst_core_n``, ``rst_pcie_n`` pins, into the same two synchronizers
+       only
+     - as above
+     - reset
+     - the test-mode bypass around the input flops is a glitch-free mux,
+       whose consensus term joins the pin to the synchronizer
+   * - ``u_core.core_mask``, ``u_pcie.tag_mask``
+     - the other side's mask ``tmb_sync`` (64 bits)
+     - synchroniser
+     - read by the other side only at the end of a reset, long after it
+       last changed
+   * - ``u_link.core_acknowledge``, ``u_link.pcie_acknowledge``
+     - the other side's acknowledgement ``tmb_sync``
+     - synchroniser
+     - a level of the reset handshake, held until the other side's reset
+       has ended
+   * - ``scale``, the partition's register of ``cfg_scale``
+     - ``u_pcie.u_tags.u_scale_sync`` (four bits)
+     - synchroniser
+     - written once after reset, and taken on ``clk_pcie`` only once two
+       samples agree and no tag is in use
+
+Clock groups would remove every bound on these paths, so they are not used.
+Instead each direction gets a ``set_max_delay -ignore_clock_latency`` of
+851 ps, the shorter of the two periods, and a ``set_false_path -hold``. The
+bound keeps the bits of a Gray pointer within one period of the sending
+clock, so that the reader never sees two codes mixed, and keeps the wire into
+a first stage short, so that it has most of a cycle to settle before the
+second stage samples it. A FIFO word is read through the read multiplexer in
+the cycle that uses it, so its bound works as one cycle of ``clk_core`` from
+the storage flop to the register that takes it, and as a cycle less 149 ps
+toward ``clk_pcie``. The wires are the same in shift mode, so the bound is
+the same there.
+
+Exceptions
+----------
+
+These are all the exceptions of the six files. Each has its reason beside it
+in the SDC.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Levels and modes
+     - Exception
+     - Reason
+   * - all, functional
+     - ``set_case_analysis 0`` on ``scan_en``, ``scan_mode``, ``scan_in``
+     - test controls are low outside test
+   * - all, shift
+     - ``set_case_analysis 1`` on ``scan_en``, ``scan_mode``
+     - shift opens the clock gates, selects the chains and bypasses the
+       reset synchronizers
+   * - ``tmb_top``, functional
+     - ``set_max_delay -ignore_clock_latency`` from ``rst_core_n`` to the
+       first stage of ``u_core_reset_sync``, 851 ps, and from ``rst_pcie_n``
+       to the first stage of ``u_pcie_reset_sync``, 1000 ps
+     - the pin resets are asserted asynchronously and reach only their
+       synchronizers, so only that wire is bounded, to a period of the
+       sampling clock
+   * - ``tmb_top``, functional
+     - ``set_false_path -hold`` from ``rst_core_n`` and ``rst_pcie_n``
+     - hold has no meaning for an input with no clock
+   * - ``tmb_xlat``, both
+     - ``set_max_delay -ignore_clock_latency 851`` from ``clk_pcie`` to
+       ``clk_core`` and back
+     - see `Clock crossings`_
+   * - ``tmb_xlat``, both
+     - ``set_false_path -hold`` between the clocks, both ways
+     - the clocks are asynchronous
+
+The reset bound names the synchronizer's first stage rather than all paths
+from the pin. Synthesis treats the pin as asynchronous and builds the
+test-mode bypass of the reset synchronizers and of the distribution muxes
+glitch-free, with a consensus term. The timer still traces the pin through
+that term while ``scan_mode`` is held at 0, although the logic does not
+depend on it there, and a bound on every path would hold the whole reset
+tree to one cycle from the pin.
+
+In shift mode the pin resets are ordinary inputs of their clocks, since
+``scan_mode`` hands them to the registers directly. The crossing check
+searches the functional mode only, so the reset's crossing entry is limited
+to that mode.
+
+Constraints for the flow
+------------------------
+
+Synthesis, placement, clock tree and repair run once for both modes, so they
+read ``<level>.flow.sdc``: the functional clocks, the shared part, and the
+test ports timed at the functional period, with ``scan_en`` and
+``scan_mode`` left free. The flow then sees the functional paths and the
+shift paths together and repairs hold on both, which it would not do under
+the functional file's case analysis. The partitions' test ports take their
+75% budget, and the top's take the stream budget of 340 ps. The top's reset
+bounds are those of the functional mode. Sign-off never reads these files.
+
+Names that follow the netlist
+-----------------------------
+
+The SDC files name ports, clocks and library cells, and one pattern of the
+netlist: the first stage of the top's reset synchronizers,
+``u_core_reset_sync*stage1*`` and ``u_pcie_reset_sync*stage1*``. The
+crossing entries in ``signoff/tmb_xlat.toml`` name registers of the
+translation partition as synthesis writes them. Both must be checked again
+whenever the flow renames registers, for example in the scan swap.

@@ -1,0 +1,89 @@
+include = "signoff/tmb_xlat.limits.toml"
+design = "designs/tmb_xlat.json"
+
+[files]
+synth = "build/tmb_xlat/synth.v"
+def = "build/tmb_xlat/final.def"
+gds = "build/tmb_xlat/final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/tmb_xlat.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tmb_xlat.shift.sdc"]
+
+# PORT BUDGETS
+# The ATS ports run straight to the top's east pins: the chip's 500 ps outside and
+# about 50 ps of top-level wire count as outside here.
+[[timing.port]]
+name = "ats_*"
+input_pct = [0.0, 55.0]
+output_pct = [0.0, 55.0]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5.0
+
+# Every other port is a flop on both sides, with a whole cycle of top-level wire between.
+[[timing.port]]
+name = "*"
+input_pct = [0.0, 75.0]
+output_pct = [0.0, 75.0]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5.0
+
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps in scan flops after the floorplan and stitches the chains after global placement"
+
+# CROSSINGS
+# Names are the registers of the synthesized netlist. The ATS FIFOs are u_rx_fifo
+# (clk_pcie to clk_core) and u_tx_fifo (clk_core to clk_pcie).
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rx_fifo.write_gray", "u_rx_fifo.read_gray", "u_tx_fifo.write_gray", "u_tx_fifo.read_gray"]
+reason = "Gray-coded FIFO pointers, one bit changing per write or read, each bit into a tmb_sync of the reading side"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_rx_fifo.storage", "u_tx_fifo.storage"]
+reason = "FIFO words, written before the write pointer passes them and read only once the synchronized write pointer shows them"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_reset_q", "pcie_reset_q"]
+reason = "each side's reset, already synchronized by the top and taken into one flop here, a level of at least 16 cycles, into a tmb_sync of the other side for the reset handshake"
+
+# The test-mode bypass of the reset input flops is synthesized as a glitch-free mux,
+# whose consensus term still joins the pins into the handshake synchronizers.
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["u_link.u_core_reset_sync.stage1"]
+reason = "the clk_core reset pin, through the test-mode bypass, into the handshake tmb_sync on clk_pcie; a level of at least 16 cycles"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_pcie_n"]
+to = ["u_link.u_pcie_reset_sync.stage1"]
+reason = "the clk_pcie reset pin, through the test-mode bypass, into the handshake tmb_sync on clk_core; a level of at least 16 cycles"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.core_mask", "u_pcie.tag_mask"]
+reason = "each side's mask of entries or tags in use, one tmb_sync a bit; the other side reads it only at the end of a reset, long after it last changed"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_link.core_acknowledge", "u_link.pcie_acknowledge"]
+reason = "acknowledgements of the reset handshake, levels held until the other side's reset ends, into a tmb_sync of the other side"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["scale"]
+reason = "the timeout scale, a register written once after reset, into a four-bit tmb_sync on clk_pcie that is taken only once two samples agree and no tag is in use"
