@@ -1,0 +1,1214 @@
+`timescale 1ns/1ps
+module tmb_tb;
+  import tmb_pkg::*;
+  import tmb_tb_pkg::*;
+  import tmb_model_pkg::*;
+
+  // PORTS
+  logic                       clk_core;
+  logic                       clk_pcie;
+  logic                       rst_core_n;
+  logic                       rst_pcie_n;
+  logic                       ing_valid;
+  logic                       ing_ready;
+  logic [BEAT_BITS-1:0]       ing_data;
+  logic [ING_HDR_BITS-1:0]    ing_hdr;
+  logic                       ing_last;
+  logic                       egr_valid;
+  logic                       egr_ready;
+  logic [BEAT_BITS-1:0]       egr_data;
+  logic [EGR_HDR_BITS-1:0]    egr_hdr;
+  logic                       egr_last;
+  logic                       ats_tx_valid;
+  logic                       ats_tx_ready;
+  logic [ATS_BITS-1:0]        ats_tx_data;
+  logic                       ats_rx_valid;
+  logic                       ats_rx_ready;
+  logic [ATS_BITS-1:0]        ats_rx_data;
+  logic                       scan_en;
+  logic                       scan_mode;
+  logic [SCAN_CHAINS-1:0]     scan_in;
+  logic [SCAN_CHAINS-1:0]     scan_out;
+
+  tmb_top dut (
+    .clk_core     (clk_core),
+    .clk_pcie     (clk_pcie),
+    .rst_core_n   (rst_core_n),
+    .rst_pcie_n   (rst_pcie_n),
+    .ing_valid    (ing_valid),
+    .ing_ready    (ing_ready),
+    .ing_data     (ing_data),
+    .ing_hdr      (ing_hdr),
+    .ing_last     (ing_last),
+    .egr_valid    (egr_valid),
+    .egr_ready    (egr_ready),
+    .egr_data     (egr_data),
+    .egr_hdr      (egr_hdr),
+    .egr_last     (egr_last),
+    .ats_tx_valid (ats_tx_valid),
+    .ats_tx_ready (ats_tx_ready),
+    .ats_tx_data  (ats_tx_data),
+    .ats_rx_valid (ats_rx_valid),
+    .ats_rx_ready (ats_rx_ready),
+    .ats_rx_data  (ats_rx_data),
+    .scan_en      (scan_en),
+    .scan_mode    (scan_mode),
+    .scan_in      (scan_in),
+    .scan_out     (scan_out)
+  );
+
+  tmb_source source (
+    .clk_core   (clk_core),
+    .rst_core_n (rst_core_n),
+    .ing_valid  (ing_valid),
+    .ing_ready  (ing_ready),
+    .ing_data   (ing_data),
+    .ing_hdr    (ing_hdr),
+    .ing_last   (ing_last)
+  );
+
+  tmb_sink sink (
+    .clk_core  (clk_core),
+    .egr_ready (egr_ready)
+  );
+
+  tmb_host host (
+    .clk_pcie     (clk_pcie),
+    .rst_pcie_n   (rst_pcie_n),
+    .ats_tx_valid (ats_tx_valid),
+    .ats_tx_ready (ats_tx_ready),
+    .ats_tx_data  (ats_tx_data),
+    .ats_rx_valid (ats_rx_valid),
+    .ats_rx_ready (ats_rx_ready),
+    .ats_rx_data  (ats_rx_data)
+  );
+
+  tmb_model model (
+    .clk_core     (clk_core),
+    .clk_pcie     (clk_pcie),
+    .rst_core_n   (rst_core_n),
+    .rst_pcie_n   (rst_pcie_n),
+    .ing_valid    (ing_valid),
+    .ing_ready    (ing_ready),
+    .ing_data     (ing_data),
+    .ing_hdr      (ing_hdr),
+    .ing_last     (ing_last),
+    .egr_valid    (egr_valid),
+    .egr_ready    (egr_ready),
+    .egr_data     (egr_data),
+    .egr_hdr      (egr_hdr),
+    .egr_last     (egr_last),
+    .ats_tx_valid (ats_tx_valid),
+    .ats_tx_ready (ats_tx_ready),
+    .ats_tx_data  (ats_tx_data),
+    .ats_rx_valid (ats_rx_valid),
+    .ats_rx_ready (ats_rx_ready),
+    .ats_rx_data  (ats_rx_data)
+  );
+
+  // RUN OPTIONS
+  string test;
+  real pcie_phase_ns;
+  real core_high_ns;
+  real core_low_ns;
+  real watchdog_ns;
+  bit clocks_on;
+  Rng rng;
+
+  initial begin
+    int period_ps;
+    int phase_ps;
+    real period;
+    clk_core = 1'b0;
+    clk_pcie = 1'b0;
+    rst_core_n = 1'b0;
+    rst_pcie_n = 1'b0;
+    scan_en = 1'b0;
+    scan_mode = 1'b0;
+    scan_in = '0;
+    clocks_on = 0;
+
+    if (!$value$plusargs("test=%s", test)) test = "workload";
+    if ($value$plusargs("seed=%d", seed)) begin end
+    eco = $test$plusargs("eco");
+    verbose = $test$plusargs("verbose");
+    period = 0.851;
+    if ($value$plusargs("period_ns=%f", period)) begin end
+    core_period_ns = period;
+    period_ps = int'(period * 1000.0 + 0.5);
+    core_high_ns = real'(period_ps / 2) / 1000.0;
+    core_low_ns = real'(period_ps - period_ps / 2) / 1000.0;
+    if (!$value$plusargs("pcie_phase_ps=%d", phase_ps)) phase_ps = (seed * 389) % 1000;
+    pcie_phase_ns = real'(phase_ps) / 1000.0;
+    rng = new(64'(seed) * 64'd7 + 64'd5);
+    $display("test %s, seed %0d, clk_core %0.3f ns, clk_pcie phase %0.3f ns%s", test, seed, period,
+             pcie_phase_ns, eco ? ", ECO revision checks" : "");
+    clocks_on = 1;
+  end
+
+  // CLOCKS
+  initial begin
+    wait (clocks_on);
+    forever begin
+      #(core_low_ns) clk_core = 1'b1;
+      #(core_high_ns) clk_core = 1'b0;
+    end
+  end
+
+  initial begin
+    wait (clocks_on);
+    #(pcie_phase_ns);
+    forever begin
+      #0.5 clk_pcie = 1'b1;
+      #0.5 clk_pcie = 1'b0;
+    end
+  end
+
+  // PORT OBSERVATION FOR FIGURES
+  longint edges;
+  longint egress_first_edge;
+  longint egress_transfers;
+  longint ingress_transfers;
+  longint rx_completion_edge;
+  real rx_completion_ns;
+  real last_edge_ns;
+  bit in_request;
+
+  initial begin
+    edges = 0;
+    egress_first_edge = 0;
+    egress_transfers = 0;
+    ingress_transfers = 0;
+    rx_completion_edge = 0;
+    rx_completion_ns = 0.0;
+    last_edge_ns = 0.0;
+    in_request = 0;
+  end
+
+  always @(posedge clk_core) begin
+    edges++;
+    last_edge_ns = $realtime;
+    if (ing_valid === 1'b1 && ing_ready === 1'b1) ingress_transfers++;
+    if (egr_valid === 1'b1 && egr_ready === 1'b1) begin
+      egress_transfers++;
+      if (!in_request) egress_first_edge = edges;
+      in_request = egr_last !== 1'b1;
+    end
+    if (!rst_core_n) in_request = 0;
+  end
+
+  always @(posedge clk_pcie) begin
+    if (ats_rx_valid === 1'b1 && ats_rx_ready === 1'b1 && ats_rx_data[1:0] == ATS_RX_COMPLETION) begin
+      rx_completion_edge = edges;
+      rx_completion_ns = $realtime - last_edge_ns;
+    end
+  end
+
+  // WATCHDOG
+  initial begin
+    watchdog_ns = 200000.0;
+    wait (clocks_on);
+    #(watchdog_ns);
+    bench_fail($sformatf("watchdog: run %s still going after %0.0f ns", test, watchdog_ns));
+    model.report_leftovers();
+    $finish;
+  end
+
+  // TASKS AND FUNCTIONS
+  task automatic cycles(int count);
+    repeat (count) @(posedge clk_core);
+  endtask
+
+  task automatic pcie_cycles(int count);
+    repeat (count) @(posedge clk_pcie);
+  endtask
+
+  task automatic stop(string reason);
+    bench_fail(reason);
+    model.report_leftovers();
+    #10;
+    $finish;
+  endtask
+
+  function automatic bit [VA_BITS-1:0] va_of(bit [VPAGE_BITS-1:0] page, int offset);
+    return {page, 12'(offset)};
+  endfunction
+
+  function automatic int request(int queue, int beats, int access, bit [PASID_BITS-1:0] pasid,
+                                 bit [VPAGE_BITS-1:0] page, int gap = 0, int gap_percent = 0,
+                                 int expected = -1);
+    IngMsg m;
+    m = new();
+    m.id = next_message_id++;
+    m.is_config = 0;
+    m.queue = 8'(queue);
+    m.beats = beats;
+    m.bytes = 6'(rng.range(0, 63));
+    m.access = 3'(access);
+    m.pasid = pasid;
+    m.va = va_of(page, rng.range(0, 4095));
+    m.cfg_data = '0;
+    m.gap = gap;
+    m.gap_percent = gap_percent;
+    ing_queue.push_back(m);
+    if (expected >= 0) expect_status[m.id] = expected;
+    return m.id;
+  endfunction
+
+  function automatic IngMsg config_message(logic [1:0] opcode, int queue = 0, int bank = 0, int budget = 0,
+                                           int scale = 0, int gap = 0);
+    IngMsg m;
+    m = new();
+    m.id = next_message_id++;
+    m.is_config = 1;
+    m.beats = 1;
+    m.cfg_data = '0;
+    m.cfg_data[CFG_OPCODE +: 2] = opcode;
+    m.cfg_data[CFG_QUEUE +: 8] = 8'(queue);
+    m.cfg_data[CFG_BANK +: 2] = 2'(bank);
+    m.cfg_data[CFG_BUDGET +: 4] = 4'(budget);
+    m.cfg_data[CFG_SCALE +: 4] = 4'(scale);
+    m.gap = gap;
+    m.gap_percent = 0;
+    return m;
+  endfunction
+
+  function automatic void configure(logic [1:0] opcode, int queue = 0, int bank = 0, int budget = 0,
+                                    int scale = 0, int gap = 0);
+    ing_queue.push_back(config_message(opcode, queue, bank, budget, scale, gap));
+  endfunction
+
+  task automatic wait_source(int limit);
+    int count;
+    count = 0;
+    while (!source_idle()) begin
+      @(posedge clk_core);
+      if (++count > limit) stop($sformatf("ingress did not take the queued messages within %0d cycles", limit));
+    end
+  endtask
+
+  task automatic wait_parked(int parked, int limit, string what);
+    int count;
+    count = 0;
+    while (requests_parked < parked) begin
+      @(posedge clk_core);
+      if (++count > limit) stop($sformatf("%s: %0d of %0d requests arrived within %0d cycles", what,
+                                          requests_parked, parked, limit));
+    end
+  endtask
+
+  task automatic wait_host_requests(key_t key, int count, int limit, string what);
+    int waited;
+    waited = 0;
+    while (!host_requests_by_key.exists(key) || host_requests_by_key[key] < count) begin
+      @(posedge clk_core);
+      if (++waited > limit) stop($sformatf("%s: translation request %0d for pasid %h page %h never came", what,
+                                           count, key[ACCESS_BITS+VPAGE_BITS +: PASID_BITS],
+                                           key[ACCESS_BITS +: VPAGE_BITS]));
+    end
+  endtask
+
+  task automatic wait_drain(int limit, string what);
+    int count;
+    count = 0;
+    while (!source_idle() || requests_parked > 0 || inv_outstanding > 0 || host_inv_queue.size() > 0
+           || host_raw_queue.size() > 0) begin
+      @(posedge clk_core);
+      if (++count > limit) begin
+        stop($sformatf("%s: not drained after %0d cycles (%0d messages not sent, %0d requests parked, %0d invalidations outstanding, %0d not sent)",
+                       what, limit, ing_queue.size() + source_busy, requests_parked, inv_outstanding,
+                       host_inv_queue.size() + host_raw_queue.size()));
+      end
+    end
+  endtask
+
+  task automatic release_all_pages();
+    foreach (page_policy[page_key]) begin
+      if (page_policy[page_key].answer == ANSWER_HOLD) release_page(page_key[VPAGE_BITS +: PASID_BITS], page_key[0 +: VPAGE_BITS]);
+    end
+  endtask
+
+  // RESETS
+  // Each pin falls between two edges and is held for exactly its minimum.
+  task automatic core_reset(real length_cycles = 16.0);
+    @(posedge clk_core);
+    #(core_period_ns * (0.1 + 0.8 * real'(rng.range(0, 99)) / 100.0));
+    rst_core_n = 1'b0;
+    #(core_period_ns * length_cycles);
+    rst_core_n = 1'b1;
+  endtask
+
+  task automatic pcie_reset(real length_cycles = 16.0);
+    @(posedge clk_pcie);
+    #(0.1 + 0.8 * real'(rng.range(0, 99)) / 100.0);
+    rst_pcie_n = 1'b0;
+    #(1.0 * length_cycles);
+    rst_pcie_n = 1'b1;
+  endtask
+
+  task automatic both_reset(real offset_ns);
+    real core_length;
+    real pcie_length;
+    core_length = core_period_ns * 16.0;
+    pcie_length = 16.0;
+    if (offset_ns >= 0.0) begin
+      rst_core_n = 1'b0;
+      #(offset_ns);
+      rst_pcie_n = 1'b0;
+      #(pcie_length > core_length - offset_ns ? pcie_length : core_length - offset_ns);
+    end else begin
+      rst_pcie_n = 1'b0;
+      #(-offset_ns);
+      rst_core_n = 1'b0;
+      #(core_length > pcie_length + offset_ns ? core_length : pcie_length + offset_ns);
+    end
+    rst_core_n = 1'b1;
+    rst_pcie_n = 1'b1;
+  endtask
+
+  task automatic power_on();
+    rst_core_n = 1'b0;
+    rst_pcie_n = 1'b0;
+    cycles(24);
+    rst_core_n = 1'b1;
+    rst_pcie_n = 1'b1;
+    cycles(40);
+  endtask
+
+  // TRAFFIC
+  bit [VPAGE_BITS-1:0] queue_page[QUEUES];
+  bit [VPAGE_BITS-1:0] fresh_page_counter;
+
+  function automatic bit [VPAGE_BITS-1:0] fresh_page();
+    fresh_page_counter++;
+    return {8'h5a, 20'(rng.range(0, 1 << 19)), 24'(fresh_page_counter)};
+  endfunction
+
+  function automatic bit [PASID_BITS-1:0] queue_pasid(int queue);
+    return 20'h1_0000 + 20'(queue % 16);
+  endfunction
+
+  function automatic void random_request(int queue, int beats, int new_page_percent, int write_percent,
+                                         int gap, int gap_percent);
+    int access;
+    if (queue_page[queue] == '0 || rng.chance(new_page_percent)) queue_page[queue] = fresh_page();
+    access = rng.chance(write_percent) ? rng.range(1, 7) : 0;
+    void'(request(queue, beats, access, queue_pasid(queue), queue_page[queue], gap, gap_percent));
+  endfunction
+
+  function automatic int random_beats(int one_percent);
+    return rng.chance(one_percent) ? 1 : rng.range(2, 4);
+  endfunction
+
+  // THROUGHPUT WINDOW
+  task automatic measure_egress(int window, output longint beats);
+    longint start;
+    start = egress_transfers;
+    cycles(window);
+    beats = egress_transfers - start;
+  endtask
+
+  // One steady window of the workload, with the figures that explain it
+  task automatic workload_window(string part, int window, output longint beats, output int bank_window[BANKS]);
+    int bank_start[BANKS];
+    longint ingress_start;
+    int requests_start;
+    longint parked_sum;
+    longint ingress_waits;
+    for (int b = 0; b < BANKS; b++) bank_start[b] = bank_beats[b];
+    ingress_start = ingress_transfers;
+    requests_start = host_requests;
+    parked_sum = 0;
+    ingress_waits = 0;
+    fork
+      measure_egress(window, beats);
+      repeat (window) begin
+        @(posedge clk_core);
+        parked_sum += requests_parked;
+        if (ing_valid === 1'b1 && ing_ready !== 1'b1) ingress_waits++;
+      end
+    join
+    for (int b = 0; b < BANKS; b++) bank_window[b] = bank_beats[b] - bank_start[b];
+    $display("workload, %s: %0d beats in %0d cycles, %0.2f Gb/s; ingress %0.3f beat per cycle, held in %0.1f%% of the cycles",
+             part, beats, window, real'(beats) * real'(BEAT_BITS) / (real'(window) * core_period_ns),
+             real'(ingress_transfers - ingress_start) / real'(window), 100.0 * real'(ingress_waits) / real'(window));
+    $display("workload, %s: %0.3f translation requests per cycle, %0.1f requests parked on average",
+             part, real'(host_requests - requests_start) / real'(window), real'(parked_sum) / real'(window));
+  endtask
+
+  // RUN: WORKLOAD
+  // Sustained random traffic from queues drawn over all 256, so the
+  // steering spreads it over the four banks, with the DMA side always
+  // ready. The first part mixes one- to four-beat requests, the second
+  // sends one-beat requests only.
+  task automatic run_workload();
+    longint beats[2];
+    int bank_window[2][BANKS];
+    int window[2];
+    int active[32];
+    int mixed;
+    real gbps;
+    real share;
+    string part[2];
+    host_latency_min = 80;
+    host_latency_max = 88;
+    sink_pattern.set(READY_ALWAYS);
+    host_tx_pattern.set(READY_ALWAYS);
+    power_on();
+
+    // Each active queue sends from one page of its ring for about sixteen
+    // requests, so a translation serves every request that meets it.
+    for (int i = 0; i < 32; i++) active[i] = rng.range(0, QUEUES - 1);
+    mixed = 10000;
+    for (int i = 0; i < mixed; i++) random_request(active[rng.range(0, 31)], random_beats(40), 6, 10, 0, 0);
+    for (int i = 0; i < 14000; i++) random_request(active[rng.range(0, 31)], 1, 6, 10, 0, 0);
+    part[0] = "mixed beats";
+    part[1] = "one-beat requests";
+
+    while (egress_transfers == 0) @(posedge clk_core);
+    cycles(4000);
+    window[0] = 16384;
+    workload_window(part[0], window[0], beats[0], bank_window[0]);
+    if (source_done >= mixed) stop("workload: the mixed part ran dry inside its window");
+    while (source_done < mixed) @(posedge clk_core);
+    cycles(4000);
+    window[1] = 8192;
+    workload_window(part[1], window[1], beats[1], bank_window[1]);
+    if (ing_queue.size() == 0) stop("workload: the one-beat part ran dry inside its window");
+
+    for (int b = 0; b < BANKS; b++) begin
+      share = real'(bank_window[0][b] + bank_window[1][b]) / real'(beats[0] + beats[1]);
+      $display("workload: bank %0d carried %0.1f%% of the beats", b, 100.0 * share);
+      if (share > 0.5) stop($sformatf("workload: bank %0d carried more than half of the beats", b));
+    end
+    // The rate must hold for each kind of traffic, so the figure is the lower part.
+    gbps = 1.0e9;
+    for (int i = 0; i < 2; i++) begin
+      real part_gbps;
+      part_gbps = real'(beats[i]) * real'(BEAT_BITS) / (real'(window[i]) * core_period_ns);
+      if (part_gbps < gbps) gbps = part_gbps;
+    end
+    $display("FIGURE egress_gbps %0.2f", gbps);
+    for (int i = 0; i < 2; i++) begin
+      real part_gbps;
+      part_gbps = real'(beats[i]) * real'(BEAT_BITS) / (real'(window[i]) * core_period_ns);
+      if (part_gbps < 601.0) bench_fail($sformatf("workload: %s left at %0.2f Gb/s, below 601.0", part[i], part_gbps));
+    end
+
+    ing_queue.delete();
+    wait_drain(20000, "workload");
+  endtask
+
+  // RUN: LATENCY
+  // One waiter at a time, from the completion's transfer on ats_rx_ to the
+  // first egress beat, at every bank and over the phase between the clocks.
+  task automatic run_latency();
+    int worst;
+    int best;
+    int latency;
+    int left;
+    bit [VPAGE_BITS-1:0] page;
+    bit [PASID_BITS-1:0] pasid;
+    real phase;
+    real phase_min;
+    real phase_max;
+    int bank_worst[BANKS];
+    sink_pattern.set(READY_ALWAYS);
+    host_tx_pattern.set(READY_ALWAYS);
+    power_on();
+    worst = 0;
+    best = 1000;
+    phase_min = 1.0;
+    phase_max = 0.0;
+    for (int b = 0; b < BANKS; b++) bank_worst[b] = 0;
+
+    for (int sample = 0; sample < 96; sample++) begin
+      int bank;
+      int queue;
+      bank = sample % BANKS;
+      queue = bank + BANKS * rng.range(0, QUEUES / BANKS - 1);
+      page = fresh_page();
+      pasid = queue_pasid(queue);
+      hold_page(pasid, page);
+      void'(request(queue, rng.range(1, 4), 0, pasid, page, 0, 0, 0));
+      wait_host_requests(key_of(pasid, page, 0), 1, 2000, "latency");
+      cycles(30 + rng.range(0, 20));
+      pcie_cycles(rng.range(0, 9));
+      left = requests_left;
+      release_page(pasid, page);
+      while (requests_left == left) @(posedge clk_core);
+      latency = int'(egress_first_edge - rx_completion_edge);
+      phase = rx_completion_ns / core_period_ns;
+      if (phase < phase_min) phase_min = phase;
+      if (phase > phase_max) phase_max = phase;
+      note($sformatf("latency bank %0d: %0d cycles at phase %0.2f", bank, latency, phase));
+      if (latency > worst) worst = latency;
+      if (latency < best) best = latency;
+      if (latency > bank_worst[bank]) bank_worst[bank] = latency;
+    end
+    for (int b = 0; b < BANKS; b++) $display("latency: bank %0d worst %0d cycles", b, bank_worst[b]);
+    $display("latency: %0d to %0d cycles over completion phases %0.2f to %0.2f of a clk_core cycle",
+             best, worst, phase_min, phase_max);
+    $display("FIGURE completion_latency_cycles %0d", worst);
+    if (worst > 16) bench_fail($sformatf("latency: completion to first egress beat took %0d cycles, above 16", worst));
+    wait_drain(5000, "latency");
+  endtask
+
+  // RUN: DRAIN
+  task automatic drain_batch(int queue, int one_beat, int four_beat, string what);
+    bit [VPAGE_BITS-1:0] page;
+    bit [PASID_BITS-1:0] pasid;
+    int parked;
+    int beats;
+    int left;
+    longint first_edge;
+    longint start_transfers;
+    int order[$];
+    page = fresh_page();
+    pasid = queue_pasid(queue);
+    hold_page(pasid, page);
+    for (int i = 0; i < one_beat; i++) order.push_back(1);
+    for (int i = 0; i < four_beat; i++) order.push_back(4);
+    order.shuffle();
+    beats = 0;
+    foreach (order[i]) begin
+      void'(request(queue, order[i], 0, pasid, page, 0, 0, 0));
+      beats += order[i];
+    end
+    parked = requests_parked + order.size();
+    wait_parked(parked, 4000, what);
+    wait_host_requests(key_of(pasid, page, 0), 1, 2000, what);
+    cycles(100);
+    if (host_requests_by_key[key_of(pasid, page, 0)] != 1) stop($sformatf("%s: requests to one page were not joined", what));
+    left = requests_left;
+    start_transfers = egress_transfers;
+    release_page(pasid, page);
+    while (egress_transfers == start_transfers) @(posedge clk_core);
+    first_edge = edges;
+    while (requests_left < left + order.size()) @(posedge clk_core);
+    $display("%s: %0d beats of %0d requests left in %0d cycles", what, beats, order.size(), edges - first_edge + 1);
+    if (edges - first_edge + 1 != beats) begin
+      bench_fail($sformatf("%s: the parked backlog drained %0d beats in %0d cycles, not one beat per cycle",
+                           what, beats, edges - first_edge + 1));
+    end
+  endtask
+
+  task automatic run_drain();
+    longint beats;
+    real rate;
+    bit [VPAGE_BITS-1:0] page;
+    sink_pattern.set(READY_ALWAYS);
+    host_tx_pattern.set(READY_ALWAYS);
+    host_latency_min = 30;
+    host_latency_max = 40;
+    power_on();
+
+    drain_batch(0, BANK_SLOTS - 4, 0, "drain one-beat");
+    drain_batch(4, 24, 10, "drain one- and four-beat");
+    drain_batch(5, 0, BANK_SLOTS, "drain four-beat");
+    wait_drain(4000, "drain");
+
+    // INGRESS TO THE SAME BANK DURING FOUR-BEAT EGRESS
+    page = fresh_page();
+    hold_page(queue_pasid(8), page);
+    for (int i = 0; i < 12; i++) void'(request(8, 4, 0, queue_pasid(8), page, 0, 0, 0));
+    wait_parked(12, 3000, "drain with ingress");
+    wait_host_requests(key_of(queue_pasid(8), page, 0), 1, 2000, "drain with ingress");
+    release_page(queue_pasid(8), page);
+    for (int i = 0; i < 40; i++) random_request(12, rng.range(1, 3), 30, 0, 0, 0);
+    wait_drain(6000, "drain with ingress");
+
+    // ONE BUSY QUEUE
+    for (int i = 0; i < 3000; i++) random_request(16, 1, 12, 0, 0, 0);
+    while (egress_transfers == 0 || requests_left < 200) @(posedge clk_core);
+    cycles(300);
+    measure_egress(2000, beats);
+    rate = real'(beats) / 2000.0;
+    $display("drain: one queue alone moved %0.3f beat per cycle (%0.1f Gb/s)", rate,
+             rate * real'(BEAT_BITS) / core_period_ns);
+    if (ing_queue.size() == 0) stop("drain: the busy queue ran dry inside its window");
+    if (rate < 0.49) bench_fail($sformatf("drain: one queue alone reached %0.3f beat per cycle, below the half-rate bound of 0.5", rate));
+    ing_queue.delete();
+    wait_drain(20000, "drain busy queue");
+  endtask
+
+  // RUN: INVALIDATE
+  task automatic run_invalidate();
+    bit [VPAGE_BITS-1:0] page;
+    bit [PASID_BITS-1:0] pasid;
+    int id;
+    host_latency_min = 30;
+    host_latency_max = 60;
+    sink_pattern.set(READY_ALWAYS);
+    host_tx_pattern.set(READY_ALWAYS);
+    power_on();
+
+    // INVALIDATION IN EACH CYCLE OF A SEND
+    for (int delay = 0; delay < 40; delay++) begin
+      int queue;
+      int left;
+      queue = 32 + delay;
+      pasid = queue_pasid(queue);
+      page = fresh_page();
+      hold_page(pasid, page);
+      sink_pattern.set(delay % 3 == 2 ? READY_RANDOM : READY_ALWAYS, 50);
+      void'(request(queue, 4, 0, pasid, page));
+      wait_host_requests(key_of(pasid, page, 0), 1, 2000, "invalidate in send");
+      cycles(20);
+      queue_invalidation(1, pasid, page, 0, pcie_cycle + 2 + delay / 2);
+      release_page(pasid, page);
+      left = requests_left;
+      while (requests_left == left) @(posedge clk_core);
+      wait_drain(4000, "invalidate in send");
+    end
+    sink_pattern.set(READY_ALWAYS);
+
+    // RETRIES AND ABORT AT THE BUDGET
+    for (int budget = 0; budget < 4; budget++) begin
+      for (int release_early = 0; release_early < 2; release_early++) begin
+        key_t key;
+        int hits;
+        hits = release_early ? budget : budget + 1;
+        if (budget < 3) configure(CFG_RETRY, 0, 0, budget);
+        pasid = queue_pasid(budget);
+        page = fresh_page();
+        key = key_of(pasid, page, 0);
+        hold_page(pasid, page);
+        void'(request(budget * 4 + release_early, 2, 0, pasid, page, 0, 0, release_early ? 0 : 2));
+        wait_host_requests(key, 1, 2000, "retry budget");
+        for (int hit = 0; hit < hits; hit++) begin
+          cycles(int'(SETTLE_NS / core_period_ns) + 100);
+          queue_invalidation(1, pasid, page, 0);
+          if (hit < budget) wait_host_requests(key, hit + 2, 2000, "retry after an invalidation");
+        end
+        cycles(int'(SETTLE_NS / core_period_ns) + 100);
+        release_page(pasid, page);
+        wait_drain(4000, "retry budget");
+        configure(CFG_RETRY, 0, 0, 3);
+      end
+    end
+
+    // COVERAGE BY PASID AND SPAN
+    configure(CFG_RETRY, 0, 0, 0);
+    begin
+      bit [VPAGE_BITS-1:0] base;
+      base = {fresh_page()[VPAGE_BITS-1:4], 4'h0};
+      for (int i = 0; i < 8; i++) begin
+        hold_page(queue_pasid(3), base + i);
+        hold_page(queue_pasid(7), base + i);
+        void'(request(3, 1, 0, queue_pasid(3), base + VPAGE_BITS'(i), 0, 0, i < 4 ? 2 : (i == 6 ? 2 : 0)));
+        void'(request(7, 1, 0, queue_pasid(7), base + VPAGE_BITS'(i), 0, 0, i == 6 ? 2 : 0));
+      end
+      wait_parked(16, 2000, "span");
+      cycles(int'(SETTLE_NS / core_period_ns) + 100);
+      queue_invalidation(1, queue_pasid(3), base + 1, 2);
+      cycles(200);
+      queue_invalidation(0, 0, base + 6, 0);
+      cycles(int'(SETTLE_NS / core_period_ns) + 100);
+      release_all_pages();
+      wait_drain(4000, "span");
+    end
+    configure(CFG_RETRY, 0, 0, 3);
+
+    // COMPLETION OVERTAKEN BY AN INVALIDATION
+    for (int round = 0; round < 8; round++) begin
+      key_t key;
+      pasid = queue_pasid(9);
+      page = fresh_page();
+      key = key_of(pasid, page, 0);
+      hold_page(pasid, page);
+      void'(request(9, 1, 0, pasid, page, 0, 0, 0));
+      wait_host_requests(key, 1, 2000, "racing completion");
+      cycles(20 + round);
+      queue_invalidation(1, pasid, page, 0);
+      pcie_cycles(round % 3);
+      release_page(pasid, page);
+      wait_host_requests(key, 2, 2000, "fresh translation after a dropped completion");
+      wait_drain(4000, "racing completion");
+    end
+
+    // MANY INVALIDATIONS AND TRAFFIC
+    sink_pattern.set(READY_BURSTS, 0, 4, 40, 1, 30);
+    host_tx_pattern.set(READY_RANDOM, 70);
+    for (int i = 0; i < 600; i++) begin
+      random_request(rng.range(0, 15), random_beats(50), 20, 20, rng.range(0, 3), 10);
+    end
+    for (int i = 0; i < 60; i++) begin
+      int queue;
+      queue = rng.range(0, 15);
+      queue_invalidation(rng.chance(80), queue_pasid(queue), queue_page[queue] ^ VPAGE_BITS'(rng.range(0, 3)),
+                         rng.range(0, 3), pcie_cycle + 40 * i);
+    end
+    wait_drain(40000, "random invalidations");
+  endtask
+
+  // RUN: FAULTS
+  task automatic fault_case(int queue, int result, bit [3:0] grant, int answer, int late, int accesses[$],
+                            int expected[$], string what);
+    bit [VPAGE_BITS-1:0] page;
+    bit [PASID_BITS-1:0] pasid;
+    PagePolicy policy;
+    page = fresh_page();
+    pasid = queue_pasid(queue);
+    policy = policy_of(page_key_of(pasid, page));
+    policy.result = result;
+    policy.grant = grant;
+    policy.answer = answer;
+    policy.late_cycles = late;
+    foreach (accesses[i]) void'(request(queue, rng.range(1, 4), accesses[i], pasid, page, 0, 0, expected[i]));
+    note(what);
+  endtask
+
+  task automatic run_faults();
+    real tick;
+    int late_cycles;
+    host_latency_min = 20;
+    host_latency_max = 40;
+    sink_pattern.set(READY_RANDOM, 80);
+    host_tx_pattern.set(READY_RANDOM, 80);
+    power_on();
+
+    // SHORT TIMEOUT: tick 64 cycles, timeout after 192 to 256, release after 448 to 512
+    configure(CFG_TIMEOUT, 0, 0, 0, 2);
+    tick = 64.0;
+    cycles(100);
+
+    fault_case(0, 1, 4'hf, ANSWER_NORMAL, 0, '{0, 1, 2}, '{1, 1, 1}, "unsupported request");
+    fault_case(1, 2, 4'hf, ANSWER_NORMAL, 0, '{0, 4}, '{1, 1}, "completer abort");
+    fault_case(2, 0, 4'b0001, ANSWER_NORMAL, 0, '{0, 1, 2, 4, 0}, '{0, 1, 1, 1, 0}, "read only");
+    fault_case(3, 0, 4'b1110, ANSWER_NORMAL, 0, '{0, 1}, '{1, 1}, "no read");
+    fault_case(4, 0, 4'b0011, ANSWER_NORMAL, 0, '{1, 3, 0, 1}, '{0, 1, 0, 0}, "read and write");
+    fault_case(5, 0, 4'b1111, ANSWER_NORMAL, 0, '{7, 6, 5}, '{0, 0, 0}, "every access");
+    fault_case(6, 0, 4'b1001, ANSWER_NORMAL, 0, '{4, 2}, '{0, 1}, "privileged read");
+    fault_case(7, 0, 4'hf, ANSWER_DROP, 0, '{0, 1}, '{3, 3}, "dropped completion");
+    fault_case(8, 0, 4'hf, ANSWER_LATE, int'(6.0 * tick), '{0}, '{3}, "late completion");
+    fault_case(9, 0, 4'hf, ANSWER_LATE, int'(2.5 * tick), '{0, 0}, '{0, 0}, "slow completion inside the timeout");
+    fault_case(10, 1, 4'hf, ANSWER_LATE, int'(6.5 * tick), '{0}, '{3}, "late fault");
+    wait_drain(8000, "fault cases");
+
+    // MORE TIMEOUTS THAN ENTRIES
+    for (int i = 0; i < ENTRIES + 12; i++) begin
+      bit [VPAGE_BITS-1:0] page;
+      PagePolicy policy;
+      page = fresh_page();
+      policy = policy_of(page_key_of(queue_pasid(i), page));
+      policy.answer = i % 5 == 0 ? ANSWER_LATE : ANSWER_DROP;
+      policy.late_cycles = int'(5.5 * tick);
+      void'(request(16 + i % 16, 1, 0, queue_pasid(i), page, 0, 0, 3));
+      if (i % 8 == 0) random_request(48 + i % 8, 2, 100, 0, 0, 0);
+    end
+    wait_drain(20000, "timeouts past the table");
+
+    // RANDOM FAULTS IN TRAFFIC
+    host_fault_percent = 15;
+    host_drop_percent = 4;
+    host_late_percent = 4;
+    host_late_cycles = int'(6.0 * tick);
+    for (int i = 0; i < 500; i++) random_request(rng.range(0, 31), random_beats(50), 30, 30, rng.range(0, 2), 10);
+    wait_drain(40000, "random faults");
+  endtask
+
+  // RUN: CAPACITY
+  task automatic run_capacity();
+    bit [VPAGE_BITS-1:0] page;
+    int arrived;
+    sink_pattern.set(READY_ALWAYS);
+    host_tx_pattern.set(READY_ALWAYS);
+    host_latency_min = 20;
+    host_latency_max = 40;
+    power_on();
+
+    // ONE BANK FULL OF ONE-BEAT REQUESTS
+    page = fresh_page();
+    hold_page(queue_pasid(0), page);
+    for (int i = 0; i < BANK_SLOTS; i++) void'(request(4 * (i % 8), 1, 0, queue_pasid(0), page));
+    wait_parked(BANK_SLOTS, 3000, "full bank");
+    arrived = requests_arrived;
+    void'(request(0, 1, 0, queue_pasid(0), page));
+    for (int i = 0; i < 2 * INGRESS_HELD_BEATS; i++) random_request(1 + i % 3, 1, 100, 0, 0, 0);
+    cycles(600);
+    $display("full bank: %0d beats taken behind the request for the full bank", requests_arrived - arrived);
+    if (requests_arrived - arrived > INGRESS_HELD_BEATS) stop("full bank: ingress went on past a request for a bank with no free slot");
+    if (ing_queue.size() == 0 && !source_busy) stop("full bank: the waiting requests vanished");
+    release_page(queue_pasid(0), page);
+    wait_drain(4000, "full bank");
+
+    // ONE BANK FULL OF FOUR-BEAT REQUESTS
+    page = fresh_page();
+    hold_page(queue_pasid(1), page);
+    for (int i = 0; i < BANK_SLOTS; i++) void'(request(1 + 4 * (i % 8), 4, 0, queue_pasid(1), page));
+    wait_parked(BANK_SLOTS, 6000, "full payload");
+    arrived = requests_arrived;
+    void'(request(5, 2, 0, queue_pasid(1), page));
+    for (int i = 0; i < 2 * INGRESS_HELD_BEATS; i++) random_request(2 + i % 3, 1, 100, 0, 0, 0);
+    cycles(600);
+    if (requests_arrived - arrived > INGRESS_HELD_BEATS) stop("full payload: ingress went on past a request for a full bank");
+    release_page(queue_pasid(1), page);
+    wait_drain(6000, "full payload");
+
+    // MORE PAGES THAN TRANSLATION ENTRIES
+    begin
+      bit [VPAGE_BITS-1:0] pages[$];
+      int requests_before;
+      requests_before = host_requests;
+      for (int i = 0; i < ENTRIES + 24; i++) begin
+        pages.push_back(fresh_page());
+        hold_page(queue_pasid(i % 4), pages[i]);
+        void'(request(i % 64, 1, 0, queue_pasid(i % 4), pages[i], 0, 0, 0));
+      end
+      wait_parked(ENTRIES + 24, 4000, "more pages than entries");
+      cycles(800);
+      if (host_requests - requests_before != ENTRIES) begin
+        stop($sformatf("more pages than entries: %0d translation requests outstanding, expected %0d",
+                       host_requests - requests_before, ENTRIES));
+      end
+      pages.shuffle();
+      foreach (pages[i]) begin
+        release_page(queue_pasid(0), pages[i]);
+        release_page(queue_pasid(1), pages[i]);
+        release_page(queue_pasid(2), pages[i]);
+        release_page(queue_pasid(3), pages[i]);
+        cycles(rng.range(0, 40));
+      end
+      wait_drain(8000, "more pages than entries");
+      if (host_requests - requests_before != ENTRIES + 24) stop("more pages than entries: a page was translated twice or never");
+    end
+  endtask
+
+  // RUN: STEER
+  task automatic run_steer();
+    bit [VPAGE_BITS-1:0] page;
+    int arrived;
+    host_latency_min = 20;
+    host_latency_max = 40;
+    sink_pattern.set(READY_ALWAYS);
+    host_tx_pattern.set(READY_ALWAYS);
+    power_on();
+
+    // LAST REQUEST OF THE QUEUE IN EACH PLACE
+    for (int round = 0; round < 48; round++) begin
+      int queue;
+      int old_bank;
+      int new_bank;
+      int wait_cycles;
+      int others;
+      bit held;
+      queue = 64 + round;
+      old_bank = queue % BANKS;
+      new_bank = (old_bank + 1 + round % 3) % BANKS;
+      held = round % 4 == 0;
+      wait_cycles = round / 2;
+      others = round % 5;
+      page = fresh_page();
+      if (held) hold_page(queue_pasid(queue), page);
+      sink_pattern.set(READY_LOW);
+      for (int i = 0; i < others; i++) random_request(old_bank + 4 * (i + 1), rng.range(1, 4), 100, 0, 0, 0);
+      void'(request(queue, rng.range(1, 4), 0, queue_pasid(queue), page));
+      wait_source(2000);
+      wait_host_requests(key_of(queue_pasid(queue), page, 0), 1, 2000, "steer");
+      cycles(60 + wait_cycles);
+      configure(CFG_STEER, queue, new_bank);
+      random_request(queue, rng.range(1, 4), 100, 0, 0, 0);
+      random_request(queue, 1, 0, 0, 0, 0);
+      cycles(20 + wait_cycles);
+      sink_pattern.set(round % 2 ? READY_RANDOM : READY_ALWAYS, 40);
+      if (held) begin
+        cycles(200);
+        release_page(queue_pasid(queue), page);
+      end
+      wait_drain(6000, "steer");
+      configure(CFG_STEER, queue, old_bank);
+    end
+    sink_pattern.set(READY_ALWAYS);
+    wait_drain(4000, "steer back");
+
+    // CONFIGURATION IN BAND: TWO MESSAGES IN A ROW AND NO-EFFECT OPCODES
+    configure(CFG_STEER, 40, 1);
+    configure(CFG_STEER, 40, 3);
+    for (int q = 41; q < 48; q++) begin
+      configure(CFG_STEER, q, 3);
+      configure(2'd3, q, 0, 9, 9);
+    end
+    configure(CFG_RETRY, 0, 0, 5);
+    page = fresh_page();
+    hold_page(queue_pasid(40), page);
+    for (int i = 0; i < BANK_SLOTS; i++) void'(request(40 + i % 8, 1, 0, queue_pasid(40), page));
+    wait_parked(BANK_SLOTS, 3000, "steered bank");
+    arrived = requests_arrived;
+    void'(request(44, 1, 0, queue_pasid(40), page));
+    for (int i = 0; i < 2 * INGRESS_HELD_BEATS; i++) random_request(48 + i % 3, 1, 100, 0, 0, 0);
+    cycles(600);
+    if (requests_arrived - arrived > INGRESS_HELD_BEATS) stop("steered bank: queues steered to bank 3 did not fill it");
+    release_page(queue_pasid(40), page);
+    wait_drain(4000, "steered bank");
+
+    // STEERING CHANGES IN RANDOM TRAFFIC
+    sink_pattern.set(READY_BURSTS, 0, 2, 30, 1, 20);
+    for (int i = 0; i < 800; i++) begin
+      random_request(rng.range(0, 7), random_beats(50), 10, 0, rng.range(0, 2), 5);
+      if (i % 40 == 39) configure(CFG_STEER, rng.range(0, 7), rng.range(0, 3));
+    end
+    wait_drain(40000, "random steering");
+  endtask
+
+  // RUN: STRESS
+  task automatic run_stress();
+    int requests;
+    host_latency_min = 20;
+    host_latency_max = 300;
+    host_fault_percent = 6;
+    host_drop_percent = 2;
+    host_late_percent = 2;
+    host_late_cycles = 900;
+    if (seed % 2) begin
+      sink_pattern.set(READY_BURSTS, 0, 1, 60, 1, 40);
+      host_tx_pattern.set(READY_RANDOM, 60);
+    end else begin
+      sink_pattern.set(READY_RANDOM, 75);
+      host_tx_pattern.set(READY_BURSTS, 0, 1, 30, 1, 20);
+    end
+    power_on();
+    configure(CFG_TIMEOUT, 0, 0, 0, 3);
+    cycles(100);
+    requests = 1000;
+    for (int i = 0; i < requests; i++) begin
+      random_request(rng.range(0, 23), random_beats(seed % 2 ? 40 : 75), 15, 25, rng.chance(70) ? 0 : rng.range(1, 6), 15);
+      if (i % 25 == 0) begin
+        int queue;
+        queue = rng.range(0, 23);
+        queue_invalidation(rng.chance(85), queue_pasid(queue), queue_page[queue] ^ VPAGE_BITS'(rng.range(0, 1)),
+                           rng.chance(80) ? 0 : rng.range(1, 8), 1500 + i * 30);
+      end
+      if (i % 300 == 150) configure(CFG_RETRY, 0, 0, rng.range(0, 4));
+      if (i % 200 == 100) configure(2'd3, rng.range(0, 255), rng.range(0, 3), rng.range(0, 15), rng.range(0, 15));
+      if (i % 500 == 250) configure(CFG_STEER, rng.range(0, 23), rng.range(0, 3));
+    end
+    wait_drain(150000, "stress");
+  endtask
+
+  // RUN: RESETS
+  task automatic reset_traffic(int count);
+    for (int i = 0; i < count; i++) begin
+      random_request(rng.range(0, 15), random_beats(50), 20, 15, rng.range(0, 3), 10);
+    end
+  endtask
+
+  task automatic after_core_reset();
+    ing_queue.push_front(config_message(CFG_TIMEOUT, 0, 0, 0, 1));
+  endtask
+
+  // A completion crosses from clk_pcie to clk_core, and the reset falls
+  // at a swept delay after its transfer.
+  task automatic crossing_sweep(int which, int steps);
+    for (int step = 0; step < steps; step++) begin
+      bit [VPAGE_BITS-1:0] page;
+      bit [PASID_BITS-1:0] pasid;
+      int queue;
+      real completion_ns;
+      queue = step % 16;
+      pasid = queue_pasid(queue);
+      page = fresh_page();
+      hold_page(pasid, page);
+      void'(request(queue, rng.range(1, 4), 0, pasid, page));
+      wait_host_requests(key_of(pasid, page, 0), 1, 3000, "reset sweep");
+      cycles(20);
+      completion_ns = last_completion_ns;
+      release_page(pasid, page);
+      if (step % 2) queue_invalidation(1, pasid, page, 0);
+      while (last_completion_ns == completion_ns) @(posedge clk_pcie);
+      #(0.37 * real'(step % 16));
+      if (which == 0) begin
+        rst_core_n = 1'b0;
+        #(core_period_ns * 16.0);
+        rst_core_n = 1'b1;
+        after_core_reset();
+      end else if (which == 1) begin
+        rst_pcie_n = 1'b0;
+        #16.0;
+        rst_pcie_n = 1'b1;
+      end else begin
+        both_reset(0.0);
+        after_core_reset();
+      end
+      wait_drain(8000, "reset sweep");
+    end
+  endtask
+
+  task automatic pending_invalidation_reset(int which);
+    bit [VPAGE_BITS-1:0] page;
+    page = fresh_page();
+    sink_pattern.set(READY_LOW);
+    void'(request(2, 4, 0, queue_pasid(2), page));
+    void'(request(2, 4, 0, queue_pasid(2), page));
+    wait_host_requests(key_of(queue_pasid(2), page, 0), 1, 3000, "pending invalidation");
+    cycles(100);
+    queue_invalidation(1, queue_pasid(2), page, 0);
+    cycles(100);
+    if (inv_outstanding == 0) stop("pending invalidation: its completion left while a covered beat was held");
+    if (which == 0) begin
+      core_reset();
+      after_core_reset();
+    end else if (which == 1) begin
+      pcie_reset();
+    end else begin
+      both_reset(-3.0);
+      after_core_reset();
+    end
+    queue_invalidation(1, queue_pasid(2), page, 0);
+    sink_pattern.set(READY_RANDOM, 70);
+    wait_drain(8000, "pending invalidation");
+  endtask
+
+  // Protocol model counterexample 1: the all-pages invalidation of a
+  // clk_pcie reset waits behind an invalidation whose clear is held by
+  // egress back-pressure, for longer than a tag lifetime, while a request
+  // still waits on a tag that the reset turned late.
+  task automatic late_tag_behind_held_clear();
+    bit [VPAGE_BITS-1:0] page_a;
+    bit [VPAGE_BITS-1:0] page_c;
+    int sent;
+    configure(CFG_TIMEOUT, 0, 0, 0, 0);
+    cycles(100);
+    host_keep_after_reset = 0;
+    host_latency_min = 10;
+    host_latency_max = 25;
+    sink_pattern.set(READY_LOW);
+
+    page_c = fresh_page();
+    void'(request(1, 2, 0, queue_pasid(1), page_c, 0, 0, 0));
+    wait_host_requests(key_of(queue_pasid(1), page_c, 0), 1, 2000, "late tag: request C");
+    cycles(80);
+    sent = host_inv_sent;
+    queue_invalidation(1, queue_pasid(1), page_c, 0);
+    while (host_inv_sent == sent) @(posedge clk_core);
+    cycles(40);
+
+    page_a = fresh_page();
+    hold_page(queue_pasid(0), page_a);
+    void'(request(0, 1, 0, queue_pasid(0), page_a, 0, 0, 0));
+    wait_host_requests(key_of(queue_pasid(0), page_a, 0), 1, 2000, "late tag: request A");
+    if (inv_outstanding == 0) stop("late tag: the invalidation of page C cleared while its beats were held");
+    pcie_reset();
+    release_page(queue_pasid(0), page_a);
+    cycles(int'(10.0 * 16.0 / core_period_ns));
+    // Their completions queue behind the held invalidation, so any of them may time out.
+    for (int i = 0; i < ENTRIES; i++) void'(request(2 + i % 60, 1, 0, queue_pasid(2 + i % 60), fresh_page()));
+    cycles(400);
+    sink_pattern.set(READY_RANDOM, 70);
+    wait_drain(20000, "late tag behind a held clear");
+
+    configure(CFG_TIMEOUT, 0, 0, 0, 1);
+    host_keep_after_reset = 1;
+    host_latency_min = 20;
+    host_latency_max = 60;
+    cycles(100);
+  endtask
+
+  task automatic run_reset(int which);
+    string name;
+    name = which == 0 ? "clk_core reset" : (which == 1 ? "clk_pcie reset" : "both resets");
+    host_latency_min = 20;
+    host_latency_max = 60;
+    sink_pattern.set(READY_RANDOM, 70);
+    host_tx_pattern.set(READY_RANDOM, 80);
+    host_keep_after_reset = which == 1;
+    power_on();
+    configure(CFG_TIMEOUT, 0, 0, 0, 1);
+    cycles(100);
+
+    // MID-TRAFFIC AT THE MINIMUM LENGTH
+    for (int round = 0; round < 10; round++) begin
+      reset_traffic(60);
+      if (round % 3 == 1) begin
+        int queue;
+        queue = rng.range(0, 15);
+        queue_invalidation(1, queue_pasid(queue), queue_page[queue], 0, pcie_cycle + rng.range(0, 200));
+      end
+      if (which == 1 && round % 2 == 0) begin
+        configure(CFG_RETRY, 0, 0, round % 4 == 0 ? 0 : 3);
+      end
+      cycles(rng.range(50, 300));
+      case (which)
+        0: begin
+          core_reset();
+          after_core_reset();
+        end
+        1: pcie_reset();
+        default: begin
+          both_reset(real'(rng.range(-8, 8)));
+          after_core_reset();
+        end
+      endcase
+      if (rng.chance(50)) cycles(rng.range(0, 200));
+    end
+    wait_drain(60000, $sformatf("%s in traffic", name));
+    configure(CFG_RETRY, 0, 0, 3);
+
+    // A PARKED REQUEST ACROSS THE RESET
+    // The scale is raised while the block is idle, so that the held request
+    // outlives the settling time without timing out.
+    if (which == 1) begin
+      bit [VPAGE_BITS-1:0] page;
+      configure(CFG_TIMEOUT, 0, 0, 0, 6);
+      wait_source(1000);
+      cycles(100);
+      for (int budget = 0; budget < 2; budget++) begin
+        configure(CFG_RETRY, 0, 0, budget);
+        page = fresh_page();
+        hold_page(queue_pasid(5), page);
+        void'(request(5, 2, 0, queue_pasid(5), page, 0, 0, budget == 0 ? 2 : 0));
+        wait_host_requests(key_of(queue_pasid(5), page, 0), 1, 3000, "parked across reset");
+        cycles(int'(SETTLE_NS / core_period_ns) + 100);
+        pcie_reset();
+        release_page(queue_pasid(5), page);
+        wait_drain(12000, "parked across reset");
+      end
+      configure(CFG_RETRY, 0, 0, 3);
+      cycles(int'(4.0 * 1024.0 / core_period_ns) + 100);
+      configure(CFG_TIMEOUT, 0, 0, 0, 1);
+      cycles(100);
+    end
+
+    if (which == 1) late_tag_behind_held_clear();
+
+    // IN EACH CYCLE OF A TRANSFER BETWEEN THE CLOCKS
+    crossing_sweep(which, 16);
+
+    // WITH AN INVALIDATION PENDING
+    pending_invalidation_reset(which);
+    wait_drain(8000, "after resets");
+  endtask
+
+  // DISPATCH
+  initial begin
+    wait (clocks_on);
+    for (int q = 0; q < QUEUES; q++) queue_page[q] = '0;
+    fresh_page_counter = '0;
+    case (test)
+      "workload": run_workload();
+      "latency": run_latency();
+      "drain": run_drain();
+      "invalidate": run_invalidate();
+      "faults": run_faults();
+      "capacity": run_capacity();
+      "steer": run_steer();
+      "stress": run_stress();
+      "reset_core": run_reset(0);
+      "reset_pcie": run_reset(1);
+      "reset_both": run_reset(2);
+      default: stop($sformatf("unknown test %s", test));
+    endcase
+    cycles(50);
+    if (requests_parked != 0 || inv_outstanding != 0) begin
+      bench_fail($sformatf("%0d requests and %0d invalidations left at the end", requests_parked, inv_outstanding));
+      model.report_leftovers();
+    end
+    $display("%s: %0d requests, status counts %0d %0d %0d %0d, %0d translation requests, %0d invalidations",
+             test, requests_arrived, status_count[0], status_count[1], status_count[2], status_count[3],
+             host_requests, host_inv_sent);
+    if (fail_count == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL %0d checks failed", fail_count);
+    $finish;
+  end
+
+endmodule
