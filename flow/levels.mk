@@ -6,7 +6,7 @@ PARTITIONS = tmb_bank tmb_xlat
 # RTL OF EACH LEVEL
 # The package and the wrappers serve every level; the top reads the partitions' port lists only.
 SHARED_RTL = rtl/tmb_pkg.sv rtl/tmb_clock_gate.sv rtl/tmb_payload_ram.sv rtl/tmb_record_ram.sv \
-  rtl/tmb_sync.sv rtl/tmb_reset_sync.sv
+  rtl/tmb_sync.sv rtl/tmb_reset_sync.sv rtl/tmb_reset_mux.sv
 tmb_bank.rtl = $(SHARED_RTL) $(sort $(wildcard rtl/tmb_bank*.sv))
 tmb_xlat.rtl = $(SHARED_RTL) $(sort $(wildcard rtl/tmb_xlat*.sv))
 tmb_top.rtl = $(SHARED_RTL) $(sort $(wildcard rtl/tmb_top*.sv)) rtl/tmb_bank.sv rtl/tmb_xlat.sv

@@ -1,0 +1,9 @@
+// Simulation model of the kit's inverter, for simulators that read no Liberty.
+module INVx1_ASAP7_75t_L (
+  input  wire A,
+  output wire Y
+);
+
+  assign Y = ~A;
+
+endmodule
