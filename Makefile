@@ -128,7 +128,19 @@ check-pins:
 	@echo "south-edge pin table is current"
 
 # CONTINUOUS INTEGRATION
-ci: place check-floorplan
+# Each sign-off run gets a folder of its own, since a run empties the folder it writes.
+SIGNOFF_FUNCTION = lock,design,bench
+
+.PHONY: ci-function ci-early
+ci: place check-floorplan check-pins equiv ci-function ci-early
+ci-function: $(addprefix ci-function-,$(LEVELS))
+ci-early: $(addprefix ci-early-,$(LEVELS))
+
+ci-function-%:
+	signoff run signoff/$*.toml --only $(SIGNOFF_FUNCTION) --out build/signoff/$*.function
+
+ci-early-%: place-%
+	signoff run signoff/$*.toml --early build/$*/place.def --out build/signoff/$*.early
 
 # LATER STAGES
 .PHONY: cts route gds views signoff handoff

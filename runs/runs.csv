@@ -22,3 +22,4 @@ r20,tmb_bank,synth,,,,,,6729,SLOTS 40 on the RTL of r15; 38168 cells and 14620 r
 r21,tmb_bank,synth,,,,,,7422,SLOTS 44 on the RTL of r15; 42873 cells and 15856 registers
 r22,tmb_xlat,place,-154.4,-59.2,11.0,,,7366,six clk_core and two clk_pcie chains from the package; 61.1% start; 47583 placed cells
 r23,tmb_top,place,-328.8,-0.65,12.0,,,13869,twelve clk_core chains of 2219 or 2220; abstracts of r15 and r22; 64231 placed cells
+r24,tmb_bank,place,3.5,0.0,10.6,,,9124,SLOTS 44; 205.2 x 123.12 um; 47491 placed cells; 15856 scan flops; loop +43.9 ps

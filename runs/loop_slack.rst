@@ -1,0 +1,43 @@
+Scheduler loop slack
+====================
+
+The bank's scheduler loop (age-matrix eligibility, oldest-first pick, clearing the winner's column)
+must close in one ``clk_core`` cycle with no timing exception. We record its slack at the slow corner
+(SS, 5% derates, 25 ps setup uncertainty, ideal clocks) before and after each change to its
+structure or size. Placement figures come from ``flow/common/report_place.tcl`` (``wns_loop_ps``,
+the worst path from ``u_master`` registers to ``u_master`` registers); synthesis figures are the
+synthesis tool's own estimate and are marked as such.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - SLOTS
+     - loop slack
+   * - trial synthesis
+     - first bank master, credit term inside eligibility
+     - 64
+     - -59 to -96 ps (synthesis estimate, varied between runs)
+   * - r05
+     - first placement, no setup repair
+     - 64
+     - -325 ps
+   * - r06
+     - setup repair after placement
+     - 64
+     - -191 ps
+   * - r15
+     - credit term applied after the oldest-first pick; reset input register
+     - 48
+     - +53.8 ps
+   * - r24
+     - sizing parameter set for 300,000 placed cells
+     - 44
+     - +43.9 ps
+
+The credit term was moved behind the pick before any placement, so no placed figure shows that
+change alone. The loop gained from the smaller matrix: at 48 and 44 slots the eligibility and
+blocking trees are one level shallower than at 64. The r24 figure is slightly below r15 because
+placement differs between runs; both meet the cycle. Clock-tree and routed figures are not measured
+yet: the loop is recorded again after the clock tree, after routing and after the ECO.
