@@ -72,9 +72,12 @@ their plusarg.
        reset reissued tags still outstanding at the host.
      - high
      - Each reset crosses into the other domain and empties both sides of
-       both FIFOs, with ``ready`` low until the handshake ends. No entry is
-       allocated after a core reset while an old tag is outstanding. A
-       completion timeout ends a lost translation.
+       both FIFOs, with ``ready`` low until the handshake ends. The tags in
+       use are handed across the handshake as a mask, and after a core reset
+       only their entries stay reserved (stale) until each tag's late
+       completion or release. This replaces the first fix, which held every
+       allocation until no old tag was outstanding. A completion timeout ends
+       a lost translation.
      - ``+test=reset_core``, ``+test=reset_pcie`` and ``+test=reset_both``
        (at the minimum length, mid-traffic, in each cycle of a transfer,
        from a random state, with an access in the first cycle after), with
@@ -105,8 +108,9 @@ their plusarg.
        requests from one bank reached 0.667 beat per cycle, and the top is
        frozen at the ECO.
      - medium
-     - The buffer is the credit loop plus three beats, eight, derived cycle
-       by cycle for both revisions.
+     - The buffer is the credit loop plus three beats, derived cycle by cycle
+       for both revisions. The RTL's loop is six cycles (the pick is
+       registered before the macro address), so the buffer is nine beats.
      - ``+test=drain`` with four-beat requests in both revisions
    * - R10
      - 1,200 crossing signals in a 40 um strip took 82% of the M4 and M6
@@ -129,7 +133,8 @@ their plusarg.
        tag after it had been reused and delivered another request's page.
      - high
      - A tag stays reserved (its entry stale) until its completion arrives
-       or its lifetime passes. After a pcie reset every tag starts expired.
+       or its lifetime passes. After a pcie reset the tags of the entries
+       the core holds start expired.
      - ``+test=faults`` (timeout with a late completion),
        ``+test=reset_pcie``
    * - S3
@@ -145,18 +150,23 @@ their plusarg.
        never expired.
      - high
      - The ``clk_pcie`` timers of every tag keep running through a core
-       reset and release old tags after their lifetime.
+       reset and release old tags, and only their entries wait, so a lost
+       completion holds one entry and stops nothing else.
      - ``+test=reset_core`` with a dropped completion
    * - S5
      - ECO revision: younger one-beat requests took every credit that came
        back, so an older four-beat request of the same bank could wait
        without limit.
      - high
-     - A younger request never starts while an older eligible request of
-       the bank waits for credits. This keeps one beat per cycle with eight
-       beats. Four credits for every start would also end the starvation,
-       but it leaves no margin in the loop (see the specification, ECO
-       revision).
+     - The credit term is applied after the oldest-first pick, so a younger
+       request never starts while an older eligible request of the bank
+       waits for credits. With a loop of six cycles and nine beats a pick
+       sees 9 - 5 = 4 free credits, which keeps one beat per cycle. Four
+       credits for every start would also end the starvation and, at six
+       cycles, keep one-beat drains at one per cycle with no credit to
+       spare. One more cycle of loop would bring them to 0.857, where the
+       chosen rule, which needs one credit for a one-beat request, keeps
+       one per cycle (see the specification, ECO revision).
      - ECO bench case (planned, ``+test=drain +eco``): one four-beat
        request behind one-beat requests of other queues, under ``egr_``
        back-pressure

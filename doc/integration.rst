@@ -88,12 +88,15 @@ Clocks and resets
      - 0 in function
 
 Both clocks must run while either reset is asserted, because every register
-resets synchronously. After a reset the block holds ``ing_ready``,
-``ats_rx_ready``, ``egr_valid`` and ``ats_tx_valid`` low until both sides of
-the ATS crossing have finished their handshake. The timeout scale should be
-written once after reset, and the host must answer every translation request
-within seven tick lengths of that scale (459 us at the reset value, see the
-interface, Completion timeout).
+resets synchronously. The stream ports stop moving from the ninth
+``clk_core`` edge after ``rst_core_n`` is asserted, and the ATS ports from the
+ninth ``clk_pcie`` edge after ``rst_pcie_n``, and the block holds
+``ing_ready``, ``ats_rx_ready``, ``egr_valid`` and ``ats_tx_valid`` low until
+both sides of the ATS crossing have finished their handshake. The timeout
+scale should be written once after reset, since a new value takes effect only
+while no translation is outstanding. The host must answer every translation
+request within seven tick lengths of that scale (459 us at the reset value,
+see the interface, Completion timeout).
 
 Port budgets
 ------------
@@ -172,13 +175,14 @@ workload run.
 Scan
 ----
 
-The block has full scan with 55 chains on ``scan_in[54:0]`` and
-``scan_out[54:0]``, with ``scan_en`` as shift enable (it also opens every
-clock gate) and ``scan_mode`` as test mode (it passes the pin resets past the
-reset synchronizers). A chain holds flops of one clock domain only and at
-most 2,500 of them, and shifts at 100 MHz. Bits 0 to 39 are the banks' chains,
-40 to 43 the translation partition's and 44 to 54 the top's, as the
-interface lists them (Scan ports).
+The block has full scan with 61 chains on ``scan_in[60:0]`` and
+``scan_out[60:0]``, with ``scan_en`` as shift enable (it also opens every
+clock gate) and ``scan_mode`` as test mode (it passes the pin resets past
+every reset flop). A chain holds flops of one clock domain only and at most
+2,500 of them, and shifts at 100 MHz. Bits 0 to 39 are the banks' chains (ten
+each), 40 to 45 the translation partition's ``clk_core`` chains, 46 and 47
+its ``clk_pcie`` chains, 48 to 59 the top's ``clk_core`` chains and 60 the
+top's ``clk_pcie`` chain, as the interface lists them (Scan ports).
 
 Not yet signed off
 ------------------

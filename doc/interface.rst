@@ -36,8 +36,8 @@ Clocks and resets
      - Active low, asserted asynchronously, released synchronously inside.
 
 Each reset is synchronized at the top by two flops of its own clock and
-reaches every partition through the same number of flops. Inside, registers
-reset synchronously. The minimum reset lengths and the effect of each reset
+reaches every level through two more flops, so all levels leave reset in the
+same cycle. Inside, registers reset synchronously. The minimum reset lengths and the effect of each reset
 are given under `Resets`_.
 
 Ingress stream
@@ -57,8 +57,8 @@ Ingress stream
    * - ``ing_ready``
      - out
      - 1
-     - The block takes the beat in this cycle. Driven from a flop; low
-       while ``clk_core`` logic is in reset.
+     - The block takes the beat in this cycle. Driven from a flop, see
+       `Ingress hold`_ and `Resets`_.
    * - ``ing_data``
      - in
      - 512
@@ -105,6 +105,16 @@ once offered. Other inputs are outside this specification.
    * - va
      - ``[40 +: 64]``
      - virtual buffer address; the page is ``va[63:12]``
+
+Ingress hold
+~~~~~~~~~~~~
+
+``ing_ready`` comes from a flop behind a two-entry input stage. When a beat
+cannot go on, because its bank holds ``in_ready`` low or because a steering
+change holds ingress, the block still takes at most two more beats, which
+wait in the input stage, and ``ing_ready`` is low from the cycle after the
+second. A steering message counts as the beat that cannot go on, so at most
+two beats after it are taken before ingress waits.
 
 A configuration message is one beat with kind 1 and ``ing_last`` high. Its
 fields sit in ``ing_data``. It leaves nothing on egress, and it takes effect
@@ -154,8 +164,10 @@ All registers are written only by configuration messages.
      - 12
      - sets the completion timeout and the tag lifetime
 
-A write of the timeout scale is used by ``clk_pcie`` logic only once no
-translation is outstanding; it is meant to be written once after reset.
+A new timeout scale takes effect only while no translation is outstanding
+and no tag waits for its release. Written while translations are
+outstanding, it takes effect once they have all completed or been released.
+It is meant to be written once after reset.
 
 Egress stream
 -------------
@@ -382,8 +394,22 @@ lengths after the timeout. A completion that arrives within three tick
 lengths is always used, and one that arrives after four is always dropped.
 The host must answer a translation request within seven tick lengths, the
 earliest release, or its answer may be taken for a later request with the
-same tag. After a ``clk_pcie`` reset every tag counts as expired and is
-reused no earlier than four tick lengths after the reset ends.
+same tag.
+
+A reset changes which tags stay reserved:
+
+- After a ``clk_pcie`` reset alone, the tags of the translations that were
+  outstanding or timed out stay reserved, and each is released four tick
+  lengths after the reset ends or when its late completion arrives. The
+  other tags can be used at once.
+- After a ``clk_core`` reset alone, the tags that were in use stay reserved,
+  and each is released three to four tick lengths after the reset ends or
+  when its late completion arrives. Translations start again at once on the
+  other tags. A late completion that arrives after the release, within the
+  host's seven tick lengths, is not covered by this rule (see the design
+  specification, Open items).
+- After both resets together no tag is reserved, and the host must return no
+  completion for a request sent before them.
 
 Resets
 ------
@@ -397,24 +423,33 @@ Resets
    * - ``rst_core_n`` alone
      - 16 ``clk_core`` cycles
      - every request and translation entry is lost. The ``clk_pcie`` side
-       drops completions of tags sent before the reset, answers
-       invalidations itself until the core is back, and releases the old
-       tags after their lifetime. No new translation starts until no old tag
-       is outstanding.
+       answers invalidations itself until the core is back, and holds
+       completions until then. Completions of tags sent before the reset
+       are dropped. Only the tags that were in use stay reserved (see
+       `Completion timeout`_).
    * - ``rst_pcie_n`` alone
      - 16 ``clk_pcie`` cycles
      - every outstanding translation and invalidation is lost. Parked
        requests that were waiting or translated look up again, or leave with
        status 2 at the retry budget. No completion of an invalidation that
-       arrived before the reset is sent. Tags are reused only after their
-       lifetime from the reset.
+       arrived before the reset is sent. The tags of translations that were
+       outstanding stay reserved (see `Completion timeout`_).
    * - both
      - the longer of the two
      - the block starts empty
 
 No port accepts a transfer while the logic behind it is in reset or has not
-finished the handshake between the two sides: ``ing_ready`` and
-``ats_rx_ready`` are low, and ``egr_valid`` and ``ats_tx_valid`` are low.
+finished the handshake between the two sides. ``ing_ready`` and
+``egr_valid`` are low from the ninth ``clk_core`` edge after ``rst_core_n``
+is asserted, and ``ats_rx_ready`` and ``ats_tx_valid`` from the ninth
+``clk_pcie`` edge after ``rst_pcie_n`` is asserted, until the handshake has
+ended. At earlier edges a transfer may still take place. In the RTL the
+port flops are reset at the fifth edge (two synchronizer flops, two
+distribution flops, then the port's own flop), so three edges are spare for
+a longer reset tree. During a ``clk_core`` reset alone the ATS ports stay
+open, so that invalidations are answered. They close for the cycles of the
+handshake, and ``ats_rx_ready`` also falls once two held completions wait
+for the core.
 
 Partition ports
 ---------------
@@ -422,6 +457,16 @@ Partition ports
 The partitions' ports connect only inside the top. Every output of a
 partition is driven from a flop, and every input is taken into a flop before
 it reaches logic, so each crossing between levels has a whole cycle of wire.
+Two inputs of the bank are the exceptions, and the top drives both from a
+flop:
+
+- ``lk_ready`` goes straight into the bank's lookup register, as the ready of
+  a valid/ready transfer.
+- ``out_credit`` goes straight into the next-state logic of the bank's
+  credit counter, which keeps the credit loop at six cycles.
+
+Each partition also registers its reset input once, in a flop for each
+clock, and the top counts that flop in its reset distribution.
 
 .. list-table:: Bank ``tmb_bank`` (clock ``clk_core``)
    :header-rows: 1
@@ -438,7 +483,8 @@ it reaches logic, so each crossing between levels has a whole cycle of wire.
        first beat of a request. A beat is sent only against a credit.
    * - ``out_credit``
      - one-cycle pulse from the top for each beat that has left the top's
-       buffer for this bank. The bank holds eight credits after reset.
+       buffer for this bank. The bank holds nine credits after reset
+       (``BUFFER_BEATS``).
    * - ``cfg_budget``
      - retry budget, a level from the top's register.
    * - ``qry_queue``, ``qry_busy``
@@ -467,8 +513,9 @@ it reaches logic, so each crossing between levels has a whole cycle of wire.
      - Rule
    * - ``lk_*`` (four banks, bank ``b`` in slice ``b``)
      - one lookup taken per cycle over the four banks, in round-robin order.
-       ``lk_ready`` is low while no entry is free, in reset and until the
-       reset handshake has ended.
+       ``lk_ready`` is a flop, high for one bank at a time, and only while
+       more entries are free than lookups already taken. It is low in reset
+       and while either side's reset handshake is open.
    * - ``xm_valid[b]`` and the ``xm_`` fields
      - a join raises only its bank's bit; completions and invalidations
        raise all four. Messages leave in the order of the partition's
@@ -486,10 +533,39 @@ it reaches logic, so each crossing between levels has a whole cycle of wire.
 
 Credit timing. While ``egr_`` is free, the top raises ``out_credit`` two
 cycles after the beat's cycle on ``out_`` (the beat leaves the buffer in the
-next cycle, and the pulse follows from a flop). A bank that waits only for a
-credit puts the beat on ``out_`` three cycles after the ``out_credit`` pulse
-that allows it. A credit is then taken again five cycles after it was taken,
-and the eight-beat buffer keeps one beat per cycle in both revisions.
+next cycle, and the pulse follows from a flop). The bank adds the pulse to
+its credit counter at the end of the pulse's cycle, so the credit can be
+taken in the next cycle, and a bank that waits only for a credit puts the
+beat on ``out_`` four cycles after the ``out_credit`` pulse that allows it.
+A credit is taken again six cycles after it was taken.
+
+The credit term is applied after the oldest-first choice. The oldest slot
+that is translated or aborted and at the head of its queue is chosen, and it
+starts only if the bank holds its credits, so a younger request never starts
+ahead of an older one that waits for credits. In the base revision a start
+needs one credit. In the ECO revision it needs as many as the request has
+beats. Each later beat takes one credit one cycle before its read. For
+back-to-back four-beat requests from one bank in the ECO revision, with the
+egress free:
+
+===== ============= ===================== ==============================
+Cycle credits held  bank takes one credit a credit is back, taken in
+===== ============= ===================== ==============================
+0     9             start A
+1     8             A beat 1
+2     7             A beat 2
+3     6             A beat 3
+4     5             start B
+5     4             B beat 1
+6     4             B beat 2              cycle 0 (pulse in cycle 5)
+7     4             B beat 3              cycle 1
+8     4             start C               cycle 2
+9     4             C beat 1              cycle 3
+===== ============= ===================== ==============================
+
+A credit counts as held from the cycle after its pulse. Every start after
+the second sees 9 - 5 = 4 credits, so the nine-beat buffer keeps one beat
+per cycle in both revisions.
 
 The pcie reset is sent to the banks as an invalidation with ``xm_all`` set,
 which waits for ``inv_clear`` like any other and sends no completion.
