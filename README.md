@@ -1,0 +1,70 @@
+# Reinosa-TMB
+
+Reinosa-TMB is the ATS translation miss buffer of a 400G SmartNIC transmit
+path. Transmit requests whose buffer address missed the address translation
+cache park here, in four slot banks of 44 slots each, while a translation
+partition fetches their page over PCIe ATS. They then leave on a 512-bit
+egress stream to the DMA engine, in queue order, with the physical address
+in place of the virtual one. The design is built on ASAP7 at 1.175 GHz as
+three hardened levels: `tmb_bank` (used four times), `tmb_xlat` and
+`tmb_top`.
+
+![Placed top: four banks, the translation partition in the east column and the stream strip along the south edge](doc/images/tmb_top_place.png)
+
+## State
+
+Nothing is signed off. Every level is synthesized and placed at full size
+from committed files; no level has a clock tree, routing or GDS yet, so no
+whole sign-off run has been made. The table gives the requirements' targets
+against what has been measured, with the run that measured it (run ids are
+rows of `runs/runs.csv`; bench figures are from the sign-off command's bench
+check on the RTL).
+
+| target | required | measured | run |
+|---|---|---|---|
+| clk_core, bank | 0.851 ns at SS with OCV | +3.5 ps placed, ideal clocks; scheduler loop +43.9 ps | r24 |
+| clk_core, translation partition | 0.851 ns | -154.4 ps placed (reset input path, before the reset bypass fix) | r22 |
+| clk_pcie, translation partition | 1.0 ns | -117.4 ps placed | r22 |
+| clk_core, top | 0.851 ns | -328.8 ps placed (into the partition's reset pins; own paths +43 ps) | r23 |
+| egress throughput | 601 Gb/s | 600.32 Gb/s on one-beat random traffic, 601.50 on mixed (open) | bench, +test=workload |
+| completion to first egress beat | 16 clk_core cycles | 15 | bench, +test=latency |
+| SLVT share | at most 28% of cells | 0% (LVT only) | r22, r23, r24 |
+| starting utilization | 62% bank, 60% xlat | 62.2%, 61.1% | r24, r22 |
+| top channels | at most 12 um | 10.8 um as floorplanned (no own check yet) | r23 |
+| scan chains | one domain, at most 2,500 flops | 61 chains, at most 2,220 flops | r22, r23, r24 |
+| static IR drop | 2.0% top, 0.5% per partition | not measured | |
+
+The figures were measured on commit cd9163c and the runs it names. Open items stand in `signoff/pending`, each with its reason; the
+main ones are the egress rate (about one lost cycle in 1,000 under random
+one-beat steering), the timing of the translation partition and the top at
+placement, everything from the clock tree on, and a reference model that is
+transaction-level rather than cycle-exact. The ECO revision is not built.
+
+## Documents
+
+- `doc/spec.rst`: the specification, with floorplan and clocking.
+- `doc/interface.rst`: ports, registers, message formats and outcomes.
+- `doc/design_review.rst`: the review of the plan and what answers each case.
+- `doc/constraints.rst`: the constraints by mode and the partition budgets.
+- `doc/integration.rst`: notes for chip integration.
+- `model/findings.rst`: what the protocol models check and found.
+- `runs/`: the table of runs and a record of each run that decided something,
+  with the scheduler loop's slack record in `runs/loop_slack.rst`.
+
+## Tools
+
+The project needs the machine's `signoff` command, which is its sign-off;
+only SIGNOFF PASS is signed off. Synthesis, place and route, simulation and
+equivalence run on the tools named in `tools/README.rst`, which also gives
+their versions and which tool runs each step. OpenROAD-flow-scripts and the
+ASAP7 kit come from the machine's installation; rumur (Debian package) runs
+the protocol models with `make model`, outside CI.
+
+## Test
+
+    make ci
+
+This is what continuous integration runs (`.ci/run`): placement of every
+level, the floorplan, scan and pin checks, equivalence of each placed
+netlist with the RTL, and the sign-off command's lock, design, bench and
+early constraint checks at every level.
