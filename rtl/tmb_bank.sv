@@ -76,7 +76,7 @@ module tmb_bank
   logic [VA_BITS-1:0]                alloc_va;
   logic [SLOTS-1:0]                  alloc_same;
   logic [SLOTS-1:0]                  fill_done;
-  logic                              wq_empty;
+  logic                              wq_clear;
 
   logic [SLOTS-1:0]                  slot_free;
   logic [SLOTS-1:0]                  slot_pending;
@@ -119,7 +119,12 @@ module tmb_bank
     reset_q <= rst_core_n;
   end
 
-  assign reset_n = scan_mode ? rst_core_n : reset_q;
+  tmb_reset_mux u_reset_mux (
+    .scan_mode   (scan_mode),
+    .rst_pin_n   (rst_core_n),
+    .rst_local_n (reset_q),
+    .rst_n       (reset_n)
+  );
 
   // INGRESS
   tmb_bank_ingress #(
@@ -147,7 +152,7 @@ module tmb_bank
     .write_address (write_address),
     .write_data    (write_data),
     .fill_done     (fill_done),
-    .wq_empty      (wq_empty)
+    .wq_clear      (wq_clear)
   );
 
   // SLOT TABLE
@@ -246,7 +251,7 @@ module tmb_bank
     .pick            (pick),
     .pick_any        (pick_any),
     .credit_avail    (credit_avail),
-    .wq_empty        (wq_empty),
+    .wq_clear        (wq_clear),
     .start_ok        (start_ok),
     .beat_credit     (beat_credit),
     .slot_status     (slot_status),

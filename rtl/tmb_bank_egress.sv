@@ -12,7 +12,7 @@ module tmb_bank_egress
   input  logic [SLOTS-1:0]                 pick,
   input  logic                             pick_any,
   input  logic                             credit_avail,
-  input  logic                             wq_empty,
+  input  logic                             wq_clear,
   output logic                             start_ok,
   output logic                             beat_credit,
 
@@ -94,7 +94,7 @@ module tmb_bank_egress
   assign remain = picked_beats | sequence_remain;
   assign more = (remain != 2'd0);
   assign beat_credit = more & credit_avail;
-  assign start_ok = ~more & wq_empty;
+  assign start_ok = ~more & wq_clear;
   assign last_read = read_en & ~more;
   assign read_address = {read_slot, read_beat};
   assign record_read = picked_any;

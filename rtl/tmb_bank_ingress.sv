@@ -33,7 +33,7 @@ module tmb_bank_ingress
   output logic [7:0]                 write_address,
   output logic [BEAT_BITS-1:0]       write_data,
   output logic [SLOTS-1:0]           fill_done,
-  output logic                       wq_empty
+  output logic                       wq_clear        // empty, or its one beat is written now
 );
 
   localparam int WQ_BITS = $clog2(WQ_DEPTH);
@@ -165,7 +165,9 @@ module tmb_bank_ingress
 
   assign push = beat_valid;
   assign pop = (count != '0) & ~port_busy;
-  assign wq_empty = (count == '0);
+  // A start reads in the next cycle, so the queue only has to empty in this one. A beat that
+  // arrives meanwhile waits one read, and the next start then waits for its write.
+  assign wq_clear = (count == '0) | ((count == COUNT_BITS'(1)) & ~port_busy);
 
   for (genvar k = 0; k < WQ_DEPTH; k++) begin : g_entry
     logic                 entry_clk;

@@ -127,9 +127,22 @@ module tmb_bank_slots
     end
   end
 
+  // KEY COMPARE OPERANDS
+  // The invalidation comparators also look for waiting slots with a new request's key. An
+  // invalidation takes them, so a request allocated in that cycle looks up as usual.
+  logic [PASID_BITS-1:0] compare_pasid;
+  logic [VPAGE_BITS-1:0] compare_page;
+  logic [VPAGE_BITS-1:0] compare_mask;
+
+  assign compare_pasid = invalidate_valid ? message_pasid : alloc_pasid;
+  assign compare_page = invalidate_valid ? message_page : alloc_page;
+  assign compare_mask = invalidate_valid ? span_mask : '1;
+
   // PER-SLOT STATE AND FIELDS
   logic [SLOTS-1:0] slot_sending;
   logic [SLOTS-1:0] slot_busy_queue;
+  logic [SLOTS-1:0] share;                     // waiting with the new request's key
+  logic [SLOTS-1:0][ENTRY_BITS-1:0] slot_entry;
 
   for (genvar i = 0; i < SLOTS; i++) begin : g_slot
     logic [2:0]              state;
@@ -150,17 +163,23 @@ module tmb_bank_slots
     logic                    granted;
     logic                    covered;
     logic                    retries_spent;
+    logic                    pasid_equal;
+    logic                    page_equal;
+    logic                    shared;               // joins the entry of a waiting slot
+    logic                    share_lost;
 
     // Message matches
     assign joined = join_valid & (message_slot == SLOT_BITS'(i)) & (state == SENT);
     assign completed = complete_valid & (state == WAITING) & (entry == message_entry);
     assign granted = complete_ok & ((access & ~message_grant) == '0);
+    assign pasid_equal = (pasid == compare_pasid);
+    assign page_equal = (((page ^ compare_page) & compare_mask) == '0);
     assign covered = invalidate_valid
                    & ((state == WAITING) | (state == TRANSLATED))
-                   & (message_all
-                      | ((message_any_pasid | (pasid == message_pasid))
-                         & (((page ^ message_page) & span_mask) == '0)));
+                   & (message_all | ((message_any_pasid | pasid_equal) & page_equal));
     assign retries_spent = (retry >= budget);
+    assign share[i] = ~invalidate_valid & (state == WAITING) & pasid_equal & page_equal & (access == alloc_access);
+    assign share_lost = invalidate_valid | (complete_valid & (entry == message_entry));
 
     // State
     // The pick is applied last: a slot picked while an invalidation covers it leaves with its old address.
@@ -171,7 +190,7 @@ module tmb_bank_slots
       end else if (alloc_slot[i]) begin
         state_next = FILLING;
       end else if (fill_done[i]) begin
-        state_next = PENDING;
+        state_next = (shared & ~share_lost) ? WAITING : PENDING;
       end else if (lookup_take[i]) begin
         state_next = SENT;
       end else if (joined) begin
@@ -224,8 +243,21 @@ module tmb_bank_slots
 
     // Entry, retry count and status
     always_ff @(posedge clk_core) begin
-      if (joined) begin
+      if (alloc_slot[i]) begin
+        entry <= share_entry;
+      end else if (joined) begin
         entry <= message_entry;
+      end
+    end
+
+    // A request that shares a waiting slot's entry while it fills skips the lookup. Any
+    // message that could end that entry or cover the key before the last beat sends it to
+    // lookup after all.
+    always_ff @(posedge clk_core) begin
+      if (alloc_slot[i]) begin
+        shared <= share_keep;
+      end else if (share_lost) begin
+        shared <= 1'b0;
       end
     end
 
@@ -257,7 +289,25 @@ module tmb_bank_slots
     assign slot_status[i] = status;
     assign slot_send_beats[i] = (status == STATUS_OK) ? beats : 2'd0;
     assign slot_ppage[i] = ppage;
+    assign slot_entry[i] = entry;
   end
+
+  // SHARED ENTRY
+  // Waiting slots of one key all wait on the same entry, since the partition keeps at most one
+  // pending entry per key and its messages reach the bank in order.
+  logic [ENTRY_BITS-1:0] share_entry;
+  logic                  share_keep;
+
+  always_comb begin
+    share_entry = '0;
+    for (int i = 0; i < SLOTS; i++) begin
+      if (share[i]) begin
+        share_entry = share_entry | slot_entry[i];
+      end
+    end
+  end
+
+  assign share_keep = (|share) & ~(complete_valid & (share_entry == message_entry));
 
   // QUEUE QUERY
   always_ff @(posedge clk_core) begin

@@ -16,6 +16,11 @@ module tmb_reset_sync (
   end
 
   // Test mode hands the reset to the pin so that capture can control it.
-  assign rst_sync_n = scan_mode ? rst_pin_n : stage2;
+  tmb_reset_mux u_bypass (
+    .scan_mode   (scan_mode),
+    .rst_pin_n   (rst_pin_n),
+    .rst_local_n (stage2),
+    .rst_n       (rst_sync_n)
+  );
 
 endmodule

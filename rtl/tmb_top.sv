@@ -166,13 +166,58 @@ module tmb_top
     xlat_pcie_reset_q <= pcie_reset_sync_n;
   end
 
-  assign bank_reset_n = scan_mode ? {BANKS{rst_core_n}} : bank_reset_q;
-  assign xlat_core_reset_n = scan_mode ? rst_core_n : xlat_core_reset_q;
-  assign xlat_pcie_reset_n = scan_mode ? rst_pcie_n : xlat_pcie_reset_q;
-  assign ingress_reset_n = scan_mode ? rst_core_n : ingress_reset_q;
-  assign buffer_reset_n = scan_mode ? {BANKS{rst_core_n}} : buffer_reset_q;
-  assign east_reset_n = scan_mode ? rst_core_n : east_reset_q;
-  assign egress_reset_n = scan_mode ? rst_core_n : egress_reset_q;
+  for (genvar b = 0; b < BANKS; b++) begin : g_bank_reset
+    tmb_reset_mux u_mux (
+      .scan_mode   (scan_mode),
+      .rst_pin_n   (rst_core_n),
+      .rst_local_n (bank_reset_q[b]),
+      .rst_n       (bank_reset_n[b])
+    );
+  end
+
+  for (genvar b = 0; b < BANKS; b++) begin : g_buffer_reset
+    tmb_reset_mux u_mux (
+      .scan_mode   (scan_mode),
+      .rst_pin_n   (rst_core_n),
+      .rst_local_n (buffer_reset_q[b]),
+      .rst_n       (buffer_reset_n[b])
+    );
+  end
+
+  tmb_reset_mux u_xlat_core_reset_mux (
+    .scan_mode   (scan_mode),
+    .rst_pin_n   (rst_core_n),
+    .rst_local_n (xlat_core_reset_q),
+    .rst_n       (xlat_core_reset_n)
+  );
+
+  tmb_reset_mux u_xlat_pcie_reset_mux (
+    .scan_mode   (scan_mode),
+    .rst_pin_n   (rst_pcie_n),
+    .rst_local_n (xlat_pcie_reset_q),
+    .rst_n       (xlat_pcie_reset_n)
+  );
+
+  tmb_reset_mux u_ingress_reset_mux (
+    .scan_mode   (scan_mode),
+    .rst_pin_n   (rst_core_n),
+    .rst_local_n (ingress_reset_q),
+    .rst_n       (ingress_reset_n)
+  );
+
+  tmb_reset_mux u_east_reset_mux (
+    .scan_mode   (scan_mode),
+    .rst_pin_n   (rst_core_n),
+    .rst_local_n (east_reset_q),
+    .rst_n       (east_reset_n)
+  );
+
+  tmb_reset_mux u_egress_reset_mux (
+    .scan_mode   (scan_mode),
+    .rst_pin_n   (rst_core_n),
+    .rst_local_n (egress_reset_q),
+    .rst_n       (egress_reset_n)
+  );
 
   // INGRESS AND STEERING
   tmb_top_ingress #(

@@ -129,8 +129,19 @@ module tmb_xlat
     pcie_reset_q <= rst_pcie_n;
   end
 
-  assign core_reset_n = scan_mode ? rst_core_n : core_reset_q;
-  assign pcie_reset_n = scan_mode ? rst_pcie_n : pcie_reset_q;
+  tmb_reset_mux u_core_reset_mux (
+    .scan_mode   (scan_mode),
+    .rst_pin_n   (rst_core_n),
+    .rst_local_n (core_reset_q),
+    .rst_n       (core_reset_n)
+  );
+
+  tmb_reset_mux u_pcie_reset_mux (
+    .scan_mode   (scan_mode),
+    .rst_pin_n   (rst_pcie_n),
+    .rst_local_n (pcie_reset_q),
+    .rst_n       (pcie_reset_n)
+  );
 
   // RESET HANDSHAKE
   tmb_xlat_link u_link (
