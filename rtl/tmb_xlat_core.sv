@@ -98,6 +98,7 @@ module tmb_xlat_core
   key_t                      in_key [BANKS];
   logic [SLOT_BITS-1:0]      in_slot [BANKS];
   logic [BANKS-1:0]          in_taken;
+  logic [BANKS-1:0]          lk_valid_q;
   logic [BANK_BITS-1:0]      round_last;
   logic [BANKS-1:0]          ready_pick;
   logic                      ready_allowed;
@@ -215,15 +216,17 @@ module tmb_xlat_core
   end
 
   // ROUND ROBIN
-  // Ready goes to the next bank after the last one served that shows a
-  // lookup. With no other bank waiting it stays on the bank just served,
-  // so one busy bank can send a lookup every cycle, and with no lookup at
-  // all it visits the banks in turn.
+  // lk_valid arrives late in the cycle, so ready is chosen from the valid
+  // seen a cycle earlier. A bank that showed a lookup and was not served
+  // then still holds it now. Ready goes to the next such bank after the last
+  // one served, stays where it is while no other bank waits (so one busy
+  // bank can send a lookup every cycle), and visits the banks in turn while
+  // it is nowhere.
   always_comb begin
     logic [BANKS-1:0]     waiting;
     logic [BANK_BITS-1:0] bank;
     logic                 found;
-    waiting = lk_valid & ~taken;
+    waiting = lk_valid_q & ~in_taken & ~lk_ready;
     ready_pick = '0;
     found = 1'b0;
     for (int step = 1; step <= BANKS; step++) begin
@@ -233,26 +236,25 @@ module tmb_xlat_core
         found = 1'b1;
       end
     end
-    if (!found && |taken) begin
-      ready_pick = taken;
-    end else if (!found && lk_ready == '0) begin
+    if (!found && lk_ready == '0) begin
       ready_pick[round_last + BANK_BITS'(1)] = 1'b1;
     end else if (!found) begin
-      ready_pick = {lk_ready[BANKS-2:0], lk_ready[BANKS-1]};
+      ready_pick = lk_ready;
     end
   end
 
   // A lookup is taken only when every lookup in flight, and this one, is
   // sure of a free entry, a place in the request FIFO and room in the xm
-  // queue. Decisions never stall, so these checks are made at ready.
+  // queue. Decisions never stall, so these checks are made at ready, and a
+  // ready bank counts as taken whether or not it shows a lookup.
   // Lookups also wait while the pcie reset's invalidation waits, because
   // completions are not taken then and a new translation could time out.
   assign lookups_ahead = 4'(decide_history[1]) + 4'(decide_history[0]) + 4'(decide_valid)
-                       + 4'(compare_valid) + 4'(|taken) + 4'd1;
+                       + 4'(compare_valid) + 4'(|lk_ready) + 4'd1;
 
   assign ready_allowed = !hold && !pcie_reset && !done_pending && !inv_all_pending
                       && free_count >= COUNT_BITS'(lookups_ahead)
-                      && 5'(tx_level) + 5'(decide_valid) + 5'(compare_valid) + 5'(|taken) + 5'd1 <= 5'(TX_DEPTH)
+                      && 5'(tx_level) + 5'(decide_valid) + 5'(compare_valid) + 5'(|lk_ready) + 5'd1 <= 5'(TX_DEPTH)
                       && queue_count <= (XM_QUEUE_BITS + 1)'(1);
 
   always_ff @(posedge clk_core) begin
@@ -260,9 +262,11 @@ module tmb_xlat_core
       lk_ready <= '0;
       round_last <= '0;
       in_taken <= '0;
+      lk_valid_q <= '0;
     end else begin
       lk_ready <= ready_allowed ? ready_pick : '0;
       in_taken <= taken;
+      lk_valid_q <= lk_valid;
       for (int b = 0; b < BANKS; b++) begin
         if (taken[b]) begin
           round_last <= BANK_BITS'(b);
