@@ -10,7 +10,8 @@
     "rtl/tmb_bank_slots.sv",
     "rtl/tmb_payload_ram.sv",
     "rtl/tmb_record_ram.sv",
-    "rtl/tmb_clock_gate.sv"
+    "rtl/tmb_clock_gate.sv",
+    "rtl/tmb_reset_mux.sv"
   ],
   "inc": [],
   "clocks": [
@@ -29,7 +30,6 @@
     "top": "tmb_tb",
     "files": [
       "rtl/tmb_reset_sync.sv",
-      "rtl/tmb_reset_mux.sv",
       "rtl/tmb_sync.sv",
       "rtl/tmb_top.sv",
       "rtl/tmb_top_buffer.sv",

@@ -9,7 +9,8 @@
     "rtl/tmb_xlat_pcie.sv",
     "rtl/tmb_xlat_tags.sv",
     "rtl/tmb_sync.sv",
-    "rtl/tmb_clock_gate.sv"
+    "rtl/tmb_clock_gate.sv",
+    "rtl/tmb_reset_mux.sv"
   ],
   "inc": [],
   "clocks": [
@@ -48,7 +49,6 @@
       "rtl/tmb_payload_ram.sv",
       "rtl/tmb_record_ram.sv",
       "rtl/tmb_reset_sync.sv",
-      "rtl/tmb_reset_mux.sv",
       "rtl/tmb_top.sv",
       "rtl/tmb_top_buffer.sv",
       "rtl/tmb_top_final_merge.sv",
