@@ -4,7 +4,7 @@
 # grids of the top. The outline is derived in runs/outline.rst.
 
 # PARTITIONS
-export BANK_WIDTH = 196.56
+export BANK_WIDTH = 205.2
 export BANK_HEIGHT = 123.12
 export XLAT_WIDTH = 47.52
 export PARTITION_CORE_MARGIN = 1.08

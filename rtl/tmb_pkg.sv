@@ -3,7 +3,7 @@ package tmb_pkg;
 
   // SIZES
   localparam int BANKS = 4;
-  localparam int BANK_SLOTS = 44;          // slots per bank, 32 to 64
+  localparam int BANK_SLOTS = 46;          // slots per bank, 32 to 64
   localparam int ENTRIES = 64;             // outstanding translations
   localparam int QUEUES = 256;
   localparam int BEAT_BITS = 512;

@@ -23,3 +23,6 @@ r21,tmb_bank,synth,,,,,,7422,SLOTS 44 on the RTL of r15; 42873 cells and 15856 r
 r22,tmb_xlat,place,-154.4,-59.2,11.0,,,7366,six clk_core and two clk_pcie chains from the package; 61.1% start; 47583 placed cells
 r23,tmb_top,place,-328.8,-0.65,12.0,,,13869,twelve clk_core chains of 2219 or 2220; abstracts of r15 and r22; 64231 placed cells
 r24,tmb_bank,place,3.5,0.0,10.6,,,9124,SLOTS 44; 205.2 x 123.12 um; 47491 placed cells; 15856 scan flops; loop +43.9 ps
+r25,tmb_bank,place,-15.1,-0.09,10.6,,,9643,SLOTS 46; 205.2 x 123.12 um; 62.2% start; 50287 placed cells; 16544 scan flops; loop +29.1 ps
+r26,tmb_xlat,place,-4.1,-0.004,11.4,,,7380,lk_ready from the registered lk_valid; reset bypass cells; clk_pcie +116.2 ps; 47933 placed cells
+r27,tmb_top,place,35.7,0.0,12.0,,,13933,abstracts of r25 and r26; 64734 placed cells; 4 x 50287 + 47933 + 64734 = 313815 placed cells in all

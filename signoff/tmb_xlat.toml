@@ -33,6 +33,15 @@ output_pct = [0.0, 75.0]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 5.0
 
+# MACROS OF THE BENCH
+# The partition holds no macro; the top's bench simulates the banks around it.
+[[macro]]
+name = "fakeram_256x128"
+model = ["macros/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["macros/fakeregfile_64x64.v"]
 
 # SCAN
 [[inserted]]
