@@ -35,9 +35,13 @@ synthesis tool's own estimate and are marked as such.
      - sizing parameter set for 300,000 placed cells
      - 44
      - +43.9 ps
+   * - r25
+     - in-bank join of a waiting slot's entry; one queued write may pass a start; 46 slots for the egress goal
+     - 46
+     - +29.1 ps
 
 The credit term was moved behind the pick before any placement, so no placed figure shows that
 change alone. The loop gained from the smaller matrix: at 48 and 44 slots the eligibility and
-blocking trees are one level shallower than at 64. The r24 figure is slightly below r15 because
-placement differs between runs; both meet the cycle. Clock-tree and routed figures are not measured
+blocking trees are one level shallower than at 64. The r24 and r25 figures are below r15 because placement differs between
+runs and r25 carries the in-bank join logic beside the slot fields; all meet the cycle. Clock-tree and routed figures are not measured
 yet: the loop is recorded again after the clock tree, after routing and after the ECO.

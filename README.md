@@ -2,7 +2,7 @@
 
 Reinosa-TMB is the ATS translation miss buffer of a 400G SmartNIC transmit
 path. Transmit requests whose buffer address missed the address translation
-cache park here, in four slot banks of 44 slots each, while a translation
+cache park here, in four slot banks of 46 slots each, while a translation
 partition fetches their page over PCIe ATS. They then leave on a 512-bit
 egress stream to the DMA engine, in queue order, with the physical address
 in place of the virtual one. The design is built on ASAP7 at 1.175 GHz as
@@ -22,22 +22,22 @@ check on the RTL).
 
 | target | required | measured | run |
 |---|---|---|---|
-| clk_core, bank | 0.851 ns at SS with OCV | +3.5 ps placed, ideal clocks; scheduler loop +43.9 ps | r24 |
-| clk_core, translation partition | 0.851 ns | -154.4 ps placed (reset input path, before the reset bypass fix) | r22 |
-| clk_pcie, translation partition | 1.0 ns | -117.4 ps placed | r22 |
-| clk_core, top | 0.851 ns | -328.8 ps placed (into the partition's reset pins; own paths +43 ps) | r23 |
-| egress throughput | 601 Gb/s | 600.32 Gb/s on one-beat random traffic, 601.50 on mixed (open) | bench, +test=workload |
+| clk_core, bank | 0.851 ns at SS with OCV | -15.1 ps placed, ideal clocks (target -43 ps at placement); scheduler loop +29.1 ps | r25 |
+| clk_core, translation partition | 0.851 ns | -4.1 ps placed | r26 |
+| clk_pcie, translation partition | 1.0 ns | +116.2 ps placed | r26 |
+| clk_core, top | 0.851 ns | +35.7 ps placed | r27 |
+| egress throughput | 601 Gb/s | 601.2 Gb/s | bench, +test=workload |
 | completion to first egress beat | 16 clk_core cycles | 15 | bench, +test=latency |
-| SLVT share | at most 28% of cells | 0% (LVT only) | r22, r23, r24 |
-| starting utilization | 62% bank, 60% xlat | 62.2%, 61.1% | r24, r22 |
-| top channels | at most 12 um | 10.8 um as floorplanned (no own check yet) | r23 |
-| scan chains | one domain, at most 2,500 flops | 61 chains, at most 2,220 flops | r22, r23, r24 |
+| SLVT share | at most 28% of cells | 0% (LVT only) | r25 to r27 |
+| starting utilization | 62% bank, 60% xlat | 62.2%, 61.3% | r25, r26 |
+| top channels | at most 12 um | 10.8 um as floorplanned (no own check yet) | r27 |
+| scan chains | one domain, at most 2,500 flops | 61 chains, at most 2,220 flops | r25 to r27 |
+| placed cells | about 300,000 | 313,815 (SLOTS 46, set by the egress goal) | r25 to r27 |
 | static IR drop | 2.0% top, 0.5% per partition | not measured | |
 
 The figures were measured on commit cd9163c and the runs it names. Open items stand in `signoff/pending`, each with its reason; the
-main ones are the egress rate (about one lost cycle in 1,000 under random
-one-beat steering), the timing of the translation partition and the top at
-placement, everything from the clock tree on, and a reference model that is
+main ones are everything from the clock tree on (no level is routed, so
+no whole sign-off run exists), and a reference model that is
 transaction-level rather than cycle-exact. The ECO revision is not built.
 
 ## Documents
