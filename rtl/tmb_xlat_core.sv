@@ -219,9 +219,9 @@ module tmb_xlat_core
   // lk_valid arrives late in the cycle, so ready is chosen from the valid
   // seen a cycle earlier. A bank that showed a lookup and was not served
   // then still holds it now. Ready goes to the next such bank after the last
-  // one served, stays where it is while no other bank waits (so one busy
-  // bank can send a lookup every cycle), and visits the banks in turn while
-  // it is nowhere.
+  // one served. While no other bank waits it stays on a bank that was served
+  // or showed a lookup a cycle earlier (so one busy bank can send a lookup
+  // every cycle), and otherwise visits the banks in turn.
   always_comb begin
     logic [BANKS-1:0]     waiting;
     logic [BANK_BITS-1:0] bank;
@@ -236,10 +236,12 @@ module tmb_xlat_core
         found = 1'b1;
       end
     end
-    if (!found && lk_ready == '0) begin
+    if (!found && |(lk_ready & (in_taken | lk_valid_q))) begin
+      ready_pick = lk_ready;
+    end else if (!found && lk_ready == '0) begin
       ready_pick[round_last + BANK_BITS'(1)] = 1'b1;
     end else if (!found) begin
-      ready_pick = lk_ready;
+      ready_pick = {lk_ready[BANKS-2:0], lk_ready[BANKS-1]};
     end
   end
 

@@ -40,6 +40,7 @@ module tmb_xlat_tags
   logic                   tick;
   logic [2:0]             state [ENTRIES];
   logic [1:0]             age [ENTRIES];
+  logic [ENTRIES-1:0]     long_hold;                  // expired by a core reset: two phases
   logic [ENTRIES-1:0]     timeout_due;
   logic [ENTRIES-1:0]     release_due;
   logic [ENTRY_BITS-1:0]  timeout_next;
@@ -94,15 +95,19 @@ module tmb_xlat_tags
   // A reset of clk_pcie loses what was sent before. The tag of every entry
   // that the core still holds starts expired and is released after a full
   // lifetime, and the others start idle. A core reset turns every
-  // outstanding tag expired, since its waiters are gone.
+  // outstanding tag expired, since its waiters are gone. Such a tag may
+  // have left just before the reset, so it stays expired for two phases,
+  // which covers the whole lifetime that its completion may still take.
   always_ff @(posedge clk_pcie) begin
     for (int i = 0; i < ENTRIES; i++) begin
       if (!rst_pcie_n) begin
         state[i] <= core_mask[i] ? TAG_EXPIRED : TAG_IDLE;
         age[i] <= '0;
+        long_hold[i] <= 1'b0;
       end else if (send && send_tag == ENTRY_BITS'(i)) begin
         state[i] <= TAG_OUTSTANDING;
         age[i] <= '0;
+        long_hold[i] <= 1'b0;
       end else if (complete && complete_tag == ENTRY_BITS'(i)) begin
         if (state[i] != TAG_RELEASE_DUE) begin
           state[i] <= TAG_IDLE;
@@ -113,6 +118,7 @@ module tmb_xlat_tags
       end else if (core_reset && (state[i] == TAG_OUTSTANDING || state[i] == TAG_TIMEOUT_DUE)) begin
         state[i] <= TAG_EXPIRED;
         age[i] <= '0;
+        long_hold[i] <= 1'b1;
       end else if (tick && state[i] == TAG_OUTSTANDING) begin
         if (age[i] != LAST_TICK) begin
           age[i] <= age[i] + 2'd1;
@@ -122,6 +128,9 @@ module tmb_xlat_tags
       end else if (tick && state[i] == TAG_EXPIRED) begin
         if (age[i] != LAST_TICK) begin
           age[i] <= age[i] + 2'd1;
+        end else if (long_hold[i]) begin
+          age[i] <= '0;
+          long_hold[i] <= 1'b0;
         end else begin
           state[i] <= TAG_RELEASE_DUE;
         end
