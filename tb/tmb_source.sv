@@ -118,6 +118,8 @@ module tmb_source
           message = null;
           source_done++;
           source_busy = 0;
+        end else if (message.stall_cycles > 0 && beat >= message.stall_beat) begin
+          idle_left = message.stall_cycles;
         end
       end
 
@@ -125,7 +127,7 @@ module tmb_source
       if (ing_valid && !ing_ready) begin
         // an offered beat is held until taken
       end else if (message != null || take_next()) begin
-        if (beat == 0 && idle_left > 0) begin
+        if (idle_left > 0) begin
           idle_left--;
           idle();
         end else if (beat > 0 && rng.chance(message.gap_percent)) begin

@@ -197,6 +197,37 @@ module tmb_tb;
     if (!rst_core_n) in_request = 0;
   end
 
+  // Edges at which the beats of watched requests pass the ports, found by
+  // the message id that the source writes into every payload beat
+  bit watched[int];
+  longint watch_ing_first[int];
+  longint watch_ing_last[int];
+  longint watch_egr_first[int];
+  longint watch_egr_last[int];
+  int watch_egr_status[int];
+  int watch_egr_beats[int];
+
+  always @(posedge clk_core) begin
+    int id;
+    if (ing_valid === 1'b1 && ing_ready === 1'b1 && ing_data[48 +: 16] == PAYLOAD_MARK) begin
+      id = int'(ing_data[31:0]);
+      if (watched.exists(id) && ing_data[40 +: 8] == 0) watch_ing_first[id] = edges;
+      if (watched.exists(id) && ing_last === 1'b1) watch_ing_last[id] = edges;
+    end
+    if (egr_valid === 1'b1 && egr_ready === 1'b1 && egr_data[48 +: 16] == PAYLOAD_MARK) begin
+      id = int'(egr_data[31:0]);
+      if (watched.exists(id)) begin
+        if (!watch_egr_first.exists(id)) begin
+          watch_egr_first[id] = edges;
+          watch_egr_status[id] = int'(egr_hdr[EH_STATUS +: 2]);
+          watch_egr_beats[id] = 0;
+        end
+        watch_egr_beats[id]++;
+        if (egr_last === 1'b1) watch_egr_last[id] = edges;
+      end
+    end
+  end
+
   always @(posedge clk_pcie) begin
     if (ats_rx_valid === 1'b1 && ats_rx_ready === 1'b1 && ats_rx_data[1:0] == ATS_RX_COMPLETION) begin
       rx_completion_edge = edges;
@@ -552,6 +583,101 @@ module tmb_tb;
     $display("FIGURE completion_latency_cycles %0d", worst);
     if (worst > 16) bench_fail($sformatf("latency: completion to first egress beat took %0d cycles, above 16", worst));
     wait_drain(5000, "latency");
+
+    for (int round = 0; round < 6; round++) completion_while_filling(round);
+  endtask
+
+  // A completion that arrives while a request of its key is still filling.
+  // The early request waits on the translation, the late one of the same
+  // queue and key sends its first beats, and the host answers while the late
+  // one holds its remaining beats back. Slots are allocated lowest first, so
+  // after four requests have drained through the bank both take slots that
+  // held their payload.
+  task automatic completion_while_filling(int round);
+    bit [VPAGE_BITS-1:0] page;
+    bit [PASID_BITS-1:0] pasid;
+    key_t key;
+    IngMsg late_message;
+    int queue;
+    int early;
+    int late;
+    int waited;
+    real completion_ns;
+    string what;
+    queue = round % BANKS + BANKS * (20 + round);
+    pasid = queue_pasid(queue);
+    what = $sformatf("completion while filling, bank %0d, stall from beat %0d", round % BANKS, 1 + round % 3);
+
+    // EARLIER PAYLOAD IN THE LOW SLOTS
+    page = fresh_page();
+    hold_page(pasid, page);
+    for (int i = 0; i < 4; i++) void'(request(queue, 4, 0, pasid, page, 0, 0, 0));
+    wait_parked(4, 2000, what);
+    release_page(pasid, page);
+    wait_drain(3000, what);
+
+    // EARLY REQUEST WAITS ON THE TRANSLATION
+    page = fresh_page();
+    key = key_of(pasid, page, 0);
+    hold_page(pasid, page);
+    early = request(queue, rng.range(1, 4), 0, pasid, page, 0, 0, 0);
+    watched[early] = 1;
+    wait_host_requests(key, 1, 2000, what);
+
+    // LATE REQUEST HOLDS ITS LAST BEATS
+    late = request(queue, 4, 0, pasid, page, 0, 0, 0);
+    watched[late] = 1;
+    late_message = ing_queue[ing_queue.size() - 1];
+    late_message.stall_beat = 1 + round % 3;
+    late_message.stall_cycles = 120;
+    waited = 0;
+    while (!watch_ing_first.exists(late)) begin
+      @(posedge clk_core);
+      if (++waited > 2000) stop($sformatf("%s: the late request's first beat was not taken", what));
+    end
+
+    completion_ns = last_completion_ns;
+    release_page(pasid, page);
+    waited = 0;
+    while (last_completion_ns == completion_ns) begin
+      @(posedge clk_pcie);
+      if (++waited > 2000) stop($sformatf("%s: the held translation was never answered", what));
+    end
+
+    // The early request leaving shows that the banks have applied the completion.
+    waited = 0;
+    while (!watch_egr_last.exists(early)) begin
+      @(posedge clk_core);
+      if (++waited > 2000) stop($sformatf("%s: the early request never left", what));
+    end
+    if (watch_ing_last.exists(late)) begin
+      bench_fail($sformatf("%s: the late request's last beat came before the early request left", what));
+    end
+
+    waited = 0;
+    while (!watch_egr_last.exists(late)) begin
+      @(posedge clk_core);
+      if (++waited > 4000) stop($sformatf("%s: the late request never left", what));
+    end
+    note($sformatf("%s: last ingress beat at edge %0d, first egress beat at edge %0d", what,
+                   watch_ing_last[late], watch_egr_first[late]));
+    if (watch_egr_first[late] <= watch_ing_last[late]) begin
+      bench_fail($sformatf("%s: the late request left at edge %0d, before its last beat was taken at edge %0d",
+                           what, watch_egr_first[late], watch_ing_last[late]));
+    end
+    if (watch_egr_last[early] >= watch_egr_first[late]) begin
+      bench_fail($sformatf("%s: the late request left before the early one of its queue", what));
+    end
+    if (watch_egr_status[late] != 0 || watch_egr_beats[late] != 4) begin
+      bench_fail($sformatf("%s: the late request left with status %0d in %0d beats, expected status 0 in 4",
+                           what, watch_egr_status[late], watch_egr_beats[late]));
+    end
+    // The late lookup follows its last beat, by which time the early entry is free.
+    if (host_requests_by_key[key] != 2) begin
+      bench_fail($sformatf("%s: %0d translation requests for the key, expected a fresh one for the late request",
+                           what, host_requests_by_key[key]));
+    end
+    wait_drain(3000, what);
   endtask
 
   // RUN: DRAIN
@@ -1104,6 +1230,76 @@ module tmb_tb;
     cycles(100);
   endtask
 
+  // The host loses the completion of one translation, and clk_core is reset
+  // before that translation times out. The clk_pcie side must still release
+  // the old tag, and translations must start again on the other tags. All
+  // of the traffic goes to bank 0, so ingress stops once its slots are full
+  // if no translation comes back.
+  task automatic lost_completion_reset();
+    bit [VPAGE_BITS-1:0] page;
+    PagePolicy policy;
+    int scale;
+    real tick;
+    real reset_end_ns;
+    real resume_ns;
+    real bound_ns;
+    int translated;
+    int count;
+    int beats;
+
+    // LONGER TICK WHILE IDLE
+    scale = 3;
+    configure(CFG_TIMEOUT, 0, 0, 0, scale);
+    wait_drain(4000, "lost completion");
+    cycles(400);
+    tick = real'(1 << (scale + 4));
+
+    // TRANSLATION WITH NO ANSWER
+    page = fresh_page();
+    policy = policy_of(page_key_of(queue_pasid(6), page));
+    policy.answer = ANSWER_DROP;
+    void'(request(6, 2, 0, queue_pasid(6), page));
+    wait_host_requests(key_of(queue_pasid(6), page, 0), 1, 3000, "lost completion");
+    core_reset();
+    reset_end_ns = $realtime;
+    after_core_reset();
+
+    // NEW PAGES ON BANK 0
+    count = 2 * BANK_SLOTS;
+    beats = 0;
+    for (int i = 0; i < count; i++) begin
+      int size;
+      size = rng.range(1, 4);
+      beats += size;
+      void'(request(4 * (i % 4), size, 0, queue_pasid(4 * (i % 4)), fresh_page(), 0, 0, 0));
+    end
+
+    // The old tag is released within four ticks of the reset, after which
+    // a fresh translation must return within the settling time.
+    bound_ns = 4.0 * tick + SETTLE_NS;
+    translated = status_count[0];
+    while (status_count[0] == translated) begin
+      @(posedge clk_core);
+      if ($realtime > reset_end_ns + bound_ns) begin
+        stop($sformatf("lost completion: no request left translated within %0.0f ns of the clk_core reset", bound_ns));
+      end
+    end
+    resume_ns = $realtime - reset_end_ns;
+
+    // Ingress may run at the half rate of one bank on top of that bound.
+    bound_ns = bound_ns + 2.0 * real'(beats) * core_period_ns;
+    while (!source_idle()) begin
+      @(posedge clk_core);
+      if ($realtime > reset_end_ns + bound_ns) begin
+        stop($sformatf("lost completion: ingress still held %0d requests %0.0f ns after the clk_core reset",
+                       ing_queue.size() + source_busy, bound_ns));
+      end
+    end
+    $display("lost completion: first translated request %0.0f ns and last ingress beat %0.0f ns after the clk_core reset",
+             resume_ns, $realtime - reset_end_ns);
+    wait_drain(8000, "lost completion");
+  endtask
+
   task automatic run_reset(int which);
     string name;
     name = which == 0 ? "clk_core reset" : (which == 1 ? "clk_pcie reset" : "both resets");
@@ -1170,6 +1366,7 @@ module tmb_tb;
     end
 
     if (which == 1) late_tag_behind_held_clear();
+    if (which == 0) lost_completion_reset();
 
     // IN EACH CYCLE OF A TRANSFER BETWEEN THE CLOCKS
     crossing_sweep(which, 16);

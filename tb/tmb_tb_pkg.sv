@@ -143,6 +143,8 @@ package tmb_tb_pkg;
     bit [BEAT_BITS-1:0] cfg_data;
     int gap;                              // idle cycles before the first beat
     int gap_percent;                      // chance of an idle cycle before a later beat
+    int stall_beat;                       // first later beat that waits stall_cycles
+    int stall_cycles;
   endclass
 
   IngMsg ing_queue[$];
