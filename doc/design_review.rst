@@ -151,7 +151,9 @@ their plusarg.
      - high
      - The ``clk_pcie`` timers of every tag keep running through a core
        reset and release old tags, and only their entries wait, so a lost
-       completion holds one entry and stops nothing else.
+       completion holds one entry and stops nothing else. A tag that was
+       outstanding at the reset stays reserved for two phases, so it is
+       never released before its completion could still arrive.
      - ``+test=reset_core`` with a dropped completion
    * - S5
      - ECO revision: younger one-beat requests took every credit that came
@@ -176,9 +178,13 @@ their plusarg.
        beat per cycle (481 Gb/s).
      - high
      - A write queue in each bank covers one four-beat read and the
-       pipeline delay. No new request starts while it holds a beat, and a
-       started request still finishes without a break.
-     - ``+test=workload`` with random steering
+       pipeline delay. No new request starts while it holds more than the
+       one beat written in the start's cycle, and a started request still
+       finishes without a break. The workload run then showed two more
+       limits, each fixed: the message channel to the banks (a new request
+       now joins a waiting slot's entry inside the bank) and slot capacity
+       over the ATS round trip (``SLOTS`` is 46).
+     - ``+test=workload`` with random steering: 601.2 Gb/s
 
 Cases that held up
 ------------------
