@@ -327,8 +327,11 @@ Normal operation:
   for its queue when its first beat arrives. Once its last beat has been
   written, it looks up its (pasid, page, access) in the translation
   partition, which joins it to an outstanding translation of the same key or
-  starts a new one. A request is never sent before all of its beats are
-  written.
+  starts a new one. Where a request of the same bank already waits on a
+  translation of that key, the bank joins the new request to it without a
+  lookup, unless an invalidation or that translation's completion reaches
+  the bank before the new request's last beat is written. A request is never
+  sent before all of its beats are written.
 - The completion translates every request waiting on it. A request leaves
   once it is translated or aborted and every older request of its queue has
   left. Requests of one queue leave on egress in the order in which they
