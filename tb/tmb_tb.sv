@@ -885,6 +885,54 @@ module tmb_tb;
     note(what);
   endtask
 
+  // A new timeout scale written after ordinary traffic, with every
+  // translation completed, must apply to the next translation. A tag left
+  // outstanding after its completion would keep the reset scale of 12, so a
+  // lost completion would time out about 200 us later.
+  task automatic scale_after_traffic(int scale);
+    bit [VPAGE_BITS-1:0] page;
+    PagePolicy policy;
+    real tick;
+    real sent_ns;
+    real bound_ns;
+    int id;
+    string what;
+    what = "timeout scale written after traffic";
+
+    // ORDINARY TRAFFIC AT THE RESET SCALE
+    for (int i = 0; i < 60; i++) random_request(rng.range(0, 31), random_beats(50), 100, 30, 0, 0);
+    wait_drain(8000, what);
+
+    // NEW SCALE WITH NOTHING OUTSTANDING
+    configure(CFG_TIMEOUT, 0, 0, 0, scale);
+    wait_source(1000);
+    cycles(int'(SETTLE_NS / core_period_ns));
+
+    // LOST COMPLETION ON THE NEW TICK
+    tick = real'(1 << (scale + 4));
+    page = fresh_page();
+    policy = policy_of(page_key_of(queue_pasid(11), page));
+    policy.answer = ANSWER_DROP;
+    id = request(11, 2, 0, queue_pasid(11), page, 0, 0, 3);
+    watched[id] = 1;
+    wait_host_requests(key_of(queue_pasid(11), page, 0), 1, 2000, what);
+    sent_ns = $realtime;
+    bound_ns = 4.0 * tick + SETTLE_NS;
+    while (!watch_egr_first.exists(id)) begin
+      @(posedge clk_core);
+      if ($realtime > sent_ns + bound_ns) begin
+        stop($sformatf("%s: the lost translation had not timed out %0.0f ns after its request, four ticks of scale %0d plus %0.0f ns",
+                       what, bound_ns, scale, SETTLE_NS));
+      end
+    end
+    $display("%s: the timed out request left %0.0f ns after its translation request, bound %0.0f ns",
+             what, $realtime - sent_ns, bound_ns);
+    if (watch_egr_status[id] != 3) begin
+      bench_fail($sformatf("%s: the lost translation's request left with status %0d, expected 3", what, watch_egr_status[id]));
+    end
+    wait_drain(4000, what);
+  endtask
+
   task automatic run_faults();
     real tick;
     int late_cycles;
@@ -895,9 +943,8 @@ module tmb_tb;
     power_on();
 
     // SHORT TIMEOUT: tick 64 cycles, timeout after 192 to 256, release after 448 to 512
-    configure(CFG_TIMEOUT, 0, 0, 0, 2);
     tick = 64.0;
-    cycles(100);
+    scale_after_traffic(2);
 
     fault_case(0, 1, 4'hf, ANSWER_NORMAL, 0, '{0, 1, 2}, '{1, 1, 1}, "unsupported request");
     fault_case(1, 2, 4'hf, ANSWER_NORMAL, 0, '{0, 4}, '{1, 1}, "completer abort");
