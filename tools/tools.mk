@@ -58,3 +58,8 @@ define pnr_script
 	timeout $(PNR_TIMEOUT) $(PNR_EXE) -exit -no_init -threads $(PNR_THREADS) $(2) \
 	  > $(3) 2>&1 || { tail -30 $(3); exit 1; }
 endef
+
+# CLOCK TREE
+# The router's tree builder trades skew for slack unless it is bounded. The bound is a level setting
+# (CTS_MAX_SKEW, ps), which the stock flow's make reads after this, hence the deferred reference.
+export CTS_TOOL_ARGS = -max_skew $$(CTS_MAX_SKEW)
