@@ -131,10 +131,14 @@ check-pins:
 # Each sign-off run gets a folder of its own, since a run empties the folder it writes.
 SIGNOFF_FUNCTION = lock,design,bench
 
-.PHONY: ci-function ci-early
-ci: place check-floorplan check-pins equiv ci-function ci-early
+.PHONY: ci-function ci-early ci-mutants
+ci: place check-floorplan check-pins equiv ci-function ci-mutants ci-early
 ci-function: $(addprefix ci-function-,$(LEVELS))
 ci-early: $(addprefix ci-early-,$(LEVELS))
+
+# The top's design holds the RTL of every level, so its mutants are drawn over all modules.
+ci-mutants:
+	signoff run signoff/tmb_top.toml --only mutants -j 8 --out build/signoff/tmb_top.mutants
 
 ci-function-%:
 	signoff run signoff/$*.toml --only $(SIGNOFF_FUNCTION) --out build/signoff/$*.function
@@ -142,8 +146,79 @@ ci-function-%:
 ci-early-%: place-%
 	signoff run signoff/$*.toml --early build/$*/place.def --out build/signoff/$*.early
 
+# CLOCK TREE AND ROUTING OF THE PARTITIONS
+# Both stages time and repair at the slow and fast corners. After the tree every step reads the committed
+# constraints again, with the tree marked as built, so that port delays count from the clock arrival.
+# Detailed routing waits for global-route setup within 5% of the core period.
+ROUTE_WNS_FLOOR ?= -43
+late_stage_sdc = printf 'set ::clock_tree_built 1\nsource $(CURDIR)/$(call level_sdc,$(1))\nset_propagated_clock [all_clocks]\n'
+corner_libs = $(subst _SS_,_$(2)_,$(SLOW_STD_LIBS)) $($(1).macro_libs)
+log_dir = build/$(1)/orfs/logs/asap7/$(1)/base
+
+.PHONY: cts route
+cts: $(addprefix cts-,$(PARTITIONS))
+route: $(addprefix route-,$(PARTITIONS))
+
+define late_rules
+
+.PHONY: cts-$(1) route-$(1)
+
+# CLOCK TREE, MEMORY CLOCKS ON THE REGISTER TREE, SETUP AND HOLD REPAIR
+cts-$(1): place-$(1)
+	@STAGE_SETTINGS="$(TMB_DONT_USE) $(VT_FLAVORS) $(PNR_THREADS) $($(1).loop)" \
+	  $(STAGE) $(call stamp,$(1),cts) build/$(1)/cts.odb \
+	  $(call stamp,$(1),place) flow/common/cts_prepare.tcl flow/common/cts_repair.tcl flow/common/report_corners.tcl \
+	  flow/$(1)/config.mk flow/common.mk tools/tools.mk $(call level_sdc_files,$(1)) \
+	  -- $(MAKE) --no-print-directory run-cts-$(1)
+
+run-cts-$(1): export LATE_STAGES = 1
+run-cts-$(1): export LEVEL_SDC = $(CURDIR)/$(call level_sdc,$(1))
+run-cts-$(1): export STAGE_REPORT_DIR = $(CURDIR)/build/$(1)/cts
+run-cts-$(1): export REPORT_LOOP = $($(1).loop)
+run-cts-$(1):
+	rm -rf build/$(1)/cts
+	$(call flow_run,$(1),$(call level_sdc,$(1)),do-cts)
+	$(call late_stage_sdc,$(1)) > $(call results,$(1))/4_cts.sdc
+	cp $(call results,$(1))/4_cts.odb build/$(1)/cts.odb
+	grep -h "cts_prepare\|CTS-0911" $(call log_dir,$(1))/4_1_cts.log || true
+	cat build/$(1)/cts/figures.txt
+
+# GLOBAL ROUTE WITH REPAIR, THEN DETAILED ROUTE WHERE SETUP IS NEARLY MET
+# Global routing stops with an error on overflow, so a global route that ends has none.
+route-$(1): cts-$(1)
+	@STAGE_SETTINGS="$(TMB_DONT_USE) $(VT_FLAVORS) $(PNR_THREADS) $($(1).loop) $(ROUTE_WNS_FLOOR)" \
+	  $(STAGE) $(call stamp,$(1),route) build/$(1)/final.def \
+	  $(call stamp,$(1),cts) flow/common/route_prepare.tcl flow/common/route_global.tcl flow/common/route_report.tcl flow/common/report_corners.tcl \
+	  flow/$(1)/config.mk flow/common.mk tools/tools.mk $(call level_sdc_files,$(1)) \
+	  -- $(MAKE) --no-print-directory run-route-$(1)
+
+run-route-$(1): export LATE_STAGES = 1
+run-route-$(1): export LEVEL_SDC = $(CURDIR)/$(call level_sdc,$(1))
+run-route-$(1): export REPORT_LOOP = $($(1).loop)
+run-route-$(1): export STAGE_REPORT_DIR = $(CURDIR)/build/$(1)/grt
+run-route-$(1):
+	rm -rf build/$(1)/grt build/$(1)/route
+	$(call flow_run,$(1),$(call level_sdc,$(1)),do-5_1_grt)
+	cp $(call results,$(1))/5_1_grt.odb build/$(1)/grt.odb
+	cat build/$(1)/grt/figures.txt
+	@awk '$$$$1 == "slow_wns_ps" && $$$$2 < $(ROUTE_WNS_FLOOR) { print "global route misses setup by " $$$$2 " ps: no detailed route"; exit 1 }' \
+	  build/$(1)/grt/figures.txt
+	$(call late_stage_sdc,$(1)) > $(call results,$(1))/5_1_grt.sdc
+	$(call flow_run,$(1),$(call level_sdc,$(1)),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+	cp $(call results,$(1))/5_route.odb build/$(1)/route.odb
+	mkdir -p build/$(1)/route
+	CORNERS="slow fast" SLOW_LIBS="$(call corner_libs,$(1),SS)" FAST_LIBS="$(call corner_libs,$(1),FF)" \
+	REPORT_DIR=build/$(1)/route REPORT_ODB=build/$(1)/route.odb REPORT_DEF=build/$(1)/final.def \
+	$(call pnr_script,$(1),flow/common/route_report.tcl,build/$(1)/route/report.log)
+	grep -h "Number of violations" $(call log_dir,$(1))/5_2_route.log | tail -1
+	cat build/$(1)/route/figures.txt
+
+endef
+
+$(foreach level,$(PARTITIONS),$(eval $(call late_rules,$(level))))
+
 # LATER STAGES
-.PHONY: cts route gds views signoff handoff
-cts route gds views signoff handoff:
+.PHONY: gds views signoff handoff
+gds views signoff handoff:
 	@echo "make $@: this stage is not built yet"
 	@exit 1

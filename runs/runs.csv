@@ -26,3 +26,25 @@ r24,tmb_bank,place,3.5,0.0,10.6,,,9124,SLOTS 44; 205.2 x 123.12 um; 47491 placed
 r25,tmb_bank,place,-15.1,-0.09,10.6,,,9643,SLOTS 46; 205.2 x 123.12 um; 62.2% start; 50287 placed cells; 16544 scan flops; loop +29.1 ps
 r26,tmb_xlat,place,-4.1,-0.004,11.4,,,7380,lk_ready from the registered lk_valid; reset bypass cells; clk_pcie +116.2 ps; 47933 placed cells
 r27,tmb_top,place,35.7,0.0,12.0,,,13933,abstracts of r25 and r26; 64734 placed cells; 4 x 50287 + 47933 + 64734 = 313815 placed cells in all
+r30,tmb_bank,cts,-63.0,-0.56,-5.4,,,10427,40 ps skew bound; BUFx24 root and BUFx12 tree; memory clocks on register leaves; hold margin 10; hold repair stopped at the stock buffer limit (10853)
+r31,tmb_bank,cts,-63.0,-0.56,-5.4,,,10415,hold margin 6; latency for inputs 80 ps changed nothing at a 40 ps bound
+r32,tmb_bank,grt,-70.5,-0.32,6.0,0,,10750,global route of r31; 14696 hold buffers; stopped before detailed route
+r33,tmb_bank,cts,-63.0,-0.56,-5.4,,,10415,skew bound 60 ps with latency for inputs: tree builder found nothing to gain
+r34,tmb_bank,cts,-49.3,-0.31,-28.6,,,10687,390 clock gate copies and credit counter clock two buffers late; lookup clock gate still -49 ps; hold stopped at the buffer limit
+r35,tmb_bank,cts,-55.9,-0.11,4.9,,,10739,no gate copies; credit counter two buffers late; hold buffers up to 30% (13749); loop +50.1
+r36,tmb_bank,grt,-59.6,-0.24,5.1,0,,10977,global route of r35
+r37,tmb_bank,grt,-62.4,-0.20,0.9,0,,10983,constraints read again on placement estimates before global route; 15101 hold buffers
+r38,tmb_bank,grt,-67.6,-0.81,3.9,0,,10964,credit counter three buffers late: hold buffer on out_credit; reverted
+r39,tmb_bank,route,-47.6,-0.13,-2.0,0,0,10983,r37 routed (floor set to -70 ps); 530196 um; extracted at both corners; loop +45.1
+r40,tmb_xlat,cts,-35.9,-1.61,0.9,,,7598,placement of r22; settings of r37 without memories or late registers; 1501 hold buffers
+r41,tmb_xlat,grt,-31.6,-3.60,-0.6,0,,7657,lk_valid to u_core registers; 2110 hold buffers
+r42,tmb_xlat,route,-31.6,-2.83,0.4,0,0,7657,327017 um; extracted at both corners
+r43,tmb_bank,cts,-109.2,-0.91,1.2,,,11131,SLOTS 46 (placement of r25); memories on the leaf with the nearest driver arrive up to 145 ps after the registers
+r44,tmb_bank,cts,-110.4,-0.92,0.9,,,11163,memories on the leaf with the nearest register; payload memory 0 is 96 um from any ungated leaf
+r45,tmb_bank,cts,-137.6,-4.77,-61.0,,,,memories on the tree net that times best: a trunk net moved a branch; hold repair stopped at the buffer limit (-61 ps); discarded
+r46,tmb_bank,cts,-110.3,-0.71,1.7,,,11096,memories on the leaf that times best among the ten nearest; 14170 hold buffers; loop +27.9
+r47,tmb_bank,grt,-117.4,-1.49,0.0,0,,11289,global route of r46; 15473 hold buffers; stopped before detailed route
+r48,tmb_bank,route,-94.0,-1.27,-0.6,0,0,11289,r47 routed (floor set to -120 ps); 550014 um; memories 4 to 29 ps after the register mean; loop +19.2
+r49,tmb_xlat,cts,-23.7,-3.85,2.1,,,7667,placement of r26; 1389 hold buffers
+r50,tmb_xlat,grt,-33.8,-4.92,0.8,0,,7777,lk_valid to u_core registers; 2452 hold buffers
+r51,tmb_xlat,route,-25.5,-3.00,3.1,0,0,7777,325763 um; extracted at both corners

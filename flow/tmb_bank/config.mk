@@ -31,3 +31,33 @@ export MASTER_PAD_SITES = 1
 # Targets of the region: 150 gates and a few flops of the ECO take about 30 um2.
 export MASTER_MAX_DENSITY = 75
 export MASTER_ECO_ROOM = 100
+
+# CORNERS
+# Placement repairs at the slow corner alone. The tree and routing stages, which the Makefile runs with
+# LATE_STAGES set, repair at both.
+# The memories have one view, which serves both corners.
+ifeq ($(LATE_STAGES),1)
+export CORNERS = slow fast
+endif
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# CLOCK TREE
+export PRE_CTS_TCL = $(FLOW_DIR)/common/cts_prepare.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/common/cts_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_MAX_SKEW = 40
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -root_buf BUFx24_ASAP7_75t_L \
+  -buf_list BUFx12_ASAP7_75t_L $(CTS_TOOL_ARGS)
+# The credit counter takes out_credit through five levels of logic and keeps over 50 ps on the paths it
+# starts, so its clock is delayed by two buffers once the port budgets count from the tree. A third
+# costs more in hold padding on out_credit than it gains.
+export CTS_LATE_REGISTERS = u_master.credit*
+export CTS_LATE_BUFFERS = 2
+# Hold inside the block reads 4 to 6 ps better alone than in flat timing of the top.
+export HOLD_SLACK_MARGIN = 6
+export HOLD_BUFFER_PERCENT = 30
+
+# ROUTING
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/common/route_prepare.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/common/route_global.tcl

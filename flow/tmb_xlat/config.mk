@@ -21,3 +21,27 @@ export SCAN_PIN_EDGE = south
 
 # PLACEMENT
 export PLACE_DENSITY = 0.68
+
+# CORNERS
+# Placement repairs at the slow corner alone. The tree and routing stages, which the Makefile runs with
+# LATE_STAGES set, repair at both.
+ifeq ($(LATE_STAGES),1)
+export CORNERS = slow fast
+endif
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
+
+# CLOCK TREE
+export PRE_CTS_TCL = $(FLOW_DIR)/common/cts_prepare.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/common/cts_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_MAX_SKEW = 40
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -root_buf BUFx24_ASAP7_75t_L \
+  -buf_list BUFx12_ASAP7_75t_L $(CTS_TOOL_ARGS)
+# Hold inside the block reads 4 to 6 ps better alone than in flat timing of the top.
+export HOLD_SLACK_MARGIN = 6
+export HOLD_BUFFER_PERCENT = 30
+
+# ROUTING
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/common/route_prepare.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/common/route_global.tcl

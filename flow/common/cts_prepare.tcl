@@ -1,0 +1,35 @@
+# CLOCK WIRES
+# Clock nets are estimated on M5, whose resistance is far below the platform's clock wire value.
+set_wire_rc -clock -layer M5
+
+# MACRO CLOCK PINS
+# The tree builder would give the memories a tree of their own, clocked apart from the registers.
+# Their clock pins are taken off the clock nets here and joined to the register tree after it is built
+# (common/cts_repair.tcl).
+set block [ord::get_db_block]
+set clock_nets [dict create]
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    set bterm [$block findBTerm [get_full_name $source]]
+    if {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} {
+      dict set clock_nets [[$bterm getNet] getName] [get_name $clock]
+    }
+  }
+}
+
+set ::macro_clock_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![dict exists $clock_nets [$net getName]]} {
+      continue
+    }
+    lappend ::macro_clock_pins [list [$inst getName] [[$iterm getMTerm] getName] [$net getName] \
+      [dict get $clock_nets [$net getName]]]
+    $iterm disconnect
+  }
+}
+puts "cts_prepare: [llength $::macro_clock_pins] macro clock pins taken off the clock nets"
