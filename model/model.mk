@@ -9,7 +9,7 @@ MODEL_LIMIT := 300
 
 MODEL_RUNS := messages-tags messages-faults messages-resets \
               messages-progress messages-progress-resets \
-              pipeline pipeline-progress
+              pipeline pipeline-progress pipeline-share pipeline-share-progress
 
 messages-tags.source := messages
 messages-tags.set := RESETS:false FAULTS:false PROGRESS:false
@@ -31,6 +31,12 @@ pipeline.set := PROGRESS:false
 
 pipeline-progress.source := pipeline
 pipeline-progress.set := INV_LIMIT:1
+
+pipeline-share.source := pipeline
+pipeline-share.set := BANK_COUNT:1 SLOT_COUNT:2 PROGRESS:false
+
+pipeline-share-progress.source := pipeline
+pipeline-share-progress.set := BANK_COUNT:1 SLOT_COUNT:2 INV_LIMIT:1
 
 model_name = $(word 1,$(subst :, ,$(1)))
 model_value = $(word 2,$(subst :, ,$(1)))

@@ -72,6 +72,9 @@ mutant core-reset-forgets-old-tags messages "$resets" \
 mutant core-reset-drops-invalidations messages "$progress" \
   's/while record_count > 0 do\n\s*host_inv_complete\(record_itag\[0\]\);/while record_count > 0 do/'
 
+mutant completion-keeps-sharing messages "$small" \
+  's/(if slot\.entry = message\.entry then\n\s*)undefine slot\.entry;\n\s*slot\.state := LOOKUP_PENDING;\n(\s*)lost := true;/$1$2lost := true;/'
+
 # PIPELINE MODEL
 mutant completion-before-join pipeline "PROGRESS:false" \
   's/(if !isundefined\(message\.kind\) then\n)(\s*)n\.xm\[n\.xm_count\] := message;/$1$2if take_lookup & message.kind = XM_COMPLETE then\n$2  n.xm[n.xm_count] := n.xm[n.xm_count - 1];\n$2  n.xm[n.xm_count - 1] := message;\n$2else\n$2  n.xm[n.xm_count] := message;\n$2end;/'
@@ -87,6 +90,14 @@ mutant ready-ignores-lookups-taken pipeline "PROGRESS:false" \
 
 mutant invalidation-ignores-busy pipeline "PROGRESS:false" \
   's/\n\s*& \(m\.rx\[0\]\.kind != RX_INVALIDATE \| !m\.inv_busy\)//'
+
+share="BANK_COUNT:1 SLOT_COUNT:2 PROGRESS:false"
+
+mutant share-during-invalidation pipeline "$share" \
+  's/ & !applying_invalidation\(b\) then/ then/'
+
+mutant fill-ignores-message pipeline "$share" \
+  's/if n\.slot\[b\]\[event\.slot\]\.state = FILLING then/if m.slot[b][event.slot].state = FILLING then/'
 
 if [ $failures -ne 0 ]; then
   echo "$failures mutants not caught"

@@ -37,7 +37,7 @@ type
   Access: enum { READ_ONLY, READ_WRITE };
   Result: enum { GRANT_READ_WRITE, GRANT_READ };
   Status: enum { OK, FAULT, RETRIES_SPENT, TIMED_OUT };
-  SlotState: enum { FREE, LOOKUP_PENDING, LOOKUP_SENT, WAITING,
+  SlotState: enum { FREE, FILLING, LOOKUP_PENDING, LOOKUP_SENT, WAITING,
                     TRANSLATED, ABORTED, SENDING };
   EntryState: enum { ENTRY_FREE, ENTRY_PENDING, ENTRY_STALE };
   TagState: enum { TAG_IDLE, TAG_OUTSTANDING, TAG_LATE };
@@ -68,7 +68,7 @@ type
     page: Page;
     access: Access;
     retries: Retries;
-    entry: Entry;                 -- WAITING only
+    entry: Entry;                 -- WAITING, and FILLING on a shared entry
     status: Status;               -- TRANSLATED, ABORTED, SENDING
     translation: Translation;     -- status OK only
     held: boolean;                -- sending when the current invalidation arrived
@@ -478,17 +478,37 @@ ruleset b: Bank; s: Slot; p: Page; a: Access do
     & (FAULTS | a = READ_ONLY)
   ==>
   begin
+    -- A new request shares the entry of a waiting slot with its key and
+    -- skips the lookup, unless a message meets it while it fills.
     alias slot: bank[b].slot[s] do
       slot.state := LOOKUP_PENDING;
       slot.page := p;
       slot.access := a;
       slot.retries := 0;
+      for t: Slot do
+        if bank[b].slot[t].state = WAITING then
+          if bank[b].slot[t].page = p & bank[b].slot[t].access = a then
+            slot.state := FILLING;
+            slot.entry := bank[b].slot[t].entry;
+          end;
+        end;
+      end;
+      cover "request shares a waiting slot's entry" SLOT_COUNT = 1 | slot.state = FILLING;
     end;
     for t: Slot do
       assert !bank[b].older[t][s] "stale age bit on a free slot";
       bank[b].older[s][t] := t != s & bank[b].slot[t].state != FREE & bank[b].slot[t].state != SENDING;
       bank[b].ahead[s][t] := t != s & bank[b].slot[t].state != FREE;
     end;
+  end;
+end;
+
+ruleset b: Bank; s: Slot do
+  rule "last beat of a sharing request written"
+    core_phase = RUNNING & bank[b].slot[s].state = FILLING
+  ==>
+  begin
+    bank[b].slot[s].state := WAITING;
   end;
 end;
 
@@ -634,7 +654,9 @@ ruleset b: Bank do
     core_phase = RUNNING & bank[b].xm_count > 0
   ==>
   var retries: 0..RETRY_BUDGET+1;
+      lost: boolean;
   begin
+    lost := false;
     alias message: bank[b].xm[0] do
       switch message.kind
         case XM_JOIN:
@@ -644,6 +666,13 @@ ruleset b: Bank do
         case XM_COMPLETE:
           for s: Slot do
             alias slot: bank[b].slot[s] do
+              if slot.state = FILLING then
+                if slot.entry = message.entry then
+                  undefine slot.entry;
+                  slot.state := LOOKUP_PENDING;
+                  lost := true;
+                end;
+              end;
               if slot.state = WAITING then
                 if slot.entry = message.entry then
                   undefine slot.entry;
@@ -682,6 +711,10 @@ ruleset b: Bank do
                   slot.retries := retries;
                 end;
               end;
+              if slot.state = FILLING then
+                undefine slot.entry;
+                slot.state := LOOKUP_PENDING;
+              end;
               if slot.state = SENDING then
                 slot.held := true;
                 cover "invalidation while a request is leaving" true;
@@ -691,6 +724,7 @@ ruleset b: Bank do
           bank[b].inv_active := true;
       end;
     end;
+    cover "completion sends a sharing request to lookup" SLOT_COUNT = 1 | lost;
     xm_pop(b);
   end;
 end;
@@ -1095,6 +1129,24 @@ invariant "a waiting slot's entry is pending or its answer is queued"
       | slot_covered(b, s)
       | inv_all_pending
     end end;
+
+invariant "a sharing request's entry is pending or a message for it is queued"
+  core_phase != RUNNING
+  | forall b: Bank do forall s: Slot do
+      bank[b].slot[s].state != FILLING
+      | entry[bank[b].slot[s].entry].state = ENTRY_PENDING
+      | completion_queued(b, bank[b].slot[s].entry)
+      | (exists k: XmIndex do k < bank[b].xm_count & bank[b].xm[k].kind = XM_INVALIDATE end)
+      | inv_all_pending
+    end end;
+
+invariant "waiting slots of one key wait on one entry"
+  forall b: Bank do forall s: Slot do forall t: Slot do
+    bank[b].slot[s].state != WAITING | bank[b].slot[t].state != WAITING
+    | bank[b].slot[s].page != bank[b].slot[t].page
+    | bank[b].slot[s].access != bank[b].slot[t].access
+    | bank[b].slot[s].entry = bank[b].slot[t].entry
+  end end end;
 
 invariant "a free entry has nothing outstanding"
   core_phase != RUNNING | pcie_phase != RUNNING

@@ -29,7 +29,7 @@ type
   EntryCount: 0..ENTRY_COUNT;
   InvCount: 0..INV_LIMIT;
 
-  SlotState: enum { FREE, LOOKUP_PENDING, LOOKUP_SENT, WAITING,
+  SlotState: enum { FREE, FILLING, LOOKUP_PENDING, LOOKUP_SENT, WAITING,
                     TRANSLATED, ABORTED, SENDING };
   Status: enum { OK, RETRIES_SPENT, TIMED_OUT };
   EntryState: enum { ENTRY_FREE, ENTRY_PENDING, ENTRY_STALE };
@@ -40,7 +40,7 @@ type
   Age: enum { CURRENT, RETIRED_FIRST, RETIRED_SECOND, DEAD };
   XmKind: enum { XM_JOIN, XM_COMPLETE, XM_INVALIDATE };
   RxKind: enum { RX_COMPLETION, RX_TIMEOUT, RX_RELEASE, RX_INVALIDATE };
-  EventKind: enum { EV_NONE, EV_ARRIVE, EV_PICK, EV_LEAVE, EV_COMPLETE,
+  EventKind: enum { EV_NONE, EV_ARRIVE, EV_FILL, EV_PICK, EV_LEAVE, EV_COMPLETE,
                     EV_TIMEOUT, EV_RELEASE, EV_INVALIDATE, EV_CLEAR };
 
   PageSet: array[Page] of boolean;
@@ -54,7 +54,7 @@ type
     state: SlotState;
     page: Page;
     retries: Retries;
-    entry: Entry;
+    entry: Entry;                 -- WAITING, and FILLING on a shared entry
     status: Status;
     translation: Translation;
     held: boolean;
@@ -241,6 +241,16 @@ begin
   x.rx_count := x.rx_count + 1;
 end;
 
+function applying_invalidation(b: Bank): boolean;
+begin
+  return !isundefined(m.xm_in[b].kind) & m.xm_in[b].kind = XM_INVALIDATE;
+end;
+
+function completing(b: Bank; e: Entry): boolean;
+begin
+  return !isundefined(m.xm_in[b].kind) & m.xm_in[b].kind = XM_COMPLETE & m.xm_in[b].entry = e;
+end;
+
 -- ONE CYCLE
 -- Every register's next value is computed from m, the state at the start
 -- of the cycle, and written into n.
@@ -258,9 +268,13 @@ var n: Machine;
     retries: 0..RETRY_BUDGET+1;
     candidate: Bank;
     granted: boolean;
+    lost: boolean;
+    ended: boolean;
     unused: PageSet;
 begin
   n := m;
+  lost := false;
+  ended := false;
 
   -- TOP
   n.inv_clear := false;
@@ -298,6 +312,13 @@ begin
             n.slot[b][message.slot].entry := message.entry;
           case XM_COMPLETE:
             for s: Slot do
+              if m.slot[b][s].state = FILLING then
+                if m.slot[b][s].entry = message.entry then
+                  undefine n.slot[b][s].entry;
+                  n.slot[b][s].state := LOOKUP_PENDING;
+                  lost := true;
+                end;
+              end;
               if m.slot[b][s].state = WAITING then
                 if m.slot[b][s].entry = message.entry then
                   undefine n.slot[b][s].entry;
@@ -324,6 +345,9 @@ begin
                 cover "invalidation applied in the pick cycle" true;
               elsif m.slot[b][s].state = SENDING then
                 n.slot[b][s].held := true;
+              elsif m.slot[b][s].state = FILLING then
+                undefine n.slot[b][s].entry;
+                n.slot[b][s].state := LOOKUP_PENDING;
               elsif (m.slot[b][s].state = WAITING | m.slot[b][s].state = TRANSLATED)
                     & covered(message.pages, m.slot[b][s].page) then
                 undefine n.slot[b][s].entry;
@@ -379,10 +403,34 @@ begin
       end;
     end;
 
+    -- The new request is compared with the waiting slots as they stood at
+    -- the start of the cycle. An invalidation applied in the same cycle
+    -- holds the comparators, and a completion of the shared entry ends
+    -- the sharing at once.
     if event.kind = EV_ARRIVE & event.bank = b then
       n.slot[b][event.slot].state := LOOKUP_PENDING;
       n.slot[b][event.slot].page := event.page;
       n.slot[b][event.slot].retries := 0;
+      for t: Slot do
+        if m.slot[b][t].state = WAITING & m.slot[b][t].page = event.page & !applying_invalidation(b) then
+          if !completing(b, m.slot[b][t].entry) then
+            n.slot[b][event.slot].state := FILLING;
+            n.slot[b][event.slot].entry := m.slot[b][t].entry;
+          end;
+        end;
+      end;
+      cover "request shares a waiting slot's entry" SLOT_COUNT = 1 | n.slot[b][event.slot].state = FILLING;
+      cover "request meets a completion of the entry it would share" SLOT_COUNT = 1
+        | exists t: Slot do m.slot[b][t].state = WAITING & m.slot[b][t].page = event.page
+                            & completing(b, m.slot[b][t].entry) end;
+    end;
+
+    if event.kind = EV_FILL & event.bank = b then
+      if n.slot[b][event.slot].state = FILLING then
+        n.slot[b][event.slot].state := WAITING;
+      else
+        ended := true;
+      end;
     end;
   end;
 
@@ -575,6 +623,8 @@ begin
     n.host_invalidations := n.host_invalidations - 1;
   end;
 
+  cover "completion sends a sharing request to lookup" SLOT_COUNT = 1 | lost;
+  cover "last beat written as a message ends the sharing" SLOT_COUNT = 1 | ended;
   m := n;
 end;
 
@@ -631,6 +681,20 @@ ruleset b: Bank; s: Slot; p: Page do
     event.bank := b;
     event.slot := s;
     event.page := p;
+    cycle(event);
+  end;
+end;
+
+ruleset b: Bank; s: Slot do
+  rule "cycle with the last beat of a sharing request"
+    m.slot[b][s].state = FILLING
+  ==>
+  var event: Event;
+  begin
+    undefine event;
+    event.kind := EV_FILL;
+    event.bank := b;
+    event.slot := s;
     cycle(event);
   end;
 end;
@@ -723,9 +787,37 @@ end;
 invariant "a waiting slot's entry is pending or its answer is queued"
   forall b: Bank do forall s: Slot do
     m.slot[b][s].state != WAITING
-    | m.entry[m.slot[b][s].entry].state = ENTRY_PENDING
-    | answer_queued(b, m.slot[b][s].entry, m.slot[b][s].page)
+    | (!isundefined(m.slot[b][s].entry)
+       & (m.entry[m.slot[b][s].entry].state = ENTRY_PENDING
+          | answer_queued(b, m.slot[b][s].entry, m.slot[b][s].page)))
   end end;
+
+function any_invalidation_queued(b: Bank): boolean;
+begin
+  return applying_invalidation(b)
+         | exists k: XmIndex do k < m.xm_count & m.xm[k].kind = XM_INVALIDATE end;
+end;
+
+function completion_queued(b: Bank; e: Entry): boolean;
+begin
+  return completing(b, e)
+         | exists k: XmIndex do k < m.xm_count & m.xm[k].kind = XM_COMPLETE & m.xm[k].entry = e end;
+end;
+
+invariant "a sharing request's entry is pending or a message for it is queued"
+  forall b: Bank do forall s: Slot do
+    m.slot[b][s].state != FILLING
+    | m.entry[m.slot[b][s].entry].state = ENTRY_PENDING
+    | completion_queued(b, m.slot[b][s].entry)
+    | any_invalidation_queued(b)
+  end end;
+
+invariant "waiting slots of one key wait on one entry"
+  forall b: Bank do forall s: Slot do forall t: Slot do
+    m.slot[b][s].state != WAITING | m.slot[b][t].state != WAITING
+    | m.slot[b][s].page != m.slot[b][t].page
+    | m.slot[b][s].entry = m.slot[b][t].entry
+  end end end;
 
 invariant "a free entry has nothing outstanding"
   forall e: Entry do m.entry[e].state != ENTRY_FREE | m.tag[e] = TAG_IDLE end;
@@ -747,7 +839,7 @@ cover "table full with a lookup waiting in a bank"
   (exists b: Bank do m.lk_valid[b] end) & free_entries(m) = 0;
 
 cover "lookups from both banks in the partition"
-  m.lk_count > 0 & (exists b: Bank do m.lk_valid[b] & m.lk_ready[b] end);
+  BANK_COUNT = 1 | (m.lk_count > 0 & (exists b: Bank do m.lk_valid[b] & m.lk_ready[b] end));
 
 cover "second invalidation waits for inv_clear"
   INV_LIMIT = 1 | m.inv_busy & m.rx_count > 0 & m.rx[0].kind = RX_INVALIDATE;
