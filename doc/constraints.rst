@@ -87,7 +87,7 @@ Top-level ports
 The budgets of the stream and ATS ports are the specification's. Every
 input is driven by a ``BUFx2_ASAP7_75t_L`` and every output drives 5 fF. Port
 delays count from the mean clock arrival at the registers, through the
-sign-off helper ``at_mean_arrival``, which is called after the clocks, the
+sign-off procedure ``at_mean_arrival``, which is called after the clocks, the
 case analysis and the loads are set.
 
 .. list-table::

@@ -62,7 +62,7 @@ foreach entry $::macro_clock_pins {
   set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
   if {![info exists tree_nets($net_name)]} {
     set tree_nets($net_name) [clock_tree_nets [$block findNet $net_name]]
-    # mean_clock_arrival comes from the sign-off helper that the constraints source.
+    # mean_clock_arrival comes from the sign-off procedures that the constraints source.
     set target($clock) [mean_clock_arrival $clock $slow_corner]
   }
 
