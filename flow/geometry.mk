@@ -6,7 +6,7 @@
 # PARTITIONS
 export BANK_WIDTH = 205.2
 export BANK_HEIGHT = 123.12
-export XLAT_WIDTH = 47.52
+export XLAT_WIDTH = 49.68
 export PARTITION_CORE_MARGIN = 1.08
 
 # TOP
