@@ -7,7 +7,7 @@ starting utilization of 62% and with the top near 3:2.
 Bank
 ----
 
-At SLOTS 48 the bank's floorplan holds 15,290 um2 of standard cells, taps and macros (r14, measured
+At SLOTS 48 (and again at 46, 62.2% in r25) the bank's floorplan holds 15,290 um2 of standard cells, taps and macros (r14, measured
 by ``scripts/utilization.tcl``). At 62% that needs a core of 24,660 um2. With a core margin of
 1.08 um and sizes on the 2.16 um step, the shape that keeps the top at 3:2 (below) is 205.2 x
 123.12 um, whose core of 203.04 x 120.96 um starts at 62.2%.
@@ -33,8 +33,10 @@ w = 1.5 h + 21.06; with w h near 25,300 um2 (die) this gives h of about 123 um.
 
 The strip of 60.48 um follows the design review's finding R10: about 1,200 signals cross it on M4 and
 M6, which give 36.4 tracks per um, at 55% use. The translation partition spans both bank rows
-(257.04 um); at 7,085 um2 of cells and taps and 60% it needs a core of about 11,800 um2, so it is
-47.52 um wide and starts at 61.3% (r18).
+(257.04 um); at 7,085 um2 of cells and taps and 60% it needs a core of about 11,800 um2, so it was
+47.52 um wide and started at 61.3% (r18). The registered-valid arbitration and the tag hold after a
+core reset raised that to 62.1% in a clean CI run, so it is now 49.68 um wide, near 59.4%, and the
+top 490.32 um wide (ratio 1.52).
 
 The outline is frozen at RTL freeze; until then it is re-derived here whenever the measured areas
 move by more than two points of utilization.
