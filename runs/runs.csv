@@ -48,3 +48,6 @@ r48,tmb_bank,route,-94.0,-1.27,-0.6,0,0,11289,r47 routed (floor set to -120 ps);
 r49,tmb_xlat,cts,-23.7,-3.85,2.1,,,7667,placement of r26; 1389 hold buffers
 r50,tmb_xlat,grt,-33.8,-4.92,0.8,0,,7777,lk_valid to u_core registers; 2452 hold buffers
 r51,tmb_xlat,route,-25.5,-3.00,3.1,0,0,7777,325763 um; extracted at both corners
+r52,tmb_bank,place,-15.1,-0.09,10.6,,,9643,clean CI run of commit 2a47f8f; 61.3% start; 50287 placed cells; loop +29.1 ps
+r53,tmb_xlat,place,14.1,0.0,11.7,,,7452,clean CI run; 49.68 um wide; 59.3% start; clk_pcie +139.1 ps; 48578 placed cells
+r54,tmb_top,place,17.8,0.0,11.9,,,13963,clean CI run; 490.32 x 321.84 um; 65141 placed cells; 4 x 50287 + 48578 + 65141 = 314867 placed cells in all

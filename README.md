@@ -14,31 +14,34 @@ three hardened levels: `tmb_bank` (used four times), `tmb_xlat` and
 ## State
 
 Nothing is signed off. Every level is synthesized and placed at full size
-from committed files; no level has a clock tree, routing or GDS yet, so no
-whole sign-off run has been made. The table gives the requirements' targets
+from committed files. The two partitions also reach detailed routing with no
+overflow and no router violation, but miss setup there (bank -94.0 ps,
+translation partition -25.5 ps at the slow corner, r48 and r51) on input
+ports that reach logic before a register. The top has no clock tree or
+routing yet, no level has a GDS, and no whole sign-off run has been made. The table gives the requirements' targets
 against what has been measured, with the run that measured it (run ids are
 rows of `runs/runs.csv`; bench figures are from the sign-off command's bench
 check on the RTL).
 
 | target | required | measured | run |
 |---|---|---|---|
-| clk_core, bank | 0.851 ns at SS with OCV | -15.1 ps placed, ideal clocks (target -43 ps at placement); scheduler loop +29.1 ps | r25 |
-| clk_core, translation partition | 0.851 ns | -4.1 ps placed | r26 |
-| clk_pcie, translation partition | 1.0 ns | +116.2 ps placed | r26 |
-| clk_core, top | 0.851 ns | +35.7 ps placed | r27 |
+| clk_core, bank | 0.851 ns at SS with OCV | -15.1 ps placed, ideal clocks (target -43 ps at placement); scheduler loop +29.1 ps; -94.0 ps after routing (r48) | r52 |
+| clk_core, translation partition | 0.851 ns | +14.1 ps placed; -25.5 ps after routing (r51) | r53 |
+| clk_pcie, translation partition | 1.0 ns | +139.1 ps placed | r53 |
+| clk_core, top | 0.851 ns | +17.8 ps placed | r54 |
 | egress throughput | 601 Gb/s | 601.2 Gb/s | bench, +test=workload |
 | completion to first egress beat | 16 clk_core cycles | 15 | bench, +test=latency |
-| SLVT share | at most 28% of cells | 0% (LVT only) | r25 to r27 |
-| starting utilization | 62% bank, 60% xlat | 62.2%, 61.3% | r25, r26 |
-| top channels | at most 12 um | 10.8 um as floorplanned (no own check yet) | r27 |
-| scan chains | one domain, at most 2,500 flops | 61 chains, at most 2,220 flops | r25 to r27 |
-| placed cells | about 300,000 | 313,815 (SLOTS 46, set by the egress goal) | r25 to r27 |
+| SLVT share | at most 28% of cells | 0% (LVT only) | r52 to r54 |
+| starting utilization | 62% bank, 60% xlat | 61.3%, 59.3% | r52, r53 |
+| top channels | at most 12 um | 10.8 um as floorplanned (no own check yet) | r54 |
+| scan chains | one domain, at most 2,500 flops | 61 chains, at most 2,220 flops | r52 to r54 |
+| placed cells | about 300,000 | 314,867 (SLOTS 46, set by the egress goal) | r52 to r54 |
 | static IR drop | 2.0% top, 0.5% per partition | not measured | |
 
-The figures were measured on commit cd9163c and the runs it names. Open items stand in `signoff/pending`, each with its reason; the
-main ones are everything from the clock tree on (no level is routed, so
-no whole sign-off run exists), and a reference model that is
-transaction-level rather than cycle-exact. The ECO revision is not built.
+The placement and bench figures come from a clean CI run of commit 2a47f8f (r52 to r54); routed figures from the runs named. Open items stand in `signoff/pending`, each with its reason; the
+main ones are setup after routing in the partitions, the top's clock tree
+and routing, GDS and every whole sign-off run, the ECO revision, and a
+reference model that is transaction-level rather than cycle-exact. The ECO revision is not built.
 
 ## Documents
 
@@ -66,5 +69,7 @@ the protocol models with `make model`, outside CI.
 
 This is what continuous integration runs (`.ci/run`): placement of every
 level, the floorplan, scan and pin checks, equivalence of each placed
-netlist with the RTL, and the sign-off command's lock, design, bench and
-early constraint checks at every level.
+netlist with the RTL, the sign-off command's lock, design, bench and early
+constraint checks at every level, and its mutant check on the top, whose
+design holds the RTL of every level. `make route` takes the partitions on
+through the clock tree and routing, outside CI.
