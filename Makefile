@@ -146,6 +146,11 @@ ci-function-%:
 ci-early-%: place-%
 	signoff run signoff/$*.toml --early build/$*/place.def --out build/signoff/$*.early
 
+# The top's placed DEF names the partitions' supply pins, which their port lists lack until their
+# views are built, so the top's constraints are held on its synthesized netlist meanwhile.
+ci-early-tmb_top: synth-tmb_top
+	signoff run signoff/tmb_top.toml --early build/tmb_top/synth.v --out build/signoff/tmb_top.early
+
 # CLOCK TREE AND ROUTING OF THE PARTITIONS
 # Both stages time and repair at the slow and fast corners. After the tree every step reads the committed
 # constraints again, with the tree marked as built, so that port delays count from the clock arrival.
