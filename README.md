@@ -70,6 +70,8 @@ the protocol models with `make model`, outside CI.
 This is what continuous integration runs (`.ci/run`): placement of every
 level, the floorplan, scan and pin checks, equivalence of each placed
 netlist with the RTL, the sign-off command's lock, design, bench and early
-constraint checks at every level, and its mutant check on the top, whose
+constraint checks at every level (the top's on its synthesized netlist,
+since its placed DEF needs the partitions' views), and its mutant check on
+the top, whose
 design holds the RTL of every level. `make route` takes the partitions on
 through the clock tree and routing, outside CI.
