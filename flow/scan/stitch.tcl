@@ -4,7 +4,8 @@
 # "clk_core:0-9 clk_pcie:10". A domain's flops are cut into two bands for each chain, of equal counts;
 # a chain runs out along one band and back along the next, so it starts and ends near the scan pins.
 # With the pins on the west edge (SCAN_PIN_EDGE west) the bands are cut by height and run east and
-# back; with the pins on the south edge they are cut by width and run north and back. The first stage of a synchronizer is always followed by
+# back; with the pins on the south edge they are cut by width and run north and back. Within a band the
+# flops of one clock net follow each other. The first stage of a synchronizer is always followed by
 # its second stage, so no chain ends on it and its output reaches no other flop. SDFH has only QN, so
 # every stage of a chain inverts.
 
@@ -99,6 +100,29 @@ proc chain_bits {range} {
   return [list $range]
 }
 
+# A band runs along x one clock net at a time, each net's flops in order of x and the nets in order
+# of their mean x. Shift paths then stay within a clock gate's branch wherever they can, since each
+# step from one branch to another needs hold buffers for the skew and the derates on both branches.
+proc order_by_leaf {band} {
+  set groups {}
+  foreach entry $band {
+    dict lappend groups [lindex $entry 3] $entry
+  }
+  set keyed {}
+  dict for {leaf entries} $groups {
+    set sum 0
+    foreach entry $entries {
+      incr sum [lindex $entry 0]
+    }
+    lappend keyed [list [expr {$sum / [llength $entries]}] [lsort -integer -index 0 $entries]]
+  }
+  set ordered {}
+  foreach group [lsort -integer -index 0 $keyed] {
+    lappend ordered {*}[lindex $group 1]
+  }
+  return $ordered
+}
+
 proc stitch_scan_chains {} {
   set block [ord::get_db_block]
   set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
@@ -129,7 +153,8 @@ proc stitch_scan_chains {} {
     if {$::env(SCAN_PIN_EDGE) eq "south"} {
       lassign [list $y $x] x y
     }
-    dict lappend domains $domain [list $x $y $unit]
+    set leaf [[[$inst findITerm CLK] getNet] getName]
+    dict lappend domains $domain [list $x $y $unit $leaf]
   }
 
   # CHAINS
@@ -167,7 +192,7 @@ proc stitch_scan_chains {} {
           lappend band $entry
           incr placed [llength [lindex $entry 2]]
         }
-        set band [lsort -integer -index 0 $band]
+        set band [order_by_leaf $band]
         if {$direction eq "back"} {
           set band [lreverse $band]
         }
