@@ -458,15 +458,19 @@ Partition ports
 ---------------
 
 The partitions' ports connect only inside the top. Every output of a
-partition is driven from a flop, and every input is taken into a flop before
-it reaches logic, so each crossing between levels has a whole cycle of wire.
+partition is driven from a flop, or from a two-way select between flops whose
+select is a flop, and every input is taken into a flop before it reaches more
+than one gate, so each crossing between levels has a whole cycle of wire.
 Two inputs of the bank are the exceptions, and the top drives both from a
 flop:
 
-- ``lk_ready`` goes straight into the bank's lookup register, as the ready of
-  a valid/ready transfer.
-- ``out_credit`` goes straight into the next-state logic of the bank's
-  credit counter, which keeps the credit loop at six cycles.
+- ``lk_ready`` goes into the bank's lookup valid flags and set select, as the
+  ready of a valid/ready transfer. The bank keeps two register sets for the
+  lookup and drives ``lk_pasid``, ``lk_page``, ``lk_access`` and ``lk_slot``
+  from the set that the select names, so ``lk_ready`` never enables the wide
+  key registers.
+- ``out_credit`` selects between the two next counts of the bank's credit
+  counter, which keeps the credit loop at six cycles.
 
 Each partition also registers its reset input once, in a flop for each
 clock, and the top counts that flop in its reset distribution.

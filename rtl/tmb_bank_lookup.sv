@@ -79,73 +79,94 @@ module tmb_bank_lookup
     end
   end
 
-  // OUTPUT AND HOLD REGISTERS
-  // The candidate is taken whenever the hold register is empty, so a slot leaves lookup
-  // pending without waiting on lk_ready. The pin reaches only the output clock gate and the
-  // two valid flops; the hold register loads on every take and counts only when the output
-  // could not.
-  logic                   hold_valid;
-  logic [PASID_BITS-1:0]  hold_pasid;
-  logic [VPAGE_BITS-1:0]  hold_page;
-  logic [ACCESS_BITS-1:0] hold_access;
-  logic [SLOT_BITS-1:0]   hold_slot;
-  logic                   output_load;
-  logic                   output_clk;
-  logic                   hold_clk;
+  // OUTPUT REGISTERS
+  // Two register sets take turns at the port, so lk_ready reaches only the valid flags and the
+  // set select: it arrives late in the cycle, too late for an enable on the whole key. The
+  // candidate is taken whenever a set is free, into the set at the port if that one is empty and
+  // into the other set otherwise. The select is kept in equal copies, each driving a sixth of the
+  // port's multiplexers, since one flop with its buffer tree misses the output budget.
+  localparam int KEY_BITS = PASID_BITS + VPAGE_BITS + ACCESS_BITS + SLOT_BITS;
+  localparam int SELECT_COPIES = 6;
 
-  assign take = candidate_valid & ~hold_valid;
+  logic [SELECT_COPIES-1:0] set_select;        // set B is at the port
+  logic                     set_a_valid;
+  logic                     set_b_valid;
+  logic [KEY_BITS-1:0]      candidate_key;
+  logic [KEY_BITS-1:0]      set_a_key;
+  logic [KEY_BITS-1:0]      set_b_key;
+  logic [KEY_BITS-1:0]      port_key;
+  logic                     port_valid;
+  logic                     write_port_set;
+  logic                     write_other_set;
+  logic                     write_a;
+  logic                     write_b;
+  logic                     sent;
+  logic                     set_a_clk;
+  logic                     set_b_clk;
+
+  assign port_valid = set_select[0] ? set_b_valid : set_a_valid;
+  assign take = candidate_valid & ~(set_a_valid & set_b_valid);
   assign lookup_take = take ? candidate : '0;
-  assign output_load = ~lk_valid | lk_ready;
+  assign write_port_set = take & ~port_valid;
+  assign write_other_set = take & port_valid;
+  assign write_a = set_select[0] ? write_other_set : write_port_set;
+  assign write_b = set_select[0] ? write_port_set : write_other_set;
+  assign sent = port_valid & lk_ready;
 
   always_ff @(posedge clk_core) begin
     if (!rst_core_n) begin
-      lk_valid <= 1'b0;
-      hold_valid <= 1'b0;
+      set_select <= '0;
+      set_a_valid <= 1'b0;
+      set_b_valid <= 1'b0;
     end else begin
-      if (output_load) begin
-        lk_valid <= hold_valid | take;
+      if (sent) begin
+        set_select <= ~set_select;
       end
-      if (output_load) begin
-        hold_valid <= 1'b0;
-      end else if (take) begin
-        hold_valid <= 1'b1;
+      if (sent && !set_select[0]) begin
+        set_a_valid <= 1'b0;
+      end else if (write_a) begin
+        set_a_valid <= 1'b1;
+      end
+      if (sent && set_select[0]) begin
+        set_b_valid <= 1'b0;
+      end else if (write_b) begin
+        set_b_valid <= 1'b1;
       end
     end
   end
 
-  tmb_clock_gate u_output_gate (
+  assign candidate_key = {candidate_slot, candidate_access, candidate_page, candidate_pasid};
+
+  tmb_clock_gate u_set_a_gate (
     .clk         (clk_core),
-    .enable      (output_load),
+    .enable      (write_a),
     .test_enable (scan_en),
-    .gated_clk   (output_clk)
+    .gated_clk   (set_a_clk)
   );
 
-  always_ff @(posedge output_clk) begin
-    if (hold_valid) begin
-      lk_pasid <= hold_pasid;
-      lk_page <= hold_page;
-      lk_access <= hold_access;
-      lk_slot <= hold_slot;
-    end else begin
-      lk_pasid <= candidate_pasid;
-      lk_page <= candidate_page;
-      lk_access <= candidate_access;
-      lk_slot <= candidate_slot;
+  always_ff @(posedge set_a_clk) begin
+    set_a_key <= candidate_key;
+  end
+
+  tmb_clock_gate u_set_b_gate (
+    .clk         (clk_core),
+    .enable      (write_b),
+    .test_enable (scan_en),
+    .gated_clk   (set_b_clk)
+  );
+
+  always_ff @(posedge set_b_clk) begin
+    set_b_key <= candidate_key;
+  end
+
+  // PORT
+  always_comb begin
+    for (int i = 0; i < KEY_BITS; i++) begin
+      port_key[i] = set_select[i * SELECT_COPIES / KEY_BITS] ? set_b_key[i] : set_a_key[i];
     end
   end
 
-  tmb_clock_gate u_hold_gate (
-    .clk         (clk_core),
-    .enable      (take),
-    .test_enable (scan_en),
-    .gated_clk   (hold_clk)
-  );
-
-  always_ff @(posedge hold_clk) begin
-    hold_pasid <= candidate_pasid;
-    hold_page <= candidate_page;
-    hold_access <= candidate_access;
-    hold_slot <= candidate_slot;
-  end
+  assign lk_valid = port_valid;
+  assign {lk_slot, lk_access, lk_page, lk_pasid} = port_key;
 
 endmodule

@@ -133,13 +133,21 @@ module tmb_bank_master
   assign credit_take = pick_any | beat_credit;
   assign credit_avail = credit[0];
 
+  // credit_return comes from the top late in the cycle, so it makes the last choice between
+  // two counts that are formed ahead of it.
+  logic [CREDITS-1:0] credit_if_return;
+  logic [CREDITS-1:0] credit_if_none;
+
+  assign credit_if_return = credit_take ? credit : {credit[CREDITS-2:0], 1'b1};
+  assign credit_if_none = credit_take ? {1'b0, credit[CREDITS-1:1]} : credit;
+
   always_ff @(posedge clk_core) begin
     if (!rst_core_n) begin
       credit <= '1;
-    end else if (credit_return & ~credit_take) begin
-      credit <= {credit[CREDITS-2:0], 1'b1};
-    end else if (credit_take & ~credit_return) begin
-      credit <= {1'b0, credit[CREDITS-1:1]};
+    end else if (credit_return) begin
+      credit <= credit_if_return;
+    end else begin
+      credit <= credit_if_none;
     end
   end
 

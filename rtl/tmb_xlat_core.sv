@@ -100,6 +100,7 @@ module tmb_xlat_core
   logic [BANKS-1:0]          in_taken;
   logic [BANKS-1:0]          lk_valid_q;
   logic [BANK_BITS-1:0]      round_last;
+  logic [BANK_BITS-1:0]      round_served;               // last bank served, up to this cycle
   logic [BANKS-1:0]          ready_pick;
   logic                      ready_allowed;
 
@@ -202,11 +203,13 @@ module tmb_xlat_core
   endfunction
 
   // LOOKUP INPUT REGISTERS
+  // lk_valid arrives late in the cycle, so a lane's key registers load on lk_ready alone and
+  // in_taken marks whether they hold a lookup.
   assign taken = lk_valid & lk_ready;
 
   always_ff @(posedge clk_core) begin
     for (int b = 0; b < BANKS; b++) begin
-      if (taken[b]) begin
+      if (lk_ready[b]) begin
         in_key[b].pasid <= lk_pasid[b*PASID_BITS +: PASID_BITS];
         in_key[b].page <= lk_page[b*VPAGE_BITS +: VPAGE_BITS];
         in_key[b].access <= lk_access[b*ACCESS_BITS +: ACCESS_BITS];
@@ -230,7 +233,7 @@ module tmb_xlat_core
     ready_pick = '0;
     found = 1'b0;
     for (int step = 1; step <= BANKS; step++) begin
-      bank = round_last + BANK_BITS'(step);
+      bank = round_served + BANK_BITS'(step);
       if (waiting[bank] && !found) begin
         ready_pick[bank] = 1'b1;
         found = 1'b1;
@@ -239,7 +242,7 @@ module tmb_xlat_core
     if (!found && |(lk_ready & (in_taken | lk_valid_q))) begin
       ready_pick = lk_ready;
     end else if (!found && lk_ready == '0) begin
-      ready_pick[round_last + BANK_BITS'(1)] = 1'b1;
+      ready_pick[round_served + BANK_BITS'(1)] = 1'b1;
     end else if (!found) begin
       ready_pick = {lk_ready[BANKS-2:0], lk_ready[BANKS-1]};
     end
@@ -269,10 +272,17 @@ module tmb_xlat_core
       lk_ready <= ready_allowed ? ready_pick : '0;
       in_taken <= taken;
       lk_valid_q <= lk_valid;
-      for (int b = 0; b < BANKS; b++) begin
-        if (taken[b]) begin
-          round_last <= BANK_BITS'(b);
-        end
+      round_last <= round_served;
+    end
+  end
+
+  // The bank served last is taken from in_taken a cycle later, since lk_valid arrives too late
+  // in the cycle to reach a register through the encoder.
+  always_comb begin
+    round_served = round_last;
+    for (int b = 0; b < BANKS; b++) begin
+      if (in_taken[b]) begin
+        round_served = BANK_BITS'(b);
       end
     end
   end
