@@ -5,7 +5,11 @@ set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
 # DRIVE AND LOAD
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+# The partition's timing views are written without the driving cell, which the model would add to
+# every arc from an input; the top then times its own drivers at the partition's pins.
+if {![info exists ::timing_view] || !$::timing_view} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 
 # CLOCK REFERENCES
@@ -14,14 +18,17 @@ set core_clock [at_mean_arrival clk_core]
 set pcie_clock [at_mean_arrival clk_pcie]
 
 # PARTITION PORTS
-# Every port toward the banks and the top is a flop on each side with a whole cycle
-# of top-level wire between, so this side keeps a quarter of the period.
-set core_budget [expr {0.75 * $core_period}]
-set pcie_budget [expr {0.75 * $pcie_period}]
+# A port toward the banks or the top crosses in one cycle, of which this side keeps 30%
+# and the rest counts as outside.
+set core_budget [expr {0.70 * $core_period}]
+set pcie_budget [expr {0.70 * $pcie_period}]
 
 set core_inputs [get_ports -filter "direction == input" {rst_core_n lk_* inv_clear cfg_*}]
 set_input_delay -max $core_budget {*}$core_clock $core_inputs
-set_input_delay -min 0 {*}$core_clock $core_inputs
+# Every input is driven by a register on the other side, whose clock-to-output at the fast corner
+# (about 27 ps with the early derate) stays above the 25 ps that the inputs' hold counts.
+set core_hold_budget 25
+set_input_delay -min $core_hold_budget {*}$core_clock $core_inputs
 
 set core_outputs [get_ports -filter "direction == output" {lk_* xm_*}]
 set_output_delay -max $core_budget {*}$core_clock $core_outputs

@@ -128,22 +128,28 @@ stream and ATS ports keep their functional budgets in shift, where the
 Partition port budgets
 ----------------------
 
-Every output of a partition is driven from a flop and every input goes into
-a flop before any logic (Interface of Reinosa-TMB, "Partition ports"). A
-signal between two partitions, or between a partition and the top's own
-logic, therefore crosses in one cycle that holds the clock-to-output of the
-launching flop, the route to the partition's pin, the top-level wire, the
-route from the far pin and the setup of the capturing flop. We split the
-cycle as:
+Every output of a partition is driven from a flop, or from a two-way select
+between flops, and every input goes into a flop through at most a gate or two
+(Interface of Reinosa-TMB, "Partition ports"). A signal between two
+partitions, or between a partition and the top's own logic, therefore crosses
+in one cycle that holds the clock-to-output of the launching flop, the route
+to the partition's pin, the top-level wire, the route from the far pin and
+the setup of the capturing flop. We split the cycle as:
 
-- a quarter inside the driving partition (213 ps of 851),
-- half on the top-level wire (425 ps),
-- a quarter inside the receiving partition (213 ps).
+- 30% inside the driving partition (255 ps of 851),
+- 40% on the top-level wire (340 ps),
+- 30% inside the receiving partition (255 ps).
 
-Each partition thus sees 75% of the period outside it, on inputs and on
-outputs alike. The longest top-level runs come from the floorplan of the
-plan (die about 470 x 320 um, banks 200 x 120 um in two rows above a 60 um
-stream strip, the translation partition 40 x 250 um at the east edge):
+Each partition thus sees 70% of the period outside it, on inputs and on
+outputs alike. The plan's first split gave each partition a quarter and the
+top half. After routing, the partitions' port paths lost 30 to 55 ps of their
+quarter to the clock alone (the launch counts from the mean register arrival
+with the late derate, the capture from an early register with the early
+derate), and the bank's lookup and credit paths missed by 20 to 45 ps, while
+the top's runs need far less than half a cycle. The longest top-level runs
+come from the floorplan (die 490 x 322 um, banks 205 x 123 um in two rows
+above a 60 um stream strip, the translation partition 50 x 257 um at the east
+edge):
 
 .. list-table::
    :header-rows: 1
@@ -162,35 +168,35 @@ stream strip, the translation partition 40 x 250 um at the east edge):
      - from the strip logic and the reset distribution flops
      - under 450 um
 
-The worst run, ``xm_*`` to the far bank, gets the 425 ps of the top's share
-less the 25 ps uncertainty, or about 0.9 ps per um of repeated wire. The
+The worst run, ``xm_*`` to the far bank, gets the 340 ps of the top's share
+less the 25 ps uncertainty, or about 0.7 ps per um of repeated wire. The
 top-level timing with the partitions' views holds each of these paths to
 the whole cycle, so a share that one side does not use stays available to
-the other.
+the other, and flat timing across the levels checks the split.
 
 .. list-table::
    :header-rows: 1
 
    * - Level
      - Ports
-     - Budget, in and out (min 0)
+     - Budget, in and out
      - Functional
      - Shift
    * - ``tmb_bank``
      - every port but the clock and ``scan_en``, ``scan_mode``
-     - 75% of the period
-     - 638 ps
-     - 7.5 ns
+     - 70% of the period
+     - 596 ps
+     - 7.0 ns
    * - ``tmb_xlat``
      - ``clk_core`` ports
-     - 75% of the period
-     - 638 ps
-     - 7.5 ns
+     - 70% of the period
+     - 596 ps
+     - 7.0 ns
    * - ``tmb_xlat``
      - ``rst_pcie_n`` and the ``clk_pcie`` chain
-     - 75% of the period
-     - 750 ps
-     - 7.5 ns
+     - 70% of the period
+     - 700 ps
+     - 7.0 ns
    * - ``tmb_xlat``
      - ``ats_*``
      - 55% of the period
@@ -202,14 +208,17 @@ chip's 500 ps outside and about 50 ps of top-level wire, from the east edge
 across a channel of at most 12 um to the partition's east edge, count as
 outside, which leaves 450 ps inside the partition for its port registers.
 
-The minimum delays are 0 on every port of every level, so each side holds
-its own hold time without credit from the other.
+The minimum delay of the partitions' ``clk_core`` inputs is 25 ps, because
+each is driven by a flop on the other side, whose clock-to-output at the fast
+corner is about 27 ps with the early derate. Every other minimum delay is 0,
+so that side holds its own hold time without credit from the other. Flat
+timing checks the credit.
 
 The drivers and loads of the partitions are those of the top:
 ``BUFx2_ASAP7_75t_L`` on every input and 5 fF on every output. The
-partitions' timing views must be written from a copy of the SDC without the
-``set_driving_cell`` lines, because the writer counts the clock port's driver
-into every arc.
+partitions' timing views are written without the driving cells, because the
+writer counts the clock port's driver into every arc: the constraints skip
+``set_driving_cell`` where ``timing_view`` is set.
 
 Clock crossings
 ---------------

@@ -1,4 +1,4 @@
-include = "signoff/tmb_bank.limits.toml"
+include = ["signoff/tmb_bank.limits.toml", "signoff/tmb_bank.coverage.toml"]
 design = "designs/tmb_bank.json"
 
 [files]
@@ -16,13 +16,12 @@ name = "shift"
 sdc = ["constraints/tmb_bank.shift.sdc"]
 
 # PORT BUDGETS
-# Each port is a flop on both sides, with a whole cycle of top-level wire between:
-# a quarter of the period inside the driving partition, half on the top's wire
-# and a quarter inside the receiving one.
+# A port crosses in one cycle: 30% inside the driving partition, 40% on the top's
+# wire and 30% inside the receiving one (the constraints notes, partition port budgets).
 [[timing.port]]
 name = "*"
-input_pct = [0.0, 75.0]
-output_pct = [0.0, 75.0]
+input_pct = [3.0, 70.0]
+output_pct = [0.0, 70.0]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 5.0
 

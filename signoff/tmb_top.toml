@@ -1,4 +1,4 @@
-include = ["signoff/tmb_top.limits.toml", "signoff/tmb_top.power.toml"]
+include = ["signoff/tmb_top.limits.toml", "signoff/tmb_top.power.toml", "signoff/tmb_top.coverage.toml"]
 design = "design.json"
 
 [files]
@@ -65,14 +65,14 @@ driver = "BUFx2_ASAP7_75t_L"
 [[macro]]
 name = "tmb_bank"
 lef = "build/tmb_bank/views/tmb_bank.lef"
-gds = "build/tmb_bank/views/tmb_bank.gds"
-lib = { slow = "build/tmb_bank/views/tmb_bank_slow.lib", typical = "build/tmb_bank/views/tmb_bank_typ.lib", fast = "build/tmb_bank/views/tmb_bank_fast.lib" }
+gds = "build/tmb_bank/final.gds"
+lib = { slow = "build/tmb_bank/views/tmb_bank_slow.lib", typical = "build/tmb_bank/views/tmb_bank_typical.lib", fast = "build/tmb_bank/views/tmb_bank_fast.lib" }
 
 [[macro]]
 name = "tmb_xlat"
 lef = "build/tmb_xlat/views/tmb_xlat.lef"
-gds = "build/tmb_xlat/views/tmb_xlat.gds"
-lib = { slow = "build/tmb_xlat/views/tmb_xlat_slow.lib", typical = "build/tmb_xlat/views/tmb_xlat_typ.lib", fast = "build/tmb_xlat/views/tmb_xlat_fast.lib" }
+gds = "build/tmb_xlat/final.gds"
+lib = { slow = "build/tmb_xlat/views/tmb_xlat_slow.lib", typical = "build/tmb_xlat/views/tmb_xlat_typical.lib", fast = "build/tmb_xlat/views/tmb_xlat_fast.lib" }
 
 # The banks' memories, which the top simulates inside the banks' RTL.
 [[macro]]

@@ -1,4 +1,4 @@
-include = "signoff/tmb_xlat.limits.toml"
+include = ["signoff/tmb_xlat.limits.toml", "signoff/tmb_xlat.coverage.toml"]
 design = "designs/tmb_xlat.json"
 
 [files]
@@ -25,11 +25,11 @@ output_pct = [0.0, 55.0]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 5.0
 
-# Every other port is a flop on both sides, with a whole cycle of top-level wire between.
+# Every other port crosses in one cycle: 30% here, 40% on the top's wire and 30% on the far side.
 [[timing.port]]
 name = "*"
-input_pct = [0.0, 75.0]
-output_pct = [0.0, 75.0]
+input_pct = [3.0, 70.0]
+output_pct = [0.0, 70.0]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 5.0
 
