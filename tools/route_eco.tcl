@@ -1,0 +1,28 @@
+# TIMING ECO ON THE ROUTED DATABASE
+# The router's own routed-timing repair sizes and buffers on extracted wires at both corners, routes
+# the changed nets again, extracts again and takes back a round that lost. Fillers come out first
+# and go back after.
+define_corners {*}$::env(CORNERS)
+foreach corner $::env(CORNERS) {
+  foreach lib $::env([string toupper $corner]_LIBS) {
+    read_liberty -corner $corner $lib
+  }
+}
+read_db $::env(ECO_IN_ODB)
+set_dont_use $::env(DONT_USE_CELLS)
+source $::env(SET_RC_TCL)
+source $::env(ASAP7_PLATFORM)/fastroute.tcl
+
+set ::clock_tree_built 1
+read_sdc $::env(LEVEL_SDC)
+set_propagated_clock [all_clocks]
+
+remove_fillers
+repair_routed_timing -extract_args [list -ext_model_file $::env(ASAP7_PLATFORM)/rcx_patterns.rules] \
+  -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN) \
+  -route_args [list -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)]
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+drt::check_drc -output_file $::env(ECO_REPORT_DIR)/drc.rpt
+write_db $::env(ECO_OUT_ODB)
