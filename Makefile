@@ -3,6 +3,7 @@ SHELL = /bin/bash
 
 include flow/common.mk
 include tools/tools.mk
+include scripts/checks.mk
 -include tools/sim.mk
 -include model/model.mk
 -include tb/tb.mk
@@ -17,21 +18,25 @@ level_sdc = $(firstword $(wildcard constraints/$(1).func.sdc) build/$(1)/trial.s
 level_sdc_files = $(call level_sdc,$(1)) $(wildcard constraints/$(1).common.sdc)
 stamp = build/$(1)/stamps/$(2).sha256
 results = build/$(1)/orfs/results/asap7/$(1)/base
-level_libs = $(SLOW_STD_LIBS) $($(1).macro_libs) $(foreach part,$($(1).blackboxes),build/$(part)/abstract/$(part)_slow.lib)
+level_libs = $(SLOW_STD_LIBS) $($(1).macro_libs) $(foreach part,$($(1).blackboxes),build/$(part)/views/$(part)_slow.lib)
 
-.PHONY: synth floorplan place abstracts check-floorplan check-pins pictures pins-table ci
+.PHONY: synth floorplan place views check-floorplan check-pins pictures pins-table ci
 synth: $(addprefix synth-,$(LEVELS))
 floorplan: $(addprefix floorplan-,$(LEVELS))
 place: $(addprefix place-,$(LEVELS))
-abstracts: $(addprefix abstract-,$(PARTITIONS))
+views: $(addprefix views-,$(LEVELS))
 check-floorplan: $(addprefix check-floorplan-,$(LEVELS)) check-pins
 pictures: $(addprefix picture-,$(LEVELS))
+
+# Scripts of the floorplan stage shared by the levels; each level's own folder counts whole.
+FLOORPLAN_SCRIPTS = $(addprefix flow/common/,dont_use.tcl macros.tcl pdn_partition.tcl pins.tcl rc.tcl tapcell.tcl) \
+  scripts/utilization.tcl
 
 # PER-LEVEL STAGES
 # Each stage is redone when the content of its inputs changes; its stamp holds their digest.
 define level_rules
 
-.PHONY: synth-$(1) floorplan-$(1) place-$(1) abstract-$(1) check-floorplan-$(1) picture-$(1)
+.PHONY: synth-$(1) floorplan-$(1) place-$(1) check-floorplan-$(1) picture-$(1)
 
 # SYNTHESIS
 synth-$(1):
@@ -44,11 +49,11 @@ run-synth-$(1):
 	$(call synth_run,$(1),$(call level_sdc,$(1)))
 
 # FLOORPLAN, PINS, MACROS, TAPS, POWER GRID AND SCAN SWAP
-floorplan-$(1): synth-$(1) $(foreach part,$($(1).blackboxes),abstract-$(part))
+floorplan-$(1): synth-$(1) $(foreach part,$($(1).blackboxes),views-$(part))
 	@STAGE_SETTINGS="$(TMB_DONT_USE) $(VT_FLAVORS) $(PNR_THREADS)" \
 	  $(STAGE) $(call stamp,$(1),floorplan) build/$(1)/floorplan.odb \
-	  $(call stamp,$(1),synth) $(foreach part,$($(1).blackboxes),$(call stamp,$(part),abstract)) \
-	  flow/$(1) flow/common flow/pins flow/scan/swap.tcl flow/common.mk flow/geometry.mk flow/levels.mk tools/tools.mk \
+	  $(call stamp,$(1),synth) $(foreach part,$($(1).blackboxes),$(call stamp,$(part),views)) \
+	  flow/$(1) $(FLOORPLAN_SCRIPTS) flow/pins flow/scan/swap.tcl flow/common.mk flow/geometry.mk flow/levels.mk tools/tools.mk \
 	  $(call level_sdc_files,$(1)) \
 	  -- $(MAKE) --no-print-directory run-floorplan-$(1)
 
@@ -84,18 +89,6 @@ run-place-$(1):
 	$(call pnr_script,$(1),flow/common/report_place.tcl,build/$(1)/place/report.log)
 	cat build/$(1)/place/figures.txt
 
-# ABSTRACT FOR THE TOP: LEF WITH PINS AND SIZE, AND SLOW TIMING, FROM THE PLACED DATABASE
-abstract-$(1): place-$(1)
-	@$(STAGE) $(call stamp,$(1),abstract) build/$(1)/abstract/$(1).lef \
-	  $(call stamp,$(1),place) flow/common/abstract.tcl \
-	  -- $(MAKE) --no-print-directory run-abstract-$(1)
-
-run-abstract-$(1):
-	mkdir -p build/$(1)/abstract
-	ABSTRACT_NAME=$(1) ABSTRACT_DIR=build/$(1)/abstract ABSTRACT_ODB=build/$(1)/place.odb \
-	ABSTRACT_SDC=$(call results,$(1))/3_place.sdc ABSTRACT_LIBS="$(call level_libs,$(1))" \
-	$(call pnr_script,$(1),flow/common/abstract.tcl,build/$(1)/abstract/abstract.log)
-
 # FLOORPLAN AND SCAN TARGETS ON THE PLACED DESIGN
 check-floorplan-$(1): place-$(1)
 	CHECK_LEVEL=$(1) CHECK_ODB=build/$(1)/place.odb CHECK_CHAINS=build/$(1)/scan_chains.tsv \
@@ -107,7 +100,7 @@ check-floorplan-$(1): place-$(1)
 picture-$(1): place-$(1)
 	mkdir -p doc/images
 	PICTURE_DEF=build/$(1)/place.def PICTURE_PNG=$(CURDIR)/doc/images/$(1)_place.png \
-	PICTURE_LEFS="$(ASAP7_PLATFORM)/lef/asap7_tech_1x_201209.lef $(STD_LEFS) $(wildcard $(ASAP7_PLATFORM)/lef/fakeram_256x128.lef $(ASAP7_PLATFORM)/lef/fakeregfile_64x64.lef) $(foreach part,$($(1).blackboxes),build/$(part)/abstract/$(part).lef)" \
+	PICTURE_LEFS="$(ASAP7_PLATFORM)/lef/asap7_tech_1x_201209.lef $(STD_LEFS) $(wildcard $(ASAP7_PLATFORM)/lef/fakeram_256x128.lef $(ASAP7_PLATFORM)/lef/fakeregfile_64x64.lef) $(foreach part,$($(1).blackboxes),build/$(part)/views/$(part).lef)" \
 	QT_QPA_PLATFORM=offscreen timeout 600 openroad -no_init -exit flow/common/picture.tcl \
 	  > build/$(1)/picture.log 2>&1 || { tail -20 build/$(1)/picture.log; exit 1; }
 	timeout 120 klayout -zz -rd picture=$(CURDIR)/doc/images/$(1)_place.png -rd width=640 \
@@ -151,22 +144,32 @@ ci-early-%: place-%
 ci-early-tmb_top: synth-tmb_top
 	signoff run signoff/tmb_top.toml --early build/tmb_top/synth.v --out build/signoff/tmb_top.early
 
-# CLOCK TREE AND ROUTING OF THE PARTITIONS
+# CLOCK TREE AND ROUTING
 # Both stages time and repair at the slow and fast corners. After the tree every step reads the committed
 # constraints again, with the tree marked as built, so that port delays count from the clock arrival.
 # Detailed routing waits for global-route setup within 5% of the core period.
 ROUTE_WNS_FLOOR ?= -43
+ECO_SETUP_MARGIN = 2
+ECO_HOLD_MARGIN = 6
+ECO_FILL_CELLS = $(addsuffix L,FILLERxp5_ASAP7_75t_ FILLER_ASAP7_75t_ DECAPx1_ASAP7_75t_ DECAPx2_ASAP7_75t_ \
+  DECAPx4_ASAP7_75t_ DECAPx6_ASAP7_75t_ DECAPx10_ASAP7_75t_)
+route_top_layer.tmb_bank = M6
+route_top_layer.tmb_xlat = M6
+route_top_layer.tmb_top = M7
 late_stage_sdc = printf 'set ::clock_tree_built 1\nsource $(CURDIR)/$(call level_sdc,$(1))\nset_propagated_clock [all_clocks]\n'
-corner_libs = $(subst _SS_,_$(2)_,$(SLOW_STD_LIBS)) $($(1).macro_libs)
+corner_name = $(if $(filter SS,$(1)),slow,$(if $(filter FF,$(1)),fast,typical))
+corner_libs = $(subst _SS_,_$(2)_,$(SLOW_STD_LIBS)) $($(1).macro_libs) \
+  $(foreach part,$($(1).blackboxes),build/$(part)/views/$(part)_$(call corner_name,$(2)).lib)
 log_dir = build/$(1)/orfs/logs/asap7/$(1)/base
 
-.PHONY: cts route
-cts: $(addprefix cts-,$(PARTITIONS))
-route: $(addprefix route-,$(PARTITIONS))
+.PHONY: cts route gds
+cts: $(addprefix cts-,$(LEVELS))
+route: $(addprefix route-,$(LEVELS))
+gds: $(addprefix gds-,$(LEVELS))
 
 define late_rules
 
-.PHONY: cts-$(1) route-$(1)
+.PHONY: cts-$(1) route-$(1) eco-$(1) gds-$(1)
 
 # CLOCK TREE, MEMORY CLOCKS ON THE REGISTER TREE, SETUP AND HOLD REPAIR
 cts-$(1): place-$(1)
@@ -192,7 +195,7 @@ run-cts-$(1):
 # Global routing stops with an error on overflow, so a global route that ends has none.
 route-$(1): cts-$(1)
 	@STAGE_SETTINGS="$(TMB_DONT_USE) $(VT_FLAVORS) $(PNR_THREADS) $($(1).loop) $(ROUTE_WNS_FLOOR)" \
-	  $(STAGE) $(call stamp,$(1),route) build/$(1)/final.def \
+	  $(STAGE) $(call stamp,$(1),route) build/$(1)/route.def \
 	  $(call stamp,$(1),cts) flow/common/route_prepare.tcl flow/common/route_global.tcl flow/common/route_report.tcl flow/common/report_corners.tcl \
 	  flow/$(1)/config.mk flow/common.mk tools/tools.mk $(call level_sdc_files,$(1)) \
 	  -- $(MAKE) --no-print-directory run-route-$(1)
@@ -213,17 +216,112 @@ run-route-$(1):
 	cp $(call results,$(1))/5_route.odb build/$(1)/route.odb
 	mkdir -p build/$(1)/route
 	CORNERS="slow fast" SLOW_LIBS="$(call corner_libs,$(1),SS)" FAST_LIBS="$(call corner_libs,$(1),FF)" \
-	REPORT_DIR=build/$(1)/route REPORT_ODB=build/$(1)/route.odb REPORT_DEF=build/$(1)/final.def \
+	REPORT_DIR=build/$(1)/route REPORT_ODB=build/$(1)/route.odb REPORT_DEF=build/$(1)/route.def \
 	$(call pnr_script,$(1),flow/common/route_report.tcl,build/$(1)/route/report.log)
 	grep -h "Number of violations" $(call log_dir,$(1))/5_2_route.log | tail -1
 	cat build/$(1)/route/figures.txt
 
+# TIMING ECO ON THE ROUTED DATABASE
+# The last misses are repaired on extracted wires, and the nets of changed cells are routed again.
+eco-$(1): route-$(1)
+	@STAGE_SETTINGS="$(TMB_DONT_USE) $(VT_FLAVORS) $(PNR_THREADS)" \
+	  $(STAGE) $(call stamp,$(1),eco) build/$(1)/final.def \
+	  $(call stamp,$(1),route) tools/route_eco.tcl flow/common/route_report.tcl flow/common/report_corners.tcl \
+	  flow/$(1)/config.mk flow/common.mk tools/tools.mk $(call level_sdc_files,$(1)) \
+	  -- $(MAKE) --no-print-directory run-eco-$(1)
+
+run-eco-$(1): export LEVEL_SDC = $(CURDIR)/$(call level_sdc,$(1))
+run-eco-$(1): export REPORT_LOOP = $($(1).loop)
+run-eco-$(1):
+	rm -rf build/$(1)/eco
+	mkdir -p build/$(1)/eco
+	CORNERS="slow fast" SLOW_LIBS="$(call corner_libs,$(1),SS)" FAST_LIBS="$(call corner_libs,$(1),FF)" \
+	ECO_IN_ODB=build/$(1)/route.odb ECO_OUT_ODB=build/$(1)/eco.odb ECO_REPORT_DIR=build/$(1)/eco \
+	DONT_USE_CELLS="$(TMB_DONT_USE)" ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=$(route_top_layer.$(1)) MIN_CLK_ROUTING_LAYER=M4 \
+	FILL_CELLS="$(ECO_FILL_CELLS)" \
+	$(call pnr_script,$(1),tools/route_eco.tcl,build/$(1)/eco/eco.log)
+	CORNERS="slow fast" SLOW_LIBS="$(call corner_libs,$(1),SS)" FAST_LIBS="$(call corner_libs,$(1),FF)" \
+	REPORT_DIR=build/$(1)/eco REPORT_ODB=build/$(1)/eco.odb REPORT_DEF=build/$(1)/final.def \
+	$(call pnr_script,$(1),flow/common/route_report.tcl,build/$(1)/eco/report.log)
+	cat build/$(1)/eco/figures.txt
+
+# GDS FROM THE ROUTED DATABASE
+# The memories have no layout of their own, so they stay empty cells in the GDS. The top takes in
+# the partitions' GDS.
+gds-$(1): eco-$(1) $(foreach part,$($(1).blackboxes),gds-$(part))
+	@$(STAGE) $(call stamp,$(1),gds) build/$(1)/final.gds \
+	  $(call stamp,$(1),eco) $(foreach part,$($(1).blackboxes),$(call stamp,$(part),gds)) flow/common.mk tools/tools.mk \
+	  -- $(MAKE) --no-print-directory run-gds-$(1)
+
+run-gds-$(1):
+	cp build/$(1)/final.def $(call results,$(1))/6_final.def
+	$(call flow_run,$(1),$(call level_sdc,$(1)),do-gds GDS_ALLOW_EMPTY=fake.*)
+	cp $(call results,$(1))/6_final.gds build/$(1)/final.gds
+
 endef
 
-$(foreach level,$(PARTITIONS),$(eval $(call late_rules,$(level))))
+$(foreach level,$(LEVELS),$(eval $(call late_rules,$(level))))
 
-# LATER STAGES
-.PHONY: gds views signoff handoff
-gds views signoff handoff:
-	@echo "make $@: this stage is not built yet"
-	@exit 1
+# VIEWS OF A LEVEL
+# The LEF, netlist and parasitics, and a timing model for each corner written in a session of its own
+# from the routed database, without the driving cells of the constraints. The top places and times the
+# partitions by their views.
+VIEW_CORNERS = slow typical fast
+view_corner_tag = $(if $(filter slow,$(1)),SS,$(if $(filter fast,$(1)),FF,TT))
+
+define view_rules
+
+.PHONY: views-$(1)
+views-$(1): eco-$(1)
+	@$(STAGE) $(call stamp,$(1),views) build/$(1)/views/$(1).lef \
+	  $(call stamp,$(1),eco) flow/common/views.tcl $(call level_sdc_files,$(1)) \
+	  $(foreach part,$($(1).blackboxes),$(call stamp,$(part),views)) \
+	  -- $(MAKE) --no-print-directory run-views-$(1)
+
+run-views-$(1):
+	rm -rf build/$(1)/views
+	mkdir -p build/$(1)/views
+	$(foreach corner,$(VIEW_CORNERS),VIEW_NAME=$(1) VIEW_CORNER=$(corner) VIEW_DIR=build/$(1)/views \
+	  VIEW_ODB=build/$(1)/eco.odb VIEW_SDC=$(call level_sdc,$(1)) \
+	  VIEW_LIBS="$(call corner_libs,$(1),$(call view_corner_tag,$(corner)))" \
+	  $(call pnr_script,$(1),flow/common/views.tcl,build/$(1)/views/$(corner).log) &&) true
+	grep -h "clk_.*period\|fmax" build/$(1)/views/*.log || true
+
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call view_rules,$(level))))
+
+# SIGN-OFF
+# Every level is built to GDS and judged whole by the sign-off command, the partitions first, since the
+# top's run reads theirs. The project's own checks follow. The target fails unless every run ends in
+# SIGNOFF PASS and every own check passes; the summary lists each verdict.
+SIGNOFF_OWN_CHECKS = check-floorplan xcheck scan-shift own-checks flat-timing
+
+.PHONY: signoff handoff
+signoff: gds views
+	@mkdir -p build/signoff
+	@failed=""; \
+	for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml --out build/signoff/$$level > build/signoff/$$level.log 2>&1; \
+	  verdict=$$(grep '^SIGNOFF ' build/signoff/$$level.log | tail -n 1); \
+	  echo "$$level: $${verdict:-no verdict}" | tee -a build/signoff/summary.txt; \
+	  case "$$verdict" in "SIGNOFF PASS"*) ;; *) failed="$$failed $$level";; esac; \
+	done; \
+	for check in $(SIGNOFF_OWN_CHECKS); do \
+	  if $(MAKE) --no-print-directory $$check > build/signoff/$$check.log 2>&1; then result=pass; \
+	  else result=FAIL; failed="$$failed $$check"; fi; \
+	  echo "$$check: $$result" | tee -a build/signoff/summary.txt; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff: not signed off:$$failed"; exit 1; fi; \
+	echo "make signoff: every level signed off"
+
+# HAND-OFF VIEWS
+# GDS, LEF, Liberty for each corner, netlist, parasitics and the constraints of each mode, per level.
+handoff: gds views
+	@$(foreach level,$(LEVELS),rm -rf build/handoff/$(level) && mkdir -p build/handoff/$(level) && \
+	  cp build/$(level)/final.gds build/$(level)/views/$(level).lef build/$(level)/views/$(level)_*.lib \
+	    build/$(level)/views/$(level).v build/$(level)/views/$(level).spef \
+	    constraints/$(level).func.sdc constraints/$(level).shift.sdc constraints/$(level).common.sdc \
+	    build/handoff/$(level)/ &&) true
+	@ls build/handoff/*

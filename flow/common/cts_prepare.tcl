@@ -5,7 +5,7 @@ set_wire_rc -clock -layer M5
 # MACRO CLOCK PINS
 # The tree builder would give the memories a tree of their own, clocked apart from the registers.
 # Their clock pins are taken off the clock nets here and joined to the register tree after it is built
-# (common/cts_repair.tcl).
+# (common/cts_repair.tcl). Hardened partitions named in CTS_TREE_BLOCKS stay on the tree.
 set block [ord::get_db_block]
 set clock_nets [dict create]
 foreach clock [all_clocks] {
@@ -18,8 +18,12 @@ foreach clock [all_clocks] {
 }
 
 set ::macro_clock_pins {}
+set tree_blocks {}
+if {[info exists ::env(CTS_TREE_BLOCKS)]} {
+  set tree_blocks $::env(CTS_TREE_BLOCKS)
+}
 foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
+  if {![[$inst getMaster] isBlock] || [[$inst getMaster] getName] in $tree_blocks} {
     continue
   }
   foreach iterm [$inst getITerms] {

@@ -24,6 +24,10 @@ export SCAN_CHAINS := $(call chain_range,clk_core,0,$(call package_int,BANK_CHAI
 # PLACEMENT
 # The bank master keeps density headroom for the functional ECO of its eligibility term.
 export PLACE_DENSITY = 0.70
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/tmb_bank/port_fence.tcl
+export PORT_FENCE_CELLS = u_lookup.set_*
+export PORT_FENCE_PINS = lk_*
+export PORT_FENCE_DENSITY = 0.5
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/tmb_bank/headroom.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/tmb_bank/after_detail_place.tcl
 export MASTER_PAD_SITES = 1
@@ -49,9 +53,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_MAX_SKEW = 40
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -root_buf BUFx24_ASAP7_75t_L \
   -buf_list BUFx12_ASAP7_75t_L $(CTS_TOOL_ARGS)
-# The credit counter takes out_credit through five levels of logic and keeps over 50 ps on the paths it
-# starts, so its clock is delayed by two buffers once the port budgets count from the tree. A third
-# costs more in hold padding on out_credit than it gains.
+# The credit counter ends the scheduler loop and also takes out_credit, so its clock is delayed by two
+# buffers once the port budgets count from the tree. A third costs more in hold padding on out_credit
+# than it gains.
 export CTS_LATE_REGISTERS = u_master.credit*
 export CTS_LATE_BUFFERS = 2
 # Hold inside the block reads 4 to 6 ps better alone than in flat timing of the top.

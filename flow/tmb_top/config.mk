@@ -4,10 +4,10 @@ export DESIGN_NAME = tmb_top
 export DESIGN_NICKNAME = tmb_top
 
 # PARTITIONS
-# Abstracts from the partitions' placed databases stand in until their routed views exist.
-ABSTRACTS = $(FLOW_DIR)/../build
-export ADDITIONAL_LEFS = $(foreach part,$(PARTITIONS),$(ABSTRACTS)/$(part)/abstract/$(part).lef)
-export ADDITIONAL_LIBS = $(foreach part,$(PARTITIONS),$(ABSTRACTS)/$(part)/abstract/$(part)_slow.lib)
+# Views of the routed partitions: a LEF, and a timing model for each corner.
+VIEWS = $(FLOW_DIR)/../build
+export ADDITIONAL_LEFS = $(foreach part,$(PARTITIONS),$(VIEWS)/$(part)/views/$(part).lef)
+export ADDITIONAL_LIBS = $(foreach part,$(PARTITIONS),$(VIEWS)/$(part)/views/$(part)_slow.lib)
 
 # FLOORPLAN
 export DIE_AREA = 0 0 $(TOP_WIDTH) $(TOP_HEIGHT)
@@ -31,3 +31,33 @@ export SCAN_CHAINS := $(call chain_range,clk_core,$(TOP_FIRST_CHAIN),$(TOP_CORE_
 
 # PLACEMENT
 export PLACE_DENSITY = 0.60
+
+# CORNERS
+# Placement repairs at the slow corner alone. The tree and routing stages repair at both, with each
+# partition's model of that corner.
+ifeq ($(LATE_STAGES),1)
+export CORNERS = slow fast
+endif
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(foreach part,$(PARTITIONS),$(VIEWS)/$(part)/views/$(part)_slow.lib)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(foreach part,$(PARTITIONS),$(VIEWS)/$(part)/views/$(part)_fast.lib)
+
+# CLOCK TREE
+# The partitions' clock pins stay on the tree, which balances them by the insertion delay that their
+# models give.
+export PRE_CTS_TCL = $(FLOW_DIR)/common/cts_prepare.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/common/cts_repair.tcl
+export CTS_TREE_BLOCKS = tmb_bank tmb_xlat
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_MAX_SKEW = 40
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -root_buf BUFx24_ASAP7_75t_L \
+  -buf_list BUFx12_ASAP7_75t_L $(CTS_TOOL_ARGS)
+export HOLD_SLACK_MARGIN = 6
+export HOLD_BUFFER_PERCENT = 30
+
+# ROUTING
+# Signals route up to M7. M8 and M9 carry the power grid.
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/common/route_prepare.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/common/route_global.tcl
+
+# GDS
+export ADDITIONAL_GDS = $(foreach part,$(PARTITIONS),$(VIEWS)/$(part)/final.gds)
