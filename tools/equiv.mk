@@ -5,9 +5,10 @@ EQ_WALL_S ?= 360
 EQ_TIMEOUT ?= 420
 EQ_STEP_TIMEOUT ?= 600
 
-# The placed database is proved by default. EQ_FROM=synth takes the synthesized netlist instead, and
+# The last database, after the routed ECO, is proved by default. EQ_FROM=place or route takes an
+# earlier stage, EQ_FROM=synth the synthesized netlist, and
 # EQ_NETLIST names any flat netlist of the level.
-EQ_FROM ?= place
+EQ_FROM ?= eco
 EQ_DIR ?=
 
 eq_clocks.tmb_bank = clk_core
