@@ -53,7 +53,6 @@ module tmb_xlat_pcie
   localparam logic [1:0] RX_TIMEOUT = 2'd2;
   localparam logic [1:0] RX_RELEASE = 2'd3;
   localparam logic [2:0] TAG_OUTSTANDING = 3'd1;
-  localparam logic [2:0] TAG_TIMEOUT_DUE = 3'd2;
   localparam logic [2:0] TAG_EXPIRED = 3'd3;
   localparam int HELD_BITS = 102;                     // received fields end with the span
   localparam int ITAG_BITS = 5;
@@ -169,7 +168,10 @@ module tmb_xlat_pcie
   end
 
   // HEAD DECISION
-  // An expired tag's completion is dropped and releases the tag at once.
+  // An expired tag's completion is dropped and releases the tag at once. A
+  // completion after the timeout is dropped too while the timeout notice
+  // still waits, since the notice may wait behind held messages for longer
+  // than the tag's lifetime.
   // Completions wait while the core is in reset, so the tags handed over
   // in the reset handshake stay as they were. Invalidations are answered
   // here during a core reset.
@@ -178,8 +180,7 @@ module tmb_xlat_pcie
   assign head_invalidate = head[1:0] == ATS_RX_INVALIDATE;
   assign head_tag = head[RXF_TAG +: ENTRY_BITS];
 
-  assign head_forward = head_completion
-                     && (head_tag_state == TAG_OUTSTANDING || head_tag_state == TAG_TIMEOUT_DUE);
+  assign head_forward = head_completion && head_tag_state == TAG_OUTSTANDING;
   assign head_release = head_completion && head_tag_state == TAG_EXPIRED;
   assign head_write = head_forward || head_release || (head_invalidate && !core_reset);
 

@@ -92,6 +92,9 @@ module tmb_xlat_tags
   end
 
   // TAG STATES
+  // A completion frees an outstanding or an expired tag. One that meets a due
+  // notice is dropped and leaves the tag to its notice, which may be written
+  // in the same cycle.
   // A reset of clk_pcie loses what was sent before. The tag of every entry
   // that the core still holds starts expired and is released after a full
   // lifetime, and the others start idle. A core reset turns every
@@ -108,10 +111,9 @@ module tmb_xlat_tags
         state[i] <= TAG_OUTSTANDING;
         age[i] <= '0;
         long_hold[i] <= 1'b0;
-      end else if (complete && complete_tag == ENTRY_BITS'(i)) begin
-        if (state[i] != TAG_RELEASE_DUE) begin
-          state[i] <= TAG_IDLE;
-        end
+      end else if (complete && complete_tag == ENTRY_BITS'(i)
+                   && (state[i] == TAG_OUTSTANDING || state[i] == TAG_EXPIRED)) begin
+        state[i] <= TAG_IDLE;
       end else if (notice_sent && notice_tag == ENTRY_BITS'(i)) begin
         state[i] <= notice_release ? TAG_IDLE : TAG_EXPIRED;
         age[i] <= '0;
