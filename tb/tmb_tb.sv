@@ -853,6 +853,27 @@ module tmb_tb;
       wait_drain(4000, "racing completion");
     end
 
+    // COVERED BEATS HELD IN THE TOP
+    // Egress is stopped while two translated requests of one bank fill its
+    // buffer, and then takes a beat every twenty cycles or so. The
+    // invalidation completion must wait for the last of their beats.
+    for (int bank = 0; bank < BANKS; bank++) begin
+      int queue;
+      queue = 80 + bank;
+      pasid = queue_pasid(queue);
+      page = fresh_page();
+      sink_pattern.set(READY_LOW);
+      void'(request(queue, 4, 0, pasid, page, 0, 0, 0));
+      void'(request(queue, 1 + bank % 4, 0, pasid, page, 0, 0, 0));
+      wait_host_requests(key_of(pasid, page, 0), 1, 2000, "held beats");
+      cycles(int'(SETTLE_NS / core_period_ns) + 100);
+      queue_invalidation(1, pasid, page, 0);
+      cycles(300);
+      if (inv_outstanding == 0) stop($sformatf("held beats, bank %0d: the invalidation completed while covered beats were held", bank));
+      sink_pattern.set(READY_RANDOM, 5);
+      wait_drain(4000, "held beats");
+    end
+
     // MANY INVALIDATIONS AND TRAFFIC
     sink_pattern.set(READY_BURSTS, 0, 4, 40, 1, 30);
     host_tx_pattern.set(READY_RANDOM, 70);
@@ -959,6 +980,35 @@ module tmb_tb;
     fault_case(10, 1, 4'hf, ANSWER_LATE, int'(6.5 * tick), '{0}, '{3}, "late fault");
     wait_drain(8000, "fault cases");
 
+    // LOST COMPLETION OF AN INVALIDATED TRANSLATION
+    // The invalidation sends the waiter back for a fresh translation, which
+    // is lost as well, so the waiter times out.
+    for (int i = 0; i < 3; i++) begin
+      bit [VPAGE_BITS-1:0] page;
+      bit [PASID_BITS-1:0] pasid;
+      PagePolicy policy;
+      page = fresh_page();
+      pasid = queue_pasid(12 + i);
+      policy = policy_of(page_key_of(pasid, page));
+      policy.answer = ANSWER_DROP;
+      void'(request(12 + i, 2, 0, pasid, page, 0, 0, 3));
+      wait_host_requests(key_of(pasid, page, 0), 1, 2000, "lost invalidated translation");
+      cycles(20);
+      queue_invalidation(1, pasid, page, 0);
+      wait_host_requests(key_of(pasid, page, 0), 2, 2000, "fresh translation after an invalidation");
+    end
+    wait_drain(4000, "lost invalidated translations");
+
+    // SLOW COMPLETIONS ON A REUSED TAG
+    // With one translation at a time, each takes the lowest free entry and
+    // so the tag of the one before. Each completion comes after two and a
+    // half tick lengths, inside the timeout of its own request.
+    cycles(int'(9.0 * tick / core_period_ns));
+    for (int i = 0; i < 6; i++) begin
+      fault_case(12, 0, 4'hf, ANSWER_LATE, int'(2.5 * tick), '{0}, '{0}, "slow completion on a reused tag");
+      wait_drain(2000, "slow completion on a reused tag");
+    end
+
     // MORE TIMEOUTS THAN ENTRIES
     for (int i = 0; i < ENTRIES + 12; i++) begin
       bit [VPAGE_BITS-1:0] page;
@@ -979,6 +1029,100 @@ module tmb_tb;
     host_late_cycles = int'(6.0 * tick);
     for (int i = 0; i < 500; i++) random_request(rng.range(0, 31), random_beats(50), 30, 30, rng.range(0, 2), 10);
     wait_drain(40000, "random faults");
+    host_fault_percent = 0;
+    host_drop_percent = 0;
+    host_late_percent = 0;
+
+    // RELEASE WHILE MESSAGES TO CLK_CORE ARE HELD
+    cycles(int'(10.0 * tick / core_period_ns));
+    configure(CFG_TIMEOUT, 0, 0, 0, 0);
+    wait_source(1000);
+    cycles(int'(SETTLE_NS / core_period_ns));
+    for (int round = 0; round < 2; round++) begin
+      held_messages($sformatf("releases behind held messages, round %0d", round), 3, 12, 0);
+    end
+
+    // COMPLETIONS AROUND THE RELEASE
+    // The host answers seven to eight and a half tick lengths after each
+    // request, around the release of its tag and mostly outside the host's
+    // bound. The one-beat requests are all looked up before the first
+    // release, and none follows until every answer is in, so no tag is used
+    // again and every completion must be dropped.
+    for (int round = 0; round < 3; round++) begin
+      for (int i = 0; i < 32; i++) begin
+        bit [VPAGE_BITS-1:0] page;
+        PagePolicy policy;
+        page = fresh_page();
+        policy = policy_of(page_key_of(queue_pasid(16 + i), page));
+        policy.answer = ANSWER_LATE;
+        policy.late_cycles = rng.range(112, 136);
+        void'(request(16 + i, 1, 0, queue_pasid(16 + i), page, 0, 0, 3));
+      end
+      wait_source(1000);
+      cycles(int'(160.0 / core_period_ns));
+      wait_drain(4000, "completions around the release");
+    end
+
+    // TIMEOUTS BEHIND HELD MESSAGES
+    run_timeout_held();
+  endtask
+
+  // Egress is stopped with a covered request in the top's buffer, so the
+  // first invalidation stays in the banks, and the second holds every
+  // message behind it at clk_core. At scale 0 (tick 16 cycles) a request
+  // times out 48 to 64 cycles after it is sent and its tag is released 112
+  // to 128 cycles after it. Some requests are answered after about six tick
+  // lengths, past their timeout and inside the host's bound of seven, the
+  // others never. Every late completion must be dropped, and every waiter
+  // leaves with status 3 once egress resumes. With the answered requests
+  // first, their timeouts still reach the way to clk_core before the lost
+  // ones fill it. With the lost requests first, the answered ones time out
+  // while that way is full.
+  task automatic held_messages(string what, int answered, int lost, bit lost_first);
+    bit [VPAGE_BITS-1:0] page;
+    bit [PASID_BITS-1:0] pasid;
+    page = fresh_page();
+    pasid = queue_pasid(40);
+    sink_pattern.set(READY_LOW);
+    void'(request(40, 4, 0, pasid, page, 0, 0, 0));
+    wait_host_requests(key_of(pasid, page, 0), 1, 2000, what);
+    cycles(200);
+    queue_invalidation(1, pasid, page, 0);
+    queue_invalidation(1, queue_pasid(41), fresh_page(), 0);
+    cycles(100);
+
+    for (int group = 0; group < 2; group++) begin
+      if ((group == 0) != lost_first) begin
+        for (int i = 0; i < answered; i++) begin
+          fault_case(16 + i, 0, 4'hf, ANSWER_LATE, 100 + 2 * i, '{0}, '{3}, "late completion behind held messages");
+          if (i == 0 && group == 1) ing_queue[ing_queue.size() - 1].gap = 30;
+        end
+      end else begin
+        for (int i = 0; i < lost; i++) begin
+          fault_case(24 + i, 0, 4'hf, ANSWER_DROP, 0, '{0}, '{3}, "lost completion behind held messages");
+          if (i == 0 && group == 1) ing_queue[ing_queue.size() - 1].gap = 30;
+        end
+      end
+    end
+    cycles(600);
+    if (inv_outstanding == 0) stop($sformatf("%s: the invalidation completed while a covered beat was held", what));
+    sink_pattern.set(READY_ALWAYS);
+    wait_drain(8000, what);
+  endtask
+
+  // RUN: TIMEOUT HELD
+  task automatic run_timeout_held();
+    host_latency_min = 20;
+    host_latency_max = 40;
+    sink_pattern.set(READY_ALWAYS);
+    host_tx_pattern.set(READY_ALWAYS);
+    power_on();
+    configure(CFG_TIMEOUT, 0, 0, 0, 0);
+    wait_source(1000);
+    cycles(200);
+    for (int round = 0; round < 2; round++) begin
+      held_messages($sformatf("timeouts behind held messages, round %0d", round), 4, 12, 1);
+    end
   endtask
 
   // RUN: CAPACITY
@@ -1048,6 +1192,59 @@ module tmb_tb;
     end
   endtask
 
+  // Every slot of one bank holds a parked request of queue base. Each queue
+  // that differs from base in one bit is moved into that bank and out again,
+  // and must leave from its new bank while the parked requests stay, since
+  // the bank holds none of its requests. A last request of base then waits
+  // for a free slot ahead of base's own steering message.
+  task automatic steer_past_parked(bit [QUEUE_BITS-1:0] base);
+    bit [VPAGE_BITS-1:0] page;
+    bit [PASID_BITS-1:0] pasid;
+    int full_bank;
+    int new_bank;
+    int id;
+    int waited;
+    string what;
+    full_bank = int'(base) % BANKS;
+    new_bank = (full_bank + 1) % BANKS;
+    pasid = queue_pasid(int'(base));
+    page = fresh_page();
+    what = $sformatf("steering past bank %0d full of queue %0d", full_bank, base);
+
+    // FILL THE BANK
+    hold_page(pasid, page);
+    for (int i = 0; i < BANK_SLOTS; i++) void'(request(int'(base), rng.range(1, 4), 0, pasid, page, 0, 0, 0));
+    wait_parked(BANK_SLOTS, 6000, what);
+
+    // ONE QUEUE PER BIT
+    for (int bit_index = 0; bit_index < QUEUE_BITS; bit_index++) begin
+      int queue;
+      queue = int'(base ^ (QUEUE_BITS'(1) << bit_index));
+      configure(CFG_STEER, queue, full_bank);
+      configure(CFG_STEER, queue, new_bank);
+      id = request(queue, rng.range(1, 4), 0, queue_pasid(queue), fresh_page(), 0, 0, 0);
+      watched[id] = 1;
+      waited = 0;
+      while (!watch_egr_last.exists(id)) begin
+        @(posedge clk_core);
+        if (++waited > 3000) stop($sformatf("%s: queue %0d, moved out of the bank, did not leave from bank %0d",
+                                            what, queue, new_bank));
+      end
+      configure(CFG_STEER, queue, queue % BANKS);
+    end
+    if (requests_parked != BANK_SLOTS) stop($sformatf("%s: %0d requests parked, expected %0d", what, requests_parked, BANK_SLOTS));
+
+    // BASE STEERED BEHIND ITS OWN WAITING REQUEST
+    void'(request(int'(base), 1, 0, pasid, page, 0, 0, 0));
+    configure(CFG_STEER, int'(base), new_bank);
+    for (int i = 0; i < 3; i++) void'(request(int'(base), rng.range(1, 4), 0, pasid, fresh_page(), 0, 0, 0));
+    cycles(400);
+    release_page(pasid, page);
+    wait_drain(6000, what);
+    configure(CFG_STEER, int'(base), full_bank);
+    wait_source(1000);
+  endtask
+
   // RUN: STEER
   task automatic run_steer();
     bit [VPAGE_BITS-1:0] page;
@@ -1114,6 +1311,10 @@ module tmb_tb;
     if (requests_arrived - arrived > INGRESS_HELD_BEATS) stop("steered bank: queues steered to bank 3 did not fill it");
     release_page(queue_pasid(40), page);
     wait_drain(4000, "steered bank");
+
+    // STEERING AWAY FROM A BANK FULL OF OTHER QUEUES
+    steer_past_parked(8'h00);
+    steer_past_parked(8'hff);
 
     // STEERING CHANGES IN RANDOM TRAFFIC
     sink_pattern.set(READY_BURSTS, 0, 2, 30, 1, 20);
@@ -1347,6 +1548,47 @@ module tmb_tb;
     wait_drain(8000, "lost completion");
   endtask
 
+  // Once the tags reserved by the resets have been released, every entry
+  // must serve a translation again. More pages than entries are parked, and
+  // exactly as many translation requests as entries must go out while the
+  // host holds its answers. The scale is raised to 3 first, so that no held
+  // translation times out (384 ns, 451 cycles) before the count, and set
+  // back at the end. A later clk_core reset would rebuild the table, so this
+  // follows the reset that reserved the tags.
+  task automatic all_entries_back(string name, int scale_after);
+    bit [VPAGE_BITS-1:0] pages[$];
+    int requests_before;
+    string what;
+    what = $sformatf("every entry back after the %s", name);
+    // twelve ticks of scale 3, the longest that these runs set
+    cycles(int'(12.0 * 128.0 / core_period_ns));
+    configure(CFG_TIMEOUT, 0, 0, 0, 3);
+    wait_source(1000);
+    cycles(int'(SETTLE_NS / core_period_ns));
+
+    requests_before = host_requests;
+    for (int i = 0; i < ENTRIES + 8; i++) begin
+      pages.push_back(fresh_page());
+      hold_page(queue_pasid(i % 4), pages[i]);
+      void'(request(i % 64, 1, 0, queue_pasid(i % 4), pages[i], 0, 0, 0));
+    end
+    wait_parked(ENTRIES + 8, 4000, what);
+    cycles(250);
+    if (host_requests - requests_before != ENTRIES) begin
+      bench_fail($sformatf("%s: %0d translation requests outstanding, expected %0d", what,
+                           host_requests - requests_before, ENTRIES));
+    end
+    foreach (pages[i]) release_page(queue_pasid(i % 4), pages[i]);
+    wait_drain(8000, what);
+    if (host_requests - requests_before != ENTRIES + 8) begin
+      bench_fail($sformatf("%s: %0d translation requests for %0d pages", what, host_requests - requests_before,
+                           ENTRIES + 8));
+    end
+    configure(CFG_TIMEOUT, 0, 0, 0, scale_after);
+    wait_source(1000);
+    cycles(int'(SETTLE_NS / core_period_ns));
+  endtask
+
   task automatic run_reset(int which);
     string name;
     name = which == 0 ? "clk_core reset" : (which == 1 ? "clk_pcie reset" : "both resets");
@@ -1414,6 +1656,7 @@ module tmb_tb;
 
     if (which == 1) late_tag_behind_held_clear();
     if (which == 0) lost_completion_reset();
+    if (which != 2) all_entries_back($sformatf("%s with a tag reserved", name), 1);
 
     // IN EACH CYCLE OF A TRANSFER BETWEEN THE CLOCKS
     crossing_sweep(which, 16);
@@ -1421,6 +1664,8 @@ module tmb_tb;
     // WITH AN INVALIDATION PENDING
     pending_invalidation_reset(which);
     wait_drain(8000, "after resets");
+
+    all_entries_back(name, 1);
   endtask
 
   // DISPATCH
@@ -1434,6 +1679,7 @@ module tmb_tb;
       "drain": run_drain();
       "invalidate": run_invalidate();
       "faults": run_faults();
+      "timeout_held": run_timeout_held();
       "capacity": run_capacity();
       "steer": run_steer();
       "stress": run_stress();
