@@ -24,5 +24,16 @@ repair_routed_timing -extract_args [list -ext_model_file $::env(ASAP7_PLATFORM)/
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
-drt::check_drc -output_file $::env(ECO_REPORT_DIR)/drc.rpt
 write_db $::env(ECO_OUT_ODB)
+
+# ROUTING FAULTS
+# Opens by metal and the router's design-rule violations, counted for the flow's gate.
+set opens [check_wiring]
+drt::check_drc -output_file $::env(ECO_REPORT_DIR)/drc.rpt
+set handle [open $::env(ECO_REPORT_DIR)/drc.rpt]
+set violations [regexp -all -line {^\s*violation type} [read $handle]]
+close $handle
+set handle [open $::env(ECO_REPORT_DIR)/faults.txt w]
+puts $handle "opens $opens"
+puts $handle "drc_violations $violations"
+close $handle
