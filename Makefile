@@ -4,6 +4,7 @@ SHELL = /bin/bash
 include flow/common.mk
 include tools/tools.mk
 include scripts/checks.mk
+include scripts/flat_timing.mk
 -include tools/sim.mk
 -include model/model.mk
 -include tb/tb.mk
@@ -121,13 +122,19 @@ check-pins:
 	@echo "south-edge pin table is current"
 
 # CONTINUOUS INTEGRATION
-# Each sign-off run gets a folder of its own, since a run empties the folder it writes.
-SIGNOFF_FUNCTION = lock,design,bench
+# Every level is built through detailed routing, the ECO, its GDS and views. Each sign-off run gets
+# a folder of its own, since a run empties the folder it writes: the function checks with coverage,
+# the mutants over all modules on the top, the constraint checks on each final DEF, and the placement,
+# macro, grid and slack checks of the routed levels, which fail on any miss that signoff/pending
+# doesn't list.
+SIGNOFF_FUNCTION = lock,design,bench,coverage
+SIGNOFF_LAYOUT = placement,macros,grid,slack
 
-.PHONY: ci-function ci-early ci-mutants
-ci: place check-floorplan check-pins equiv ci-function ci-mutants ci-early
+.PHONY: ci-function ci-early ci-mutants ci-layout
+ci: gds views check-floorplan check-pins equiv ci-function ci-mutants ci-early ci-layout
 ci-function: $(addprefix ci-function-,$(LEVELS))
 ci-early: $(addprefix ci-early-,$(LEVELS))
+ci-layout: $(addprefix ci-layout-,$(LEVELS))
 
 # The top's design holds the RTL of every level, so its mutants are drawn over all modules.
 ci-mutants:
@@ -136,19 +143,28 @@ ci-mutants:
 ci-function-%:
 	signoff run signoff/$*.toml --only $(SIGNOFF_FUNCTION) --out build/signoff/$*.function
 
-ci-early-%: place-%
-	signoff run signoff/$*.toml --early build/$*/place.def --out build/signoff/$*.early
+ci-early-%: eco-%
+	signoff run signoff/$*.toml --early build/$*/final.def --out build/signoff/$*.early
 
-# The top's placed DEF names the partitions' supply pins, which their port lists lack until their
-# views are built, so the top's constraints are held on its synthesized netlist meanwhile.
-ci-early-tmb_top: synth-tmb_top
-	signoff run signoff/tmb_top.toml --early build/tmb_top/synth.v --out build/signoff/tmb_top.early
+# Opens and design-rule violations that the router left fail unless signoff/pending lists the level's
+# routing; the sign-off routing check itself runs in the whole run.
+ci-layout-%: gds-% views-%
+	@test -s build/$*/eco/faults.txt || { echo "$*: no routing fault counts in build/$*/eco/faults.txt"; exit 1; }
+	@awk 'NF != 2 || $$2 !~ /^[0-9]+$$/ { print "$*: unread line in faults.txt: " $$0; bad = 1 } END { exit bad }' build/$*/eco/faults.txt
+	@faults=$$(awk '$$2 > 0 { print $$1 " " $$2 }' build/$*/eco/faults.txt); \
+	if [ -n "$$faults" ] && ! grep -q "^$*:routing " signoff/pending; then \
+	  echo "$*: routing faults that signoff/pending does not list: $$faults"; exit 1; fi
+	signoff run signoff/$*.toml --only $(SIGNOFF_LAYOUT) --out build/signoff/$*.layout
 
 # CLOCK TREE AND ROUTING
 # Both stages time and repair at the slow and fast corners. After the tree every step reads the committed
 # constraints again, with the tree marked as built, so that port delays count from the clock arrival.
 # Detailed routing waits for global-route setup within 5% of the core period.
 ROUTE_WNS_FLOOR ?= -43
+# The top's misses at global route are paths from the partitions' pins into the ingress clock-gate
+# enables, which routing does not change; it is routed anyway so that the ECO and sign-off measure it.
+route_wns_floor.tmb_top = -150
+route_wns_floor = $(or $(route_wns_floor.$(1)),$(ROUTE_WNS_FLOOR))
 ECO_SETUP_MARGIN = 2
 ECO_HOLD_MARGIN = 6
 ECO_FILL_CELLS = $(addsuffix L,FILLERxp5_ASAP7_75t_ FILLER_ASAP7_75t_ DECAPx1_ASAP7_75t_ DECAPx2_ASAP7_75t_ \
@@ -194,7 +210,7 @@ run-cts-$(1):
 # GLOBAL ROUTE WITH REPAIR, THEN DETAILED ROUTE WHERE SETUP IS NEARLY MET
 # Global routing stops with an error on overflow, so a global route that ends has none.
 route-$(1): cts-$(1)
-	@STAGE_SETTINGS="$(TMB_DONT_USE) $(VT_FLAVORS) $(PNR_THREADS) $($(1).loop) $(ROUTE_WNS_FLOOR)" \
+	@STAGE_SETTINGS="$(TMB_DONT_USE) $(VT_FLAVORS) $(PNR_THREADS) $($(1).loop) $(call route_wns_floor,$(1))" \
 	  $(STAGE) $(call stamp,$(1),route) build/$(1)/route.def \
 	  $(call stamp,$(1),cts) flow/common/route_prepare.tcl flow/common/route_global.tcl flow/common/route_report.tcl flow/common/report_corners.tcl \
 	  flow/$(1)/config.mk flow/common.mk tools/tools.mk $(call level_sdc_files,$(1)) \
@@ -209,7 +225,7 @@ run-route-$(1):
 	$(call flow_run,$(1),$(call level_sdc,$(1)),do-5_1_grt)
 	cp $(call results,$(1))/5_1_grt.odb build/$(1)/grt.odb
 	cat build/$(1)/grt/figures.txt
-	@awk '$$$$1 == "slow_wns_ps" && $$$$2 < $(ROUTE_WNS_FLOOR) { print "global route misses setup by " $$$$2 " ps: no detailed route"; exit 1 }' \
+	@awk '$$$$1 == "slow_wns_ps" && $$$$2 < $(call route_wns_floor,$(1)) { print "global route misses setup by " $$$$2 " ps: no detailed route"; exit 1 }' \
 	  build/$(1)/grt/figures.txt
 	$(call late_stage_sdc,$(1)) > $(call results,$(1))/5_1_grt.sdc
 	$(call flow_run,$(1),$(call level_sdc,$(1)),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
@@ -311,6 +327,7 @@ signoff: gds views
 	for check in $(SIGNOFF_OWN_CHECKS); do \
 	  if $(MAKE) --no-print-directory $$check > build/signoff/$$check.log 2>&1; then result=pass; \
 	  else result=FAIL; failed="$$failed $$check"; fi; \
+	  if [ $$result = pass ] && grep -q "OPEN" build/signoff/$$check.log; then result=open; failed="$$failed $$check"; fi; \
 	  echo "$$check: $$result" | tee -a build/signoff/summary.txt; \
 	done; \
 	if [ -n "$$failed" ]; then echo "make signoff: not signed off:$$failed"; exit 1; fi; \

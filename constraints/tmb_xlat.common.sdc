@@ -61,11 +61,14 @@ set pcie_scan_out [get_ports {scan_out[6] scan_out[7]}]
 # clk_core and clk_pcie are asynchronous and meet only in two-flop synchronizers and
 # in the words of the ATS FIFOs, which are read only once their Gray pointer has
 # passed a synchronizer. Clock groups would leave those paths unbounded, so each is
-# bounded to 851 ps, the shorter period, in both modes. That keeps the bits of a Gray
-# pointer within one period of the sending clock, so the reader never sees two codes
-# mixed, and keeps the wire into a first stage short, so it has most of a cycle to
-# settle. Hold means nothing between the clocks and is dropped.
-set_max_delay -ignore_clock_latency -from [get_clocks clk_pcie] -to [get_clocks clk_core] 851
-set_max_delay -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_pcie] 851
+# bounded to the shorter period (851 ps in functional mode). That keeps the bits of a
+# Gray pointer within one period of the sending clock, so the reader never sees two
+# codes mixed, and keeps the wire into a first stage short, so it has most of a cycle
+# to settle. In shift the flops take only their chain inputs and the bound is the
+# shift period, which the tester's reset input (7 ns outside) can meet. Hold means
+# nothing between the clocks and is dropped.
+set crossing_bound [expr {min($core_period, $pcie_period)}]
+set_max_delay -ignore_clock_latency -from [get_clocks clk_pcie] -to [get_clocks clk_core] $crossing_bound
+set_max_delay -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_pcie] $crossing_bound
 set_false_path -hold -from [get_clocks clk_pcie] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_pcie]

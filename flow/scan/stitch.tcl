@@ -229,6 +229,7 @@ proc stitch_scan_chains {} {
       lassign [[lindex $chain end] getLocation] x y
       $buffer setLocation $x $y
       $buffer setPlacementStatus PLACED
+      $buffer setDoNotTouch 1
       remove_constant_driver $old_net
       utl::info FLW 917 "Chain $bit ($domain): [llength $chain] flops."
     }
@@ -239,6 +240,41 @@ proc stitch_scan_chains {} {
     if {[lsearch -exact $spec_domains $domain] < 0} {
       utl::error FLW 918 "Scan flops clocked by $domain have no chain."
     }
+  }
+}
+
+# Every scan input, of the level's own chains and of the partitions' at the top, drives its loads
+# through a buffer of its own. Port buffering skips the scan inputs, which the functional constraints
+# hold by case analysis, and repair would take out a buffer that it may touch.
+proc buffer_scan_inputs {} {
+  set block [ord::get_db_block]
+  set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+  foreach bterm [$block getBTerms] {
+    if {![string match {scan_in*} [$bterm getName]] || [$bterm getNet] eq "NULL"} {
+      continue
+    }
+    set port_net [$bterm getNet]
+    set loads [$port_net getITerms]
+    if {[llength $loads] == 0} {
+      continue
+    }
+    set net [odb::dbNet_create $block "[$port_net getName]_buffered"]
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $loads {
+      set inst [$iterm getInst]
+      lassign [$inst getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+      $iterm disconnect
+      $iterm connect $net
+    }
+    set buffer [odb::dbInst_create $block $buffer_master "[regsub -all {[][]} [$bterm getName] _]buffer"]
+    [$buffer findITerm A] connect $port_net
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]
+    $buffer setPlacementStatus PLACED
+    $buffer setDoNotTouch 1
   }
 }
 
@@ -269,3 +305,4 @@ proc remove_constant_driver {net} {
 }
 
 stitch_scan_chains
+buffer_scan_inputs

@@ -14,7 +14,7 @@ export CORE_AREA := $(PARTITION_CORE_MARGIN) $(PARTITION_CORE_MARGIN) \
   $(shell echo "$(BANK_HEIGHT) - $(PARTITION_CORE_MARGIN)" | bc)
 export FOOTPRINT_TCL = $(FLOW_DIR)/tmb_bank/pins.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/tmb_bank/macros.tcl
-export PDN_TCL = $(FLOW_DIR)/common/pdn_partition.tcl
+export PDN_TCL = $(FLOW_DIR)/tmb_bank/pdn.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 

@@ -15,6 +15,8 @@ export CORE_AREA := $(TOP_CORE_MARGIN) $(TOP_CORE_MARGIN) \
   $(shell echo "$(TOP_WIDTH) - $(TOP_CORE_MARGIN)" | bc) \
   $(shell echo "$(TOP_HEIGHT) - $(TOP_CORE_MARGIN)" | bc)
 export FOOTPRINT_TCL = $(FLOW_DIR)/tmb_top/pins.tcl
+export TOP_SCAN_PIN_START = 20.0
+export TOP_ATS_PIN_START = 4.0
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/tmb_top/macros.tcl
 export PDN_TCL = $(FLOW_DIR)/tmb_top/pdn.tcl
 export BUMP_OFFSET = 12.5
@@ -56,6 +58,12 @@ export HOLD_BUFFER_PERCENT = 30
 
 # ROUTING
 # Signals route up to M7. M8 and M9 carry the power grid.
+export FASTROUTE_TCL = $(FLOW_DIR)/tmb_top/fastroute.tcl
+# Repair after global routing buffered 16,000 long wires of the top with 54,550 cells, which stand
+# only in the strip and the channel between the rows, and global routing then overflowed. Timing
+# is repaired instead on the routed wires, in the ECO stage.
+export SKIP_INCREMENTAL_REPAIR = 1
+export TOP_LAYER_ADJUSTMENT = 0.10
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/common/route_prepare.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/common/route_global.tcl
 

@@ -26,3 +26,29 @@ foreach inst [macros_of_master tmb_xlat] {
 }
 
 fix_macros
+
+# CHANNELS
+# The channels and edges above the strip carry the wires between the levels, and only M2 to M7 are
+# there for them. Left open, they took 12,400 of the top's cells (3,000 of them buffer flops) and
+# global routing overflowed there; with every row above the strip removed, the strip overflowed
+# instead. A soft blockage keeps the placer's logic in the strip, and the rows of the channels
+# between columns and of the edges are removed, so the buffers of repair can stand only in the strip
+# and in the channel between the rows.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set strip_top [expr {round($strip * $dbu)}]
+set channels [odb::dbBlockage_create $block [$die xMin] $strip_top [$die xMax] [$die yMax]]
+$channels setSoft
+
+set row_low [expr {round(($strip + $bank_height) * $dbu)}]
+set row_high [expr {round(($strip + $bank_height + $channel) * $dbu)}]
+set removed 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] >= $strip_top && ([$box yMin] < $row_low || [$box yMax] > $row_high)} {
+    odb::dbRow_destroy $row
+    incr removed
+  }
+}
+puts "macros: $removed rows beside the partitions removed"

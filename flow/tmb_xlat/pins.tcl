@@ -32,13 +32,13 @@ foreach name [pin_bits xm_*] {
 set middle [expr {$::env(BANK_HEIGHT) + $::env(TOP_CHANNEL) / 2}]
 place_edge_row $messages west M4 [expr {$middle - [llength $messages] * $pitch / 2}] $pitch
 
-# EAST: ATS PORTS AND THEIR CLOCK
-set ats [concat [pin_bits ats_rx_*] [pin_bits ats_tx_*] [pin_bits clk_pcie]]
-place_edge_row $ats east M4 [expr {$height / 2 - [llength $ats] * $pitch / 2}] $pitch
-
-# SOUTH: CLOCK, RESETS, CONTROLS FROM THE STRIP AND SCAN
-place_edge_pin clk_core south M5 [expr {$width / 2}]
-set controls [concat [pin_bits rst_*] [pin_bits inv_clear] [pin_bits cfg_*]]
-place_edge_row $controls south M5 [expr {$width / 2 + 1.0}] $pitch
+# SOUTH: SCAN, ATS PORTS AND THEIR CLOCK, CLOCK, RESETS AND CONTROLS FROM THE STRIP
+# The ATS ports face the strip, where the top's port buffers stand, since no cell of the top stands
+# beside the partition; on the east edge their wires ran twice along the die's 4 um east margin.
 set scan [concat [pin_bits scan_en] [pin_bits scan_mode] [pin_bits scan_in*] [pin_bits scan_out*]]
-place_edge_row $scan south M5 2.0 $pitch
+set after_scan [place_edge_row $scan south M5 1.5 $pitch]
+set ats [concat [pin_bits ats_rx_*] [pin_bits ats_tx_*] [pin_bits clk_pcie]]
+set after_ats [place_edge_row $ats south M5 [expr {$after_scan + $pitch}] $pitch]
+place_edge_pin clk_core south M5 [expr {$after_ats + $pitch}]
+set controls [concat [pin_bits rst_*] [pin_bits inv_clear] [pin_bits cfg_*]]
+place_edge_row $controls south M5 [expr {$after_ats + 3 * $pitch}] $pitch

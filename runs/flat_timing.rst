@@ -1,0 +1,214 @@
+Flat timing across the hierarchy
+================================
+
+The top holds four instances of the bank (``u_bank0`` to ``u_bank3``) and one of the translation
+partition (``u_xlat``). Sign-off judges each level alone and times the top through the partitions'
+Liberty views, so no run of it sees a path whole where it crosses a partition's edge, nor the
+partitions' registers against the top's clock tree. ``scripts/flat_timing.tcl`` times the whole
+design flat, and ``make flat-timing`` (``scripts/flat_timing.mk``) runs it once for each corner and
+mode and judges the result.
+
+What a session reads
+--------------------
+
+Each session runs in the router's own timer, with one corner loaded, as sign-off does.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input
+     - File
+   * - Libraries
+     - the LVT standard cells at SS (slow) or FF (fast), and the memories' typical views at both
+   * - Netlists
+     - ``build/signoff/LEVEL/layout/final.v`` of each level; the top is read first, so that the
+       partitions' netlists replace any empty module of the same name in it
+   * - Parasitics
+     - ``build/signoff/LEVEL/parasitics/SS.spef`` (slow) or ``FF.spef`` (fast); the top's as it
+       stands, each partition's once for each of its instances with ``read_spef -path``
+   * - Constraints
+     - ``constraints/tmb_top.MODE.sdc``, read with the tree marked built and clocks propagated
+   * - Own figures
+     - ``build/signoff/LEVEL/report.json``, figures ``setup_slack_MODE_CORNER_ns`` and
+       ``hold_slack_MODE_CORNER_ns``, with the corner as sign-off names it (SS, FF)
+
+The top's constraints see the partitions only through their views, so two kinds of line in the
+partitions' own constraints are taken over as they stand:
+
+- the 10% derates on the memories (``tmb_bank.common.sdc``), which have a typical view only
+- the 851 ps bounds between ``clk_core`` and ``clk_pcie``, with hold dropped
+  (``tmb_xlat.common.sdc``)
+
+The bounds are set between the clocks for the whole design. We checked on the flat design that
+every path between the two clocks ends in ``u_xlat`` (523 endpoints in functional mode, all inside
+it). In shift mode two more start at the top's reset pins and end at the translation partition's
+own reset synchronizers, where its bound applies anyway.
+
+A session stops, and leaves no figures, when a file is missing, a partition module has no instance
+or an instance has no cells, or a driver with a load has no parasitics (tie cells and open memory
+outputs have no load and are passed over). The parasitics are read again after the constraints,
+since a load set after them can otherwise be timed wrongly. Here this changed no figure.
+
+How paths are split
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Paths
+   * - inside INSTANCE
+     - from and to the cells of one partition instance
+   * - crossing
+     - through a pin of any partition instance
+   * - top
+     - from the top's own cells and inputs to its cells and outputs
+
+A path that leaves a partition and comes back counts as inside and as crossing. Each session writes
+into ``build/flat/CORNER_MODE/``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``figures.txt``
+     - setup and hold WNS, TNS and failing endpoints, and the worst slack of each kind
+   * - ``setup_paths.txt``, ``hold_paths.txt``
+     - the 20 worst endpoints with their kind
+   * - ``by_kind.txt`` and ``CHECK_KIND.rpt``
+     - the worst path of each kind, in full
+   * - ``setup.rpt``, ``hold.rpt``
+     - the worst paths of each path group
+   * - ``compare.txt``
+     - flat against each level's own figure
+
+``build/flat/figures.txt`` and ``build/flat/compare.txt`` join the four sessions. The target fails
+when a session fails, a figures file is missing, or a WNS or TNS is not a number. It fails on
+negative setup or hold WNS too, unless ``signoff/pending`` lists ``flat_timing``, in which case it
+prints ``FLAT TIMING OPEN`` and ends with 0. Otherwise it prints ``FLAT TIMING PASS``.
+
+Partitions alone
+----------------
+
+The top is not routed and has no sign-off run, so the flat run of the top has not been made. To
+test the reading, we timed each partition alone with the same script (the level as the top, with
+no instances).
+
+The bank's whole sign-off run had written ``layout/final.v``, ``parasitics/SS.spef`` and
+``FF.spef`` and finished its timing, though not yet its ``report.json``. On those files the script
+gives, against the worst paths in sign-off's own reports (``timing/MODE/CORNER/setup.rpt`` and
+``hold.rpt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bank alone
+     - setup, script
+     - setup, sign-off
+     - hold, script
+     - hold, sign-off
+   * - func, SS
+     - +6.0 ps
+     - +6.8 ps
+     - +13.4 ps
+     - +14.3 ps
+   * - func, FF
+     - +93.8 ps
+     - +102.1 ps
+     - +7.3 ps
+     - +7.2 ps
+   * - shift, SS
+     - +2277.1 ps
+     - +2285.3 ps
+     - -55.8 ps
+     - -54.9 ps
+   * - shift, FF
+     - +2593.4 ps
+     - +2596.2 ps
+     - -38.8 ps
+     - -38.5 ps
+
+Every hold figure is the same path in both, and they agree within 0.9 ps. The worst setup path in
+sign-off's functional SS report (``u_slots.message_kind[1]`` to ``u_slots.g_slot[1].shared``)
+reads +6.4 ps here against +6.8 ps, and the worst at FF (``out_credit`` to ``u_master.credit[5]``)
++101.6 ps against +102.1 ps. So the two timers agree to within a picosecond on one path, and the
+larger gaps come from port paths that count from another reference register. Sign-off times in
+OpenROAD, where ``at_mean_arrival`` measures each register's latency from the timer's paths, and
+the router's timer takes the midpoint of ``report_arrival`` instead. The two pick different
+registers (``u_slots.g_slot[11].ppage[33]`` against ``u_ingress.g_entry[3].data[91]`` at FF),
+and the output budget of ``in_ready`` moves with the difference, to +93.8 ps here.
+
+Sign-off reads a copy of the SEQ library in which the clock arc of each ICG cell has lost its
+condition on ENA and SE. The router's timer needs no such copy. With the kit's library all 16,555
+of the bank's registers are clocked in shift, where ``scan_en`` holds every gate open, and a copy
+with the conditions removed gave the same figures to 0.1 ps.
+
+Before any sign-off run, we had set the script against the flow's routed report
+(``flow/common/route_report.tcl``) on the same routed databases, from a netlist and SPEF written
+from each. The script equalled the report to 0.1 ps wherever the report had one corner loaded
+(bank +13.5 / +105.7 ps setup, +8.9 / +7.4 ps hold, slow / fast; translation +48.1 / +140.5 ps
+and +17.6 / +4.6 ps). With both corners loaded, ``at_mean_arrival`` takes the register nearest the
+mean at every corner at once, so the port budgets count from another reference. On an earlier
+version of the constraints the bank's worst output path (``u_lookup.set_select`` to
+``lk_pasid[2]``) read -32.8 ps with both corners loaded and -23.1 ps with one, all of it in the
+clock reconvergence credit between the launch register and the reference (14.8 against 25.2 ps).
+
+With the partitions inside the top, each instance's inside figure equals that partition's worst
+register-to-register path timed alone, in both modes, at both corners, for setup and hold
+(16 figures, bank +13.5 / +22.5 ps slow and +373.6 / +7.4 ps fast in functional mode, on the
+routed database before sign-off's). The top's clock, wires and drivers change only the paths that
+cross.
+
+Without the translation partition's bounds, its crossings are timed as paths of one clock, and its
+inside figures fall to -1067.9 ps setup (``core_reset_q`` into the ``clk_pcie`` reset synchronizer)
+and -376.4 ps hold (``u_pcie.tag_mask`` into ``u_tag_mask_sync``) at the slow corner.
+
+Timed alone in shift mode, both partitions miss, and sign-off shows the bank's miss too
+(``hold/shift/SS`` -54.9 ps):
+
+- translation, setup -7035 ps slow: ``rst_core_n`` into the ``clk_pcie`` reset synchronizer
+  (``u_link.u_core_reset_sync.stage1``), where the 7.0 ns input delay of shift meets the 851 ps
+  bound between the clocks
+- bank and translation hold, -55.8 and -51.1 ps slow: from ``scan_in`` pins with a minimum input
+  delay of 0 into the first flop of a chain
+
+A preview
+---------
+
+To exercise the split on the whole design, we ran ``make flat-timing`` on the partitions above and
+a scratch top: the placed top with a trial clock tree, balanced to the partitions' older abstracts,
+and wire estimates from placement in place of a SPEF. Its figures are no result. They show only
+that every kind is found and classed, and the kind of miss that flat timing is there to find: the
+worst hold path (-589.7 ps slow) runs from ``u_bank1/u_egress.out_data`` to the top's buffer
+``u_buffer1``, whose registers that trial tree clocks well after the bank's. Each session took 15 to
+20 s and about 2.4 GB on 4 threads for about 650,000 instances, fill and tap cells included.
+
+Checks on bad inputs
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input
+     - Result
+   * - the translation partition's slow SPEF pointed at a missing file
+       (``make flat-timing-spoiled``)
+     - ``flat timing slow/func: missing build/flat/spoiled/absent.spef``, both slow sessions fail,
+       ``FLAT TIMING FAIL: session failed: slow/func slow/shift``, exit 1
+   * - the translation partition's netlist replaced by a module with its ports alone
+     - ``u_xlat (tmb_xlat) holds no cells``, every session fails, ``FLAT TIMING FAIL``, exit 1
+   * - the preview's negative slack with an empty pending list (``FLAT_PENDING=/dev/null``)
+     - ``FLAT TIMING FAIL: negative slack at slow/func setup -549.0 ps; ...``, exit 1
+   * - the same with ``flat_timing`` in ``signoff/pending``
+     - ``FLAT TIMING OPEN: ...``, exit 0
+
+Open
+----
+
+- The flat run of the top is not made. It needs the top routed and the whole sign-off runs of all
+  three levels. The translation partition's and the top's have not started.
+- The bank's run confirmed the file names (``layout/final.v``, ``parasitics/SS.spef``,
+  ``FF.spef``). Reading the own figures from ``report.json`` is untried on a report that holds
+  timing figures; on reports without them each comparison reads ``none``.
+- ``FLAT TIMING PASS`` has not been reached on any input.
