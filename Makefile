@@ -125,10 +125,10 @@ check-pins:
 # Every level is built through detailed routing, the ECO, its GDS and views. Each sign-off run gets
 # a folder of its own, since a run empties the folder it writes: the function checks with coverage,
 # the mutants over all modules on the top, the constraint checks on each final DEF, and the placement,
-# macro, grid and slack checks of the routed levels, which fail on any miss that signoff/pending
-# doesn't list.
+# macro and grid checks of the routed levels, which fail on any miss that signoff/pending doesn't
+# list.
 SIGNOFF_FUNCTION = lock,design,bench,coverage
-SIGNOFF_LAYOUT = placement,macros,grid,slack
+SIGNOFF_LAYOUT = placement,macros,grid
 
 .PHONY: ci-function ci-early ci-mutants ci-layout
 ci: gds views check-floorplan check-pins equiv ci-function ci-mutants ci-early ci-layout
@@ -147,13 +147,19 @@ ci-early-%: eco-%
 	signoff run signoff/$*.toml --early build/$*/final.def --out build/signoff/$*.early
 
 # Opens and design-rule violations that the router left fail unless signoff/pending lists the level's
-# routing; the sign-off routing check itself runs in the whole run.
+# routing, and negative slack in the flow's extracted report at either corner unless it lists the
+# level's slack. The sign-off routing and slack checks themselves run in the whole run.
 ci-layout-%: gds-% views-%
-	@test -s build/$*/eco/faults.txt || { echo "$*: no routing fault counts in build/$*/eco/faults.txt"; exit 1; }
-	@awk 'NF != 2 || $$2 !~ /^[0-9]+$$/ { print "$*: unread line in faults.txt: " $$0; bad = 1 } END { exit bad }' build/$*/eco/faults.txt
+	@for file in build/$*/eco/faults.txt build/$*/eco/figures.txt; do \
+	  test -s $$file || { echo "$*: $$file is missing"; exit 1; }; \
+	  awk 'NF != 2 || $$2 !~ /^-?[0-9.]+$$/ { print "$*: unread line in " FILENAME ": " $$0; bad = 1 } END { exit bad }' $$file || exit 1; \
+	done
 	@faults=$$(awk '$$2 > 0 { print $$1 " " $$2 }' build/$*/eco/faults.txt); \
 	if [ -n "$$faults" ] && ! grep -q "^$*:routing " signoff/pending; then \
 	  echo "$*: routing faults that signoff/pending does not list: $$faults"; exit 1; fi
+	@misses=$$(awk '$$1 ~ /^(slow|fast)_(hold_)?wns_ps$$/ && $$2 < 0 { print $$1 " " $$2 }' build/$*/eco/figures.txt); \
+	if [ -n "$$misses" ] && ! grep -q "^$*:slack " signoff/pending; then \
+	  echo "$*: negative slack that signoff/pending does not list: $$misses"; exit 1; fi
 	signoff run signoff/$*.toml --only $(SIGNOFF_LAYOUT) --out build/signoff/$*.layout
 
 # CLOCK TREE AND ROUTING
@@ -161,11 +167,13 @@ ci-layout-%: gds-% views-%
 # constraints again, with the tree marked as built, so that port delays count from the clock arrival.
 # Detailed routing waits for global-route setup within 5% of the core period.
 ROUTE_WNS_FLOOR ?= -43
-# The top's misses at global route are paths from the partitions' pins into the ingress clock-gate
-# enables, which routing does not change; it is routed anyway so that the ECO and sign-off measure it.
-route_wns_floor.tmb_top = -150
+# The top's repair after global routing is left to the ECO stage, so its global-route slack reads
+# unrepaired long wires (-1,031 ps in r73, -64 ps once routed and extracted), and the floor is
+# set out of reach.
+route_wns_floor.tmb_top = -2000
 route_wns_floor = $(or $(route_wns_floor.$(1)),$(ROUTE_WNS_FLOOR))
 ECO_SETUP_MARGIN = 2
+ECO_SLEW_MARGIN = 10
 ECO_HOLD_MARGIN = 6
 ECO_FILL_CELLS = $(addsuffix L,FILLERxp5_ASAP7_75t_ FILLER_ASAP7_75t_ DECAPx1_ASAP7_75t_ DECAPx2_ASAP7_75t_ \
   DECAPx4_ASAP7_75t_ DECAPx6_ASAP7_75t_ DECAPx10_ASAP7_75t_)
@@ -240,7 +248,7 @@ run-route-$(1):
 # TIMING ECO ON THE ROUTED DATABASE
 # The last misses are repaired on extracted wires, and the nets of changed cells are routed again.
 eco-$(1): route-$(1)
-	@STAGE_SETTINGS="$(TMB_DONT_USE) $(VT_FLAVORS) $(PNR_THREADS)" \
+	@STAGE_SETTINGS="$(TMB_DONT_USE) $(VT_FLAVORS) $(PNR_THREADS) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_SLEW_MARGIN)" \
 	  $(STAGE) $(call stamp,$(1),eco) build/$(1)/final.def \
 	  $(call stamp,$(1),route) tools/route_eco.tcl flow/common/route_report.tcl flow/common/report_corners.tcl \
 	  flow/$(1)/config.mk flow/common.mk tools/tools.mk $(call level_sdc_files,$(1)) \
@@ -253,7 +261,7 @@ run-eco-$(1):
 	mkdir -p build/$(1)/eco
 	CORNERS="slow fast" SLOW_LIBS="$(call corner_libs,$(1),SS)" FAST_LIBS="$(call corner_libs,$(1),FF)" \
 	ECO_IN_ODB=build/$(1)/route.odb ECO_OUT_ODB=build/$(1)/eco.odb ECO_REPORT_DIR=build/$(1)/eco \
-	DONT_USE_CELLS="$(TMB_DONT_USE)" ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	DONT_USE_CELLS="$(TMB_DONT_USE)" ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) \
 	MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=$(route_top_layer.$(1)) MIN_CLK_ROUTING_LAYER=M4 \
 	FILL_CELLS="$(ECO_FILL_CELLS)" \
 	$(call pnr_script,$(1),tools/route_eco.tcl,build/$(1)/eco/eco.log)

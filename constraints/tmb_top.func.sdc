@@ -7,11 +7,10 @@ set_clock_uncertainty -setup 25 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # TEST CONTROLS
-# Functional mode holds scan enable, test mode and the chain inputs low, so the
-# pin resets reach only their synchronizers and no chain shifts.
+# Functional mode holds scan enable and test mode low, so the pin resets reach only
+# their synchronizers and no chain shifts.
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports scan_mode]
-set_case_analysis 0 [get_ports {scan_in[*]}]
 
 source [file join [file dirname [info script]] tmb_top.common.sdc]
 
@@ -25,6 +24,16 @@ set_max_delay -ignore_clock_latency -from [get_ports rst_core_n] -to [get_cells 
 set_false_path -hold -from [get_ports rst_core_n]
 set_max_delay -ignore_clock_latency -from [get_ports rst_pcie_n] -to [get_cells {u_pcie_reset_sync*stage1*}] $pcie_period
 set_false_path -hold -from [get_ports rst_pcie_n]
+
+# SCAN INPUTS
+# The chain inputs reach only the scan inputs of the first flops, which scan enable
+# keeps out of the registers. They are timed as the tester drives them in shift, so
+# that repair pads the hold of those first flops in the functional constraints too.
+set tester_budget [expr {0.25 * $core_period}]
+set_input_delay -max $tester_budget {*}$core_clock $core_scan_in
+set_input_delay -min 0 {*}$core_clock $core_scan_in
+set_input_delay -max $tester_budget {*}$pcie_clock $pcie_scan_in
+set_input_delay -min 0 {*}$pcie_clock $pcie_scan_in
 
 # SCAN OUTPUTS
 # Outside shift the chain outputs carry the last flop of each chain, which nothing

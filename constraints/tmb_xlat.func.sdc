@@ -7,14 +7,20 @@ set_clock_uncertainty -setup 25 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # TEST CONTROLS
-# The top holds scan enable, test mode and the chain inputs low outside test.
+# The top holds scan enable and test mode low outside test.
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports scan_mode]
-set_case_analysis 0 [get_ports {scan_in[*]}]
 
 source [file join [file dirname [info script]] tmb_xlat.common.sdc]
 
-# SCAN OUTPUTS
+# SCAN CHAINS
+# The chain inputs reach only the scan inputs of the first flops, which scan enable
+# keeps out of the registers. They are timed as in shift, so that repair pads the hold
+# of those first flops in the functional constraints too.
+set_input_delay -max $core_budget {*}$core_clock $core_scan_in
+set_input_delay -min 0 {*}$core_clock $core_scan_in
+set_input_delay -max $pcie_budget {*}$pcie_clock $pcie_scan_in
+set_input_delay -min 0 {*}$pcie_clock $pcie_scan_in
 set_output_delay -max $core_budget {*}$core_clock $core_scan_out
 set_output_delay -min 0 {*}$core_clock $core_scan_out
 set_output_delay -max $pcie_budget {*}$pcie_clock $pcie_scan_out
