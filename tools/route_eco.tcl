@@ -14,21 +14,24 @@ source $::env(SET_RC_TCL)
 source $::env(ASAP7_PLATFORM)/fastroute.tcl
 
 set ::clock_tree_built 1
-read_sdc $::env(LEVEL_SDC)
-set_propagated_clock [all_clocks]
-
 remove_fillers
 
-# DESIGN RULES ON PORTS UNDER CASE ANALYSIS
-# The router's repairs leave the nets of constant ports as they are, so the scan enable tree broke
-# the slow corner's slew limit at sign-off (349 ps against 320). It is repaired here with a margin,
-# and the changed nets are routed again.
+# DESIGN RULES ON THE SCAN ENABLE TREE
+# Under the functional constraints scan enable is a constant, whose nets carry no slew, so no repair
+# sees them; sign-off found the bank's tree at 344 to 349 ps of slew against 320 at the slow corner.
+# The flow's constraints, with scan enable free, time them for a repair with a margin, and the
+# changed nets are routed again. The functional constraints follow.
+read_sdc $::env(FLOW_LEVEL_SDC)
+set_propagated_clock [all_clocks]
 global_route -start_incremental
 estimate_parasitics -global_routing
-repair_design -case_ports -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
 detailed_placement
 global_route -end_incremental
 detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)
+
+read_sdc $::env(LEVEL_SDC)
+set_propagated_clock [all_clocks]
 
 repair_routed_timing -extract_args [list -ext_model_file $::env(ASAP7_PLATFORM)/rcx_patterns.rules] \
   -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN) \
