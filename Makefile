@@ -251,6 +251,7 @@ eco-$(1): route-$(1)
 	@STAGE_SETTINGS="$(TMB_DONT_USE) $(VT_FLAVORS) $(PNR_THREADS) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_SLEW_MARGIN)" \
 	  $(STAGE) $(call stamp,$(1),eco) build/$(1)/final.def \
 	  $(call stamp,$(1),route) tools/route_eco.tcl flow/common/route_report.tcl flow/common/report_corners.tcl \
+	  constraints/$(1).flow.sdc \
 	  flow/$(1)/config.mk flow/common.mk tools/tools.mk $(call level_sdc_files,$(1)) \
 	  -- $(MAKE) --no-print-directory run-eco-$(1)
 
@@ -261,6 +262,7 @@ run-eco-$(1):
 	mkdir -p build/$(1)/eco
 	CORNERS="slow fast" SLOW_LIBS="$(call corner_libs,$(1),SS)" FAST_LIBS="$(call corner_libs,$(1),FF)" \
 	ECO_IN_ODB=build/$(1)/route.odb ECO_OUT_ODB=build/$(1)/eco.odb ECO_REPORT_DIR=build/$(1)/eco \
+	FLOW_LEVEL_SDC=$(CURDIR)/constraints/$(1).flow.sdc \
 	DONT_USE_CELLS="$(TMB_DONT_USE)" ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) \
 	MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=$(route_top_layer.$(1)) MIN_CLK_ROUTING_LAYER=M4 \
 	FILL_CELLS="$(ECO_FILL_CELLS)" \

@@ -11,11 +11,14 @@ structure and budgets behind them in the Reinosa-TMB design specification.
 Hand-off
 --------
 
-``make handoff`` builds the views of every level from a clean checkout, for
-each revision. The partitions' views are what the top was built against, and
-the top's views are what the chip integrates. The ECO changes only the bank,
-so the ECO revision has its own bank and top views and shares the
-translation partition's.
+``make handoff`` builds the views of every level from a clean checkout and
+collects them under ``build/handoff/<level>/``. The ECO revision is not built
+yet. The partitions' constraints source the sign-off command's port-budget
+procedures (``/opt/signoff/sdc.tcl``), which the integrating flow must
+provide. The partitions' views are what the top was built
+against, and the top's views are what the chip integrates. The ECO changes
+only the bank, so the ECO revision will have its own bank and top views and
+share the translation partition's.
 
 .. list-table::
    :header-rows: 1
@@ -24,18 +27,21 @@ translation partition's.
    * - View
      - Form
    * - routed database
-     - ``build/<level>/final.odb`` and ``final.def``
+     - ``build/<level>/eco.odb`` and ``final.def``, after the routed ECO
    * - GDS
      - ``build/<level>/final.gds``; the top's has the partitions merged
    * - netlist
-     - after scan stitching, as routed
+     - ``<level>.v`` under ``build/<level>/views/``, after scan stitching,
+       as routed
    * - abstract
      - ``build/<level>/views/<level>.lef``
    * - timing views
-     - ``<level>_slow.lib``, ``<level>_fast.lib`` and ``<level>_typ.lib``
-       under ``build/<level>/views/``
+     - ``<level>_slow.lib``, ``<level>_typical.lib`` and ``<level>_fast.lib``
+       under ``build/<level>/views/``, each written in a session of its own
+       corner and without the constraints' driving cells
    * - parasitics
-     - SPEF of the routed database, one per corner
+     - ``<level>.spef`` under ``build/<level>/views/``, from the one set of
+       extraction rules that the kit gives for every corner
    * - constraints
      - ``constraints/<level>.func.sdc`` and ``constraints/<level>.shift.sdc``
    * - loop slack record

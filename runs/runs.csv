@@ -51,3 +51,25 @@ r51,tmb_xlat,route,-25.5,-3.00,3.1,0,0,7777,325763 um; extracted at both corners
 r52,tmb_bank,place,-15.1,-0.09,10.6,,,9643,clean CI run of commit 2a47f8f; 61.3% start; 50287 placed cells; loop +29.1 ps
 r53,tmb_xlat,place,14.1,0.0,11.7,,,7452,clean CI run; 49.68 um wide; 59.3% start; clk_pcie +139.1 ps; 48578 placed cells
 r54,tmb_top,place,17.8,0.0,11.9,,,13963,clean CI run; 490.32 x 321.84 um; 65141 placed cells; 4 x 50287 + 48578 + 65141 = 314867 placed cells in all
+r55,tmb_bank,cts,,,,,,,lookup output gate replaced by a data enable; old stitch; hold repair stopped at the buffer limit (16808 buffers); discarded
+r56,tmb_bank,grt,-43.5,-4.98,0.6,0,,10638,chains follow one clock net at a time within a band; 8075 hold buffers (15473 in r47); lk_ready to the data enable misses; loop -16.4
+r57,tmb_xlat,route,-12.6,-0.05,-0.7,0,0,7812,key registers load on lk_ready; 2898 hold buffers; lk_valid to round_last misses
+r58,tmb_bank,route,-32.8,-2.71,7.4,0,0,,two lookup register sets behind a multiplexer; out_credit as the last select; set select to lk_ outputs misses
+r59,tmb_xlat,route,20.2,0.0,4.4,0,0,,round-robin pointer follows in_taken; 25 ps minimum input delay; 1073 hold buffers
+r60,tmb_bank,route,-20.0,-0.91,7.7,0,0,,set select and valid flags clocked a tree buffer early; out_hdr outputs and lk_ready to the valid flags miss; 7189 hold buffers
+r61,tmb_bank,grt,-47.1,,7.2,0,,,six copies of the set select without the early clock; out_credit (5 levels again after synthesis) and lk_ outputs miss; stopped before detailed route
+r62,tmb_bank,grt,-89.7,-28.4,7.9,0,,,port split 30/40/30; lk_ outputs from set registers 100 um from their pins; tree stage was -7.7; stopped
+r63,tmb_xlat,route,57.3,0.0,4.8,0,0,,port split 30/40/30; 1004 hold buffers
+r64,tmb_bank,route,-4.8,-0.05,7.3,0,0,10560,exclusive region for the lookup register sets at the lk_ pins; 5638 hold buffers; loop +41.5; 597894 um
+r65,tmb_bank,eco,-2.5,0.0,7.3,,0,10612,ECO by repair_timing on placement estimates and the changed nets routed again; 5853 cells changed; discarded
+r66,tmb_bank,eco,2.2,0.0,7.3,,0,10561,ECO by the router's routed-timing repair on extracted wires; one round kept
+r67,tmb_xlat,eco,51.4,0.0,10.8,,0,,ECO on r63
+r68,tmb_top,grt,,,,400000,,,channels open; 12397 top cells in the channels; 112839 gcell edges short; failed
+r69,tmb_top,grt,,,,171606,,,soft blockage above the strip; 4611 repair and hold buffers still in the channels; 42872 edges short; failed
+r70,tmb_top,grt,,,,845807,,,no rows above the strip; the strip overflowed (8493 nets across 5375 tracks under bank1); failed
+r71,tmb_top,grt,,,,189697,,,soft blockage and rows only between the rows; 5056 edges short in the strip and the east margin (ATS nets); failed
+r72,tmb_top,grt,,,,722172,,,ATS and scan pins beside the strip; a tenth of reserve; first route 1 edge short; repair after global routing added 54550 buffers; failed
+r73,tmb_top,grt,-1031.3,-16.5,-58.6,0,,14730,no repair after global routing; 0 edges short; unrepaired long wires; stopped by the floor
+r74,tmb_top,route,-63.8,-0.15,-9.0,0,46,14909,r73 routed with the floor lifted (partition views of r66/r67); 1879719 um; ECO round 2 kept +5.7 ps setup and +1.5 ps hold; discarded for new partition views
+r75,tmb_bank,eco,5.6,0.0,6.7,,0,10766,scan inputs buffered; memory straps at 1.08 um; scan inputs timed in the functional constraints; slew margin 10%; loop +33.3; 6173 hold buffers; 60603 cells; 618003 um
+r76,tmb_xlat,eco,30.7,0.0,8.6,,0,7757,ATS pins on the south edge; shift crossing bound; scan inputs buffered and timed; 1960 hold buffers; 51262 cells

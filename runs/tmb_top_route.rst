@@ -1,0 +1,76 @@
+Top clock tree and routing
+==========================
+
+The top was taken from placement through the clock tree and global routing with the partitions'
+routed views (r68 to r74). Only M2 to M7 carry signals at the top. The partitions block M1 to M6
+over their whole area, and M7 runs north-south, so every east-west wire must pass through the strip,
+the channel between the rows (10.8 um) or the 4.32 um margins. Routability, not timing, decided the
+floorplan work of these runs.
+
+Channels
+--------
+
+The first global route (r68) overflowed by about 400,000 tracks, mostly in the channel between
+bank0 and bank1 and along the west margin::
+
+   [WARNING GRT-1285] 2351 nets must cross the edge of the area from (208.6, 61.0) to (220.6, 152.8)
+   um, but at these settings the router counts 918 tracks across it
+
+Of the nets with long vertical routes in that channel, 502 of 701 joined only top cells: the placer
+had put 12,397 of the top's cells in the channels (2,125 um2, 2,956 of them flops of the bank
+buffers), and their short nets filled the channel. The specification wants the top's cells in the
+strip. We tried, in turn:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - channels
+     - top cells in channels
+     - global route
+   * - r68
+     - open
+     - 12,397
+     - about 400,000 tracks over, 112,839 gcell edges short
+   * - r69
+     - soft blockage above the strip
+     - 4,611 repair and hold buffers
+     - 171,606 tracks over, 42,872 edges short, in the same channel and the west margin
+   * - r70
+     - no rows above the strip
+     - none
+     - the strip overflowed (8,493 nets across 5,375 tracks under bank1)
+   * - r71
+     - soft blockage, rows only in the channel between the rows
+     - buffers in that channel
+     - 189,697 tracks over, 5,056 edges short: the strip and the east margin
+
+Pins beside the strip
+---------------------
+
+In r71 the east margin held 288 long vertical routes, all ATS nets: the top's ATS pins stood on the
+east edge level with the translation partition's, and their port buffers could stand only in the
+strip, so each wire ran down the margin and up again. The top's ATS pins, ``clk_pcie`` and
+``rst_pcie_n`` now stand on the east edge beside the strip, and the translation partition's ATS pins
+on its south edge; the top's scan pins moved beside the strip on the west edge for the same reason.
+
+Layer reserve
+-------------
+
+The platform reserves a quarter of every layer's tracks for global routing. On the r71 database a
+reserve of a tenth left 4,691 gcell edges short and none left 491 (scratch runs). The top now keeps a
+tenth (``tmb_top/fastroute.tcl``). With the pins moved, the first global route of r72 had one gcell
+edge short::
+
+   [WARNING GRT-9012] 13% of the die asks for more than detailed routing can fill, up to 132% near
+   (172.1, 20.5) um. With 25603 tracks over 115% and 1 gcell edges short of free tracks ...
+   most such dies close.
+
+Repair after global routing
+---------------------------
+
+The stock flow then repairs design rules on global routes. It found 15,998 long wires, most of them
+the wires to the upper banks over the lower row, and inserted 54,550 buffers in 40,843 nets, all of
+which could stand only in the strip and the channel between the rows. Global routing then
+overflowed by 722,172 tracks (r72). The top now skips that repair (r73): global routing ends with no
+gcell edge short, and timing is repaired on the routed wires in the ECO stage.
