@@ -27,7 +27,7 @@ floorplan: $(addprefix floorplan-,$(LEVELS))
 place: $(addprefix place-,$(LEVELS))
 views: $(addprefix views-,$(LEVELS))
 check-floorplan: $(addprefix check-floorplan-,$(LEVELS)) check-pins
-pictures: $(addprefix picture-,$(LEVELS))
+pictures: $(addprefix picture-,$(LEVELS)) $(addprefix picture-final-,$(LEVELS))
 
 # Scripts of the floorplan stage shared by the levels; each level's own folder counts whole.
 FLOORPLAN_SCRIPTS = $(addprefix flow/common/,dont_use.tcl macros.tcl pdn_partition.tcl pins.tcl rc.tcl tapcell.tcl) \
@@ -37,7 +37,7 @@ FLOORPLAN_SCRIPTS = $(addprefix flow/common/,dont_use.tcl macros.tcl pdn_partiti
 # Each stage is redone when the content of its inputs changes; its stamp holds their digest.
 define level_rules
 
-.PHONY: synth-$(1) floorplan-$(1) place-$(1) check-floorplan-$(1) picture-$(1)
+.PHONY: synth-$(1) floorplan-$(1) place-$(1) check-floorplan-$(1) picture-$(1) picture-final-$(1) draw-$(1)
 
 # SYNTHESIS
 synth-$(1):
@@ -97,14 +97,20 @@ check-floorplan-$(1): place-$(1)
 	$(call pnr_script,$(1),scripts/check_floorplan.tcl,build/$(1)/check_floorplan.log)
 	@tail -3 build/$(1)/check_floorplan.log
 
-# PICTURE OF THE PLACED LEVEL
+# PICTURES OF THE PLACED AND OF THE ROUTED LEVEL
 picture-$(1): place-$(1)
+	$(MAKE) --no-print-directory draw-$(1) PICTURE_STAGE=place
+
+picture-final-$(1): eco-$(1)
+	$(MAKE) --no-print-directory draw-$(1) PICTURE_STAGE=final
+
+draw-$(1):
 	mkdir -p doc/images
-	PICTURE_DEF=build/$(1)/place.def PICTURE_PNG=$(CURDIR)/doc/images/$(1)_place.png \
+	PICTURE_DEF=build/$(1)/$(PICTURE_STAGE).def PICTURE_PNG=$(CURDIR)/doc/images/$(1)_$(PICTURE_STAGE).png \
 	PICTURE_LEFS="$(ASAP7_PLATFORM)/lef/asap7_tech_1x_201209.lef $(STD_LEFS) $(wildcard $(ASAP7_PLATFORM)/lef/fakeram_256x128.lef $(ASAP7_PLATFORM)/lef/fakeregfile_64x64.lef) $(foreach part,$($(1).blackboxes),build/$(part)/views/$(part).lef)" \
 	QT_QPA_PLATFORM=offscreen timeout 600 openroad -no_init -exit flow/common/picture.tcl \
 	  > build/$(1)/picture.log 2>&1 || { tail -20 build/$(1)/picture.log; exit 1; }
-	timeout 120 klayout -zz -rd picture=$(CURDIR)/doc/images/$(1)_place.png -rd width=640 \
+	timeout 120 klayout -zz -rd picture=$(CURDIR)/doc/images/$(1)_$(PICTURE_STAGE).png -rd width=640 \
 	  -r flow/common/shrink_picture.py >> build/$(1)/picture.log 2>&1
 
 endef

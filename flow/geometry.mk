@@ -14,7 +14,7 @@ export PARTITION_CORE_MARGIN = 1.08
 # stream strip under the lower bank row
 export TOP_EDGE = 4.32
 export TOP_CHANNEL = 10.8
-export STRIP_HEIGHT = 60.48
+export STRIP_HEIGHT = 64.80
 export XLAT_HEIGHT := $(shell echo "2 * $(BANK_HEIGHT) + $(TOP_CHANNEL)" | bc)
 export TOP_WIDTH := $(shell echo "2 * $(TOP_EDGE) + 2 * $(BANK_WIDTH) + 2 * $(TOP_CHANNEL) + $(XLAT_WIDTH)" | bc)
 export TOP_HEIGHT := $(shell echo "$(STRIP_HEIGHT) + 2 * $(BANK_HEIGHT) + $(TOP_CHANNEL) + $(TOP_EDGE)" | bc)

@@ -73,3 +73,5 @@ r73,tmb_top,grt,-1031.3,-16.5,-58.6,0,,14730,no repair after global routing; 0 e
 r74,tmb_top,route,-63.8,-0.15,-9.0,0,46,14909,r73 routed with the floor lifted (partition views of r66/r67); 1879719 um; ECO round 2 kept +5.7 ps setup and +1.5 ps hold; discarded for new partition views
 r75,tmb_bank,eco,5.6,0.0,6.7,,0,10766,scan inputs buffered; memory straps at 1.08 um; scan inputs timed in the functional constraints; slew margin 10%; loop +33.3; 6173 hold buffers; 60603 cells; 618003 um
 r76,tmb_xlat,eco,30.7,0.0,8.6,,0,7757,ATS pins on the south edge; shift crossing bound; scan inputs buffered and timed; 1960 hold buffers; 51262 cells
+r77,tmb_top,grt,,,,,,14914,views of r75 and r76; scan inputs timed; a tenth of reserve; 347 gcell edges short under bank1's stream pins; failed
+r78,tmb_top,route,,,,,249288,,a twentieth of reserve and global routing allowed to end congested (735 edges short); detailed routing diverged from 192860 to 249288 violations; stopped

@@ -74,3 +74,12 @@ the wires to the upper banks over the lower row, and inserted 54,550 buffers in 
 which could stand only in the strip and the channel between the rows. Global routing then
 overflowed by 722,172 tracks (r72). The top now skips that repair (r73): global routing ends with no
 gcell edge short, and timing is repaired on the routed wires in the ECO stage.
+
+Strip height
+------------
+
+With the partitions' final views (r75, r76) and the chain inputs timed, the same settings ended 347
+gcell edges short, all in the strip under bank1's stream pins (r77). Letting global routing end
+congested at a twentieth of reserve took detailed routing from 192,860 to 249,288 violations in its
+first iterations, and it was stopped (r78). The strip was then raised by two steps of 2.16 um to
+64.8 um, which also brings the die to 1.503.

@@ -63,10 +63,7 @@ export FASTROUTE_TCL = $(FLOW_DIR)/tmb_top/fastroute.tcl
 # only in the strip and the channel between the rows, and global routing then overflowed. Timing
 # is repaired instead on the routed wires, in the ECO stage.
 export SKIP_INCREMENTAL_REPAIR = 1
-export TOP_LAYER_ADJUSTMENT = 0.05
-# A global route that ends a few hundred gcell edges short still goes to detailed routing, and the
-# router's own count of violations decides (runs/tmb_top_route.rst).
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+export TOP_LAYER_ADJUSTMENT = 0.10
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/common/route_prepare.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/common/route_global.tcl
 
