@@ -13,46 +13,51 @@ three hardened levels: `tmb_bank` (used four times), `tmb_xlat` and
 
 ## State
 
-Nothing is signed off. Every level is synthesized and placed at full size
-from committed files. The two partitions also reach detailed routing with no
-overflow and no router violation, but miss setup there (bank -94.0 ps,
-translation partition -25.5 ps at the slow corner, r48 and r51) on input
-ports that reach logic before a register. The top has no clock tree or
-routing yet, no level has a GDS, and no whole sign-off run has been made. The table gives the requirements' targets
-against what has been measured, with the run that measured it (run ids are
-rows of `runs/runs.csv`; bench figures are from the sign-off command's bench
-check on the RTL).
+Nothing is signed off. Every level is built from committed files through
+detailed routing, a timing ECO on the routed database, GDS and views. The
+RTL is frozen at the commit named in the specification (RTL freeze). The
+table gives the requirements' targets against what has been measured, with
+the run that measured it (run ids are rows of `runs/runs.csv`; sign-off
+figures are in `runs/signoff.rst`).
 
 | target | required | measured | run |
 |---|---|---|---|
-| clk_core, bank | 0.851 ns at SS with OCV | -15.1 ps placed, ideal clocks (target -43 ps at placement); scheduler loop +29.1 ps; -94.0 ps after routing (r48) | r52 |
-| clk_core, translation partition | 0.851 ns | +14.1 ps placed; -25.5 ps after routing (r51) | r53 |
-| clk_pcie, translation partition | 1.0 ns | +139.1 ps placed | r53 |
-| clk_core, top | 0.851 ns | +17.8 ps placed | r54 |
+| clk_core, bank | 0.851 ns at SS with 5% OCV | +0.1 ps routed after the ECO (flow's extraction); sign-off slack check passes at every corner and mode; scheduler loop +33.3 ps | r75, sign-off S1 |
+| clk_core, translation partition | 0.851 ns | +30.7 ps routed after the ECO; fast hold +8.6 ps | r76 |
+| clk_pcie, translation partition | 1.0 ns | met (within the +30.7 ps worst slack of both clocks) | r76 |
+| clk_core, top | 0.851 ns | +8.2 ps after detailed routing, fast hold -5.2 ps before the ECO; no whole sign-off run yet | r79 |
 | egress throughput | 601 Gb/s | 601.2 Gb/s | bench, +test=workload |
 | completion to first egress beat | 16 clk_core cycles | 15 | bench, +test=latency |
-| SLVT share | at most 28% of cells | 0% (LVT only) | r52 to r54 |
-| starting utilization | 62% bank, 60% xlat | 61.3%, 59.3% | r52, r53 |
-| top channels | at most 12 um | 10.8 um as floorplanned (no own check yet) | r54 |
-| scan chains | one domain, at most 2,500 flops | 61 chains, at most 2,220 flops | r52 to r54 |
-| placed cells | about 300,000 | 314,867 (SLOTS 46, set by the egress goal) | r52 to r54 |
-| static IR drop | 2.0% top, 0.5% per partition | not measured | |
+| coverage | 90% of lines and branches | top 100% / 99.77%, bank 100% / 100%, translation partition 100% / 99.49% | sign-off coverage check |
+| mutants | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 | sign-off mutant check on the top |
+| SLVT share | at most 28% of cells | 0% (LVT only) | r75, r76 |
+| starting utilization | 62% bank, 60% xlat | 61.3%, 59.2% | r75, r76 |
+| top channels | at most 12 um | 10.8 um | own check, r79 |
+| scan chains | one domain, at most 2,500 flops | 61 chains, at most 2,220 flops | r75, r76, r79 |
+| static IR drop | 0.5% per partition, 2.0% top | bank 0.64% on VSS (open), VDD within; others not yet measured | sign-off S1 |
+| proposed outline | near 3:2 | 490.32 x 326.16 um, 1.503, 159,923 um2 | specification, Proposed outline |
 
-The placement and bench figures come from a clean CI run of commit 2a47f8f (r52 to r54); routed figures from the runs named. Open items stand in `signoff/pending`, each with its reason; the
-main ones are setup after routing in the partitions, the top's clock tree
-and routing, GDS and every whole sign-off run, the ECO revision, and a
-reference model that is transaction-level rather than cycle-exact. The ECO revision is not built.
+The partitions reach GDS with no router violation and positive slack at
+both corners in the flow's extraction. The bank's whole sign-off run (S1,
+`runs/signoff.rst`) measured every check: all pass except the static drop on
+VSS, and rows of `signoff/pending` that the run found passing were removed
+after it. The top routes with no overflow and no detailed-routing violation
+(r79); its ECO, GDS and whole sign-off run, the translation partition's whole
+run and flat timing across the levels are open. Open items stand in
+`signoff/pending`, each with its reason, among them the ECO revision, which
+is not built, and a reference model that is transaction-level rather than
+cycle-exact. Figures come from builds of commit 7f94140, whose layout inputs later commits leave unchanged, and from the runs named.
 
 ## Documents
 
-- `doc/spec.rst`: the specification, with floorplan and clocking.
+- `doc/spec.rst`: the specification, with floorplan, clocking and the
+  proposed outline.
 - `doc/interface.rst`: ports, registers, message formats and outcomes.
 - `doc/design_review.rst`: the review of the plan and what answers each case.
 - `doc/constraints.rst`: the constraints by mode and the partition budgets.
 - `doc/integration.rst`: notes for chip integration.
 - `model/findings.rst`: what the protocol models check and found.
-- `runs/`: the table of runs and a record of each run that decided something,
-  with the scheduler loop's slack record in `runs/loop_slack.rst`.
+- `runs/`: the table of runs and a record of each run that decided something.
 
 ## Tools
 
@@ -63,15 +68,28 @@ their versions and which tool runs each step. OpenROAD-flow-scripts and the
 ASAP7 kit come from the machine's installation; rumur (Debian package) runs
 the protocol models with `make model`, outside CI.
 
+## Build
+
+- `make route`, `make gds`, `make views`: every level through routing and
+  the routed ECO, its GDS, and its LEF, netlist, parasitics and a timing
+  model for each corner.
+- `make handoff`: the hand-off views of each level under `build/handoff/`
+  (GDS, LEF, Liberty for each corner, netlist, SPEF, SDC of each mode).
+- `make signoff`: builds every level, runs the sign-off command on each,
+  partitions first, then the project's own checks (floorplan and scan
+  targets, four-state reset, scan shift, SLVT share, channels, clock
+  arrival across levels, flat timing). It fails unless every run ends in
+  SIGNOFF PASS and every own check passes.
+
 ## Test
 
     make ci
 
-This is what continuous integration runs (`.ci/run`): placement of every
-level, the floorplan, scan and pin checks, equivalence of each placed
-netlist with the RTL, the sign-off command's lock, design, bench and early
-constraint checks at every level (the top's on its synthesized netlist,
-since its placed DEF needs the partitions' views), and its mutant check on
-the top, whose
-design holds the RTL of every level. `make route` takes the partitions on
-through the clock tree and routing, outside CI.
+This is what continuous integration runs (`.ci/run`): every level through
+detailed routing, the ECO, GDS and views; the floorplan, scan and pin
+checks; equivalence of each level's last netlist with its RTL; the sign-off
+command's lock, design, bench and coverage checks at every level, its
+mutant check on the top, its constraint checks on each final DEF, and its
+placement, macro and grid checks on each level. Router opens and violations,
+and negative slack in the flow's extracted report, fail unless
+`signoff/pending` lists them.
