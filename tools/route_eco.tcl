@@ -21,14 +21,18 @@ remove_fillers
 # sees them; sign-off found the bank's tree at 344 to 349 ps of slew against 320 at the slow corner.
 # The flow's constraints, with scan enable free, time them for a repair with a margin, and the
 # changed nets are routed again. The functional constraints follow.
-read_sdc $::env(FLOW_LEVEL_SDC)
-set_propagated_clock [all_clocks]
-global_route -start_incremental
-estimate_parasitics -global_routing
-repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
-detailed_placement
-global_route -end_incremental
-detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)
+# At the top this repair also buffered 2,378 long wires, ripped up 12,508 nets and left 1,589
+# violations that its routing did not close, so the top skips it (ECO_DESIGN_REPAIR 0).
+if {$::env(ECO_DESIGN_REPAIR)} {
+  read_sdc $::env(FLOW_LEVEL_SDC)
+  set_propagated_clock [all_clocks]
+  global_route -start_incremental
+  estimate_parasitics -global_routing
+  repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
+  detailed_placement
+  global_route -end_incremental
+  detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)
+}
 
 read_sdc $::env(LEVEL_SDC)
 set_propagated_clock [all_clocks]
