@@ -180,6 +180,8 @@ route_wns_floor.tmb_top = -2000
 route_wns_floor = $(or $(route_wns_floor.$(1)),$(ROUTE_WNS_FLOOR))
 ECO_SETUP_MARGIN = 2
 ECO_SLEW_MARGIN = 10
+# The top's design-rule repair before the ECO's rounds would buffer its long wires anew.
+eco_design_repair = $(if $(filter tmb_top,$(1)),0,1)
 ECO_HOLD_MARGIN = 6
 ECO_FILL_CELLS = $(addsuffix L,FILLERxp5_ASAP7_75t_ FILLER_ASAP7_75t_ DECAPx1_ASAP7_75t_ DECAPx2_ASAP7_75t_ \
   DECAPx4_ASAP7_75t_ DECAPx6_ASAP7_75t_ DECAPx10_ASAP7_75t_)
@@ -254,7 +256,7 @@ run-route-$(1):
 # TIMING ECO ON THE ROUTED DATABASE
 # The last misses are repaired on extracted wires, and the nets of changed cells are routed again.
 eco-$(1): route-$(1)
-	@STAGE_SETTINGS="$(TMB_DONT_USE) $(VT_FLAVORS) $(PNR_THREADS) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_SLEW_MARGIN)" \
+	@STAGE_SETTINGS="$(TMB_DONT_USE) $(VT_FLAVORS) $(PNR_THREADS) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_SLEW_MARGIN) $(call eco_design_repair,$(1))" \
 	  $(STAGE) $(call stamp,$(1),eco) build/$(1)/final.def \
 	  $(call stamp,$(1),route) tools/route_eco.tcl flow/common/route_report.tcl flow/common/report_corners.tcl \
 	  constraints/$(1).flow.sdc \
@@ -268,7 +270,7 @@ run-eco-$(1):
 	mkdir -p build/$(1)/eco
 	CORNERS="slow fast" SLOW_LIBS="$(call corner_libs,$(1),SS)" FAST_LIBS="$(call corner_libs,$(1),FF)" \
 	ECO_IN_ODB=build/$(1)/route.odb ECO_OUT_ODB=build/$(1)/eco.odb ECO_REPORT_DIR=build/$(1)/eco \
-	FLOW_LEVEL_SDC=$(CURDIR)/constraints/$(1).flow.sdc \
+	FLOW_LEVEL_SDC=$(CURDIR)/constraints/$(1).flow.sdc ECO_DESIGN_REPAIR=$(call eco_design_repair,$(1)) \
 	DONT_USE_CELLS="$(TMB_DONT_USE)" ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) \
 	MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=$(route_top_layer.$(1)) MIN_CLK_ROUTING_LAYER=M4 \
 	FILL_CELLS="$(ECO_FILL_CELLS)" \
