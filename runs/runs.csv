@@ -76,3 +76,4 @@ r76,tmb_xlat,eco,30.7,0.0,8.6,,0,7757,ATS pins on the south edge; shift crossing
 r77,tmb_top,grt,,,,,,14914,views of r75 and r76; scan inputs timed; a tenth of reserve; 347 gcell edges short under bank1's stream pins; failed
 r78,tmb_top,route,,,,,249288,,a twentieth of reserve and global routing allowed to end congested (735 edges short); detailed routing diverged from 192860 to 249288 violations; stopped
 r79,tmb_top,route,8.2,,-5.2,0,0,,strip of 64.8 um; a tenth of reserve; global route ended with no edge short; detailed route 0 violations; before the ECO
+r80,tmb_top,eco,-2.0,-0.003,7.7,0,0,15249,ECO on r79 with the partitions of r75 and r76 (views rebuilt); 4 rounds kept; 80731 cells; 9356 hold buffers; 1765243 um; GDS and views written

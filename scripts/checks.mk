@@ -6,11 +6,11 @@ OWN_CHECK_DIR = build/owncheck
 OWN_MAKE := $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 TOP_LEVEL = $(filter-out $(PARTITIONS),$(LEVELS))
 
-$(foreach level,$(LEVELS),$(eval FINAL_ODB.$(level) ?= build/$(level)/route.odb))
+$(foreach level,$(LEVELS),$(eval FINAL_ODB.$(level) ?= build/$(level)/eco.odb))
 # The partitions are fixed from the floorplan on, so the placed top already holds its channels.
 CHANNEL_ODB ?= build/$(TOP_LEVEL)/place.odb
 # The top's tree is measured on its routed database, or on its tree database while it has no routing.
-CLOCK_ODB.$(TOP_LEVEL) ?= $(firstword $(wildcard build/$(TOP_LEVEL)/route.odb build/$(TOP_LEVEL)/cts.odb) build/$(TOP_LEVEL)/route.odb)
+CLOCK_ODB.$(TOP_LEVEL) ?= $(firstword $(wildcard build/$(TOP_LEVEL)/eco.odb build/$(TOP_LEVEL)/cts.odb) build/$(TOP_LEVEL)/eco.odb)
 $(foreach level,$(PARTITIONS),$(eval CLOCK_ODB.$(level) ?= $(FINAL_ODB.$(level))))
 
 # Corner libraries of a level. A partition is read by its view of the corner, or by its placed

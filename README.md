@@ -25,28 +25,30 @@ figures are in `runs/signoff.rst`).
 | clk_core, bank | 0.851 ns at SS with 5% OCV | +0.1 ps routed after the ECO (flow's extraction); sign-off slack check passes at every corner and mode; scheduler loop +33.3 ps | r75, sign-off S1 |
 | clk_core, translation partition | 0.851 ns | +30.7 ps routed after the ECO; fast hold +8.6 ps | r76 |
 | clk_pcie, translation partition | 1.0 ns | met (within the +30.7 ps worst slack of both clocks) | r76 |
-| clk_core, top | 0.851 ns | +8.2 ps after detailed routing, fast hold -5.2 ps before the ECO; no whole sign-off run yet | r79 |
+| clk_core, top | 0.851 ns | -2.0 ps (total -2.6 ps) after the ECO, fast hold +7.7 ps, no router violation, GDS written; whole sign-off run not yet recorded | r80 |
 | egress throughput | 601 Gb/s | 601.2 Gb/s | bench, +test=workload |
 | completion to first egress beat | 16 clk_core cycles | 15 | bench, +test=latency |
 | coverage | 90% of lines and branches | top 100% / 99.77%, bank 100% / 100%, translation partition 100% / 99.49% | sign-off coverage check |
 | mutants | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 | sign-off mutant check on the top |
-| SLVT share | at most 28% of cells | 0% (LVT only) | r75, r76 |
+| SLVT share | at most 28% of cells | 0% at every level and over the chip (366,702 cells) | own check, r75, r76, r80 |
 | starting utilization | 62% bank, 60% xlat | 61.3%, 59.2% | r75, r76 |
-| top channels | at most 12 um | 10.8 um | own check, r79 |
-| scan chains | one domain, at most 2,500 flops | 61 chains, at most 2,220 flops | r75, r76, r79 |
+| top channels | at most 12 um | 10.8 um between partitions, 2.16 um to the strip | own check, r80 |
+| clock arrival across levels | 25 ps (own limit) | 79.4 ps slow, 59.4 ps fast (open) | own check, r80 |
+| scan chains | one domain, at most 2,500 flops | 61 chains, at most 2,220 flops | r75, r76, r80 |
 | static IR drop | 0.5% per partition, 2.0% top | bank 0.64% on VSS (open), VDD within; others not yet measured | sign-off S1 |
 | proposed outline | near 3:2 | 490.32 x 326.16 um, 1.503, 159,923 um2 | specification, Proposed outline |
 
-The partitions reach GDS with no router violation and positive slack at
-both corners in the flow's extraction. The bank's whole sign-off run (S1,
+Every level reaches GDS with no router violation. The partitions have
+positive slack at both corners in the flow's extraction, and the top misses
+setup by 2.0 ps after its ECO. The bank's whole sign-off run (S1,
 `runs/signoff.rst`) measured every check: all pass except the static drop on
-VSS, and rows of `signoff/pending` that the run found passing were removed
-after it. The top routes with no overflow and no detailed-routing violation
-(r79); its ECO, GDS and whole sign-off run, the translation partition's whole
-run and flat timing across the levels are open. Open items stand in
+VSS and the bank's own mutant draw, and rows of `signoff/pending` that the
+run found passing were removed after it. The whole runs of the translation
+partition and the top, flat timing across the levels, and the balance of
+clock arrival between the levels are open. Open items stand in
 `signoff/pending`, each with its reason, among them the ECO revision, which
 is not built, and a reference model that is transaction-level rather than
-cycle-exact. Figures come from builds of commit 7f94140, whose layout inputs later commits leave unchanged, and from the runs named.
+cycle-exact. Figures come from builds of commit bca0743 and the runs named.
 
 ## Documents
 
