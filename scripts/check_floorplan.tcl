@@ -43,9 +43,8 @@ switch $level {
     set utilization_target 60.0
     set chains [list clk_core $constant(XLAT_CORE_CHAINS) clk_pcie $constant(XLAT_PCIE_CHAINS)]
     set sides {
-      east {ats_* clk_pcie}
       west {lk_* xm_*}
-      south {inv_clear cfg_* clk_core rst_core_n rst_pcie_n scan_*}
+      south {ats_* clk_pcie inv_clear cfg_* clk_core rst_core_n rst_pcie_n scan_*}
     }
     set table_column ""
     set corner_pin ""
