@@ -10,9 +10,20 @@ S1: tmb_bank
 ------------
 
 Run on the bank of r75 (placement, tree, routing and ECO of commit 29a0fb9), with the pending list
-as it stood before the run. Every check ran. Apart from the rows of the pending list that the run
-found passing (``nothing fails under the pending row ...: remove the row``), which were then removed,
-two checks fail:
+as it stood before the run; it took 70 minutes beside other runs. Its verdict is SIGNOFF FAIL:
+
+.. code-block:: text
+
+   SIGNOFF FAIL tmb_bank (not signed off): 5 passed; failed: mutants, gatesim, equiv, rtl, structure,
+   crossings, placement, macros, grid, routing, antenna, power, drc, lvs, corners, parasitics, slack,
+   electrical, record; open: ir, clocks, sdc, constrained, exceptions
+
+Every check but the timing audit ran to its end. Most failures are rows of the pending list that the
+run found passing (``nothing fails under the pending row ...: remove the row``), which were then
+removed. The timing audit behind clocks, sdc, constrained and exceptions had not finished after 60
+minutes (patience 3; it had passed 208 of 1,464 ports in its second pass), so those four stay open;
+the early run judges sdc, constrained and exceptions on the same constraints and passes, and the
+configurations now give patience 6. Two checks fail on their own:
 
 .. code-block:: text
 
@@ -32,6 +43,8 @@ two checks fail:
      - pass
    * - equiv, rtl, structure, crossings, gatesim
      - pass
+   * - clocks, sdc, constrained, exceptions
+     - not finished: the timing audit timed out after 60 minutes
    * - corners, parasitics, slack, electrical
      - pass, after the ECO's repair of the scan enable tree (an earlier run of the same layout
        without it read 344 ps of slew against 320 on eight scan enable pins)

@@ -1,4 +1,5 @@
 include = ["signoff/tmb_bank.limits.toml", "signoff/tmb_bank.coverage.toml"]
+patience = 6
 design = "designs/tmb_bank.json"
 
 [files]

@@ -1,4 +1,5 @@
 include = ["signoff/tmb_top.limits.toml", "signoff/tmb_top.power.toml", "signoff/tmb_top.coverage.toml"]
+patience = 6
 design = "design.json"
 
 [files]

@@ -1,4 +1,5 @@
 include = ["signoff/tmb_xlat.limits.toml", "signoff/tmb_xlat.coverage.toml"]
+patience = 6
 design = "designs/tmb_xlat.json"
 
 [files]
