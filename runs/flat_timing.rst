@@ -203,12 +203,63 @@ Checks on bad inputs
    * - the same with ``flat_timing`` in ``signoff/pending``
      - ``FLAT TIMING OPEN: ...``, exit 0
 
+First flat run of the routed hierarchy
+--------------------------------------
+
+Run F1 read each level's netlist and parasitics from its own views (``build/LEVEL/views/``, the
+ECO databases of r75, r76 and r80), not from whole sign-off runs, since those of the translation
+partition and the top were not recorded. The net names of the buffered scan inputs
+(``scan_in[0]_buffered``) carry brackets, which the parasitics reader takes for bus bits, so 48
+loaded drivers had no parasitics and the script stopped. Both files were copied under
+``build/flat/renamed/`` with those names written as ``scan_in_0_buffered``; nothing else was changed.
+The stitch should name the nets without brackets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner and mode
+     - setup WNS / TNS
+     - hold WNS / TNS
+     - the worst by kind
+   * - slow, func
+     - -155.4 ps / -2.17 ns (38 endpoints)
+     - -5.2 ps / -9.2 ps
+     - setup: inside the banks +5.6, inside the xlat +46.2, crossing -155.4, top -10.4 ps
+   * - slow, shift
+     - +6,209.6 ps
+     - -5.2 ps
+     - hold at the top's own flops
+   * - fast, func
+     - +198.9 ps
+     - -22.4 ps / -3.85 ns (384 endpoints)
+     - hold: inside +6.1, crossing -8.3, top -22.4 ps
+   * - fast, shift
+     - +6,770.6 ps
+     - -22.4 ps
+     - as fast, func
+
+The level's own figures: the bank +0.1 ps setup and +6.7 ps fast hold (r75), the translation
+partition +30.7 and +8.6 ps (r76), the top -2.0 and +7.7 ps with the partitions as views (r80).
+Inside each partition flat timing equals its own figures (+5.6 ps and +6.7 ps in the bank against
+the flow's report, whose reference register differs by a few ps). The misses are on crossings and
+at the top's own flops, and come from the clock: the worst path runs from ``u_bank2``'s
+``qry_busy`` flop, clocked at 501.5 ps, to the top's ingress hold state, clocked at 386.3 ps::
+
+   u_bank2/u_slots.qry_busy/CLK      501.5 (clock network delay)
+   ... 12 buffers from the upper row to the strip ...
+   u_ingress.hold_state[1]/D          1354.1 arrival, 1198.8 required     slack -155.4
+
+The partitions' registers arrive 60 to 115 ps after the top's own, which the own check of clock
+arrival across levels also reports (79.4 ps between the means at the slow corner). The top's tree
+balances the partitions' clock pins by the insertion delay in their timing models, and timed with
+those models the top reads -2.0 ps; flat, the difference shows. Hold at the fast corner misses by
+up to 22.4 ps on the top's own flops and by 8.3 ps on crossings.
+
 Open
 ----
 
-- The flat run of the top is not made. It needs the top routed and the whole sign-off runs of all
-  three levels. The translation partition's and the top's have not started.
-- The bank's run confirmed the file names (``layout/final.v``, ``parasitics/SS.spef``,
-  ``FF.spef``). Reading the own figures from ``report.json`` is untried on a report that holds
-  timing figures; on reports without them each comparison reads ``none``.
-- ``FLAT TIMING PASS`` has not been reached on any input.
+- The top's tree must start the partitions' clock pins about 80 ps earlier, or delay the top's own
+  registers, before flat timing can pass.
+- The scan-input nets need names without brackets, so that the views' parasitics annotate.
+- The whole sign-off runs of the translation partition and the top, from which the script reads by
+  default, are not recorded.

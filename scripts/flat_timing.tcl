@@ -182,6 +182,8 @@ set_propagated_clock [all_clocks]
 # bounds between the clocks (the crossings of the translation partition). Both are taken over as they
 # stand. Every path between the clocks ends in the translation partition, so the bounds hold no top
 # path that the partition's own run would not also hold.
+# The translation partition bounds its crossings by the shorter period of the mode.
+set crossing_bound [expr {min([get_property [get_clocks clk_core] period], [get_property [get_clocks clk_pcie] period])}]
 foreach path $block_sdcs {
   set handle [open $path]
   foreach line [split [read $handle] \n] {
