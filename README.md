@@ -22,10 +22,10 @@ figures are in `runs/signoff.rst`).
 
 | target | required | measured | run |
 |---|---|---|---|
-| clk_core, bank | 0.851 ns at SS with 5% OCV | +0.1 ps routed after the ECO (flow's extraction); sign-off slack check passes at every corner and mode; scheduler loop +33.3 ps | r75, sign-off S1 |
+| clk_core, bank | 0.851 ns at SS with 5% OCV | sign-off setup +4.3 ps, hold +7.2 ps over both modes and three corners (flow's extraction +0.1 ps); scheduler loop +33.3 ps; power 55.5 mW on the workload | sign-off S1, r75 |
 | clk_core, translation partition | 0.851 ns | +30.7 ps routed after the ECO; fast hold +8.6 ps | r76 |
 | clk_pcie, translation partition | 1.0 ns | met (within the +30.7 ps worst slack of both clocks) | r76 |
-| clk_core, top | 0.851 ns | -2.0 ps (total -2.6 ps) after the ECO, fast hold +7.7 ps, no router violation, GDS written; whole sign-off run not yet recorded | r80 |
+| clk_core, top | 0.851 ns | -2.0 ps (total -2.6 ps) after the ECO with the partitions as views, fast hold +7.7 ps, no router violation, GDS written; flat across the levels -155.4 ps setup, -22.4 ps hold | r80, flat F1 |
 | egress throughput | 601 Gb/s | 601.2 Gb/s | bench, +test=workload |
 | completion to first egress beat | 16 clk_core cycles | 15 | bench, +test=latency |
 | coverage | 90% of lines and branches | top 100% / 99.77%, bank 100% / 100%, translation partition 100% / 99.49% | sign-off coverage check |
