@@ -35,11 +35,12 @@ endef
 # LAYOUT STEPS OF THE STOCK FLOW
 # $(call flow_run,LEVEL,SDC,STEPS)
 # The flow runs its steps unconditionally (do-*); the Makefile decides by content stamps what to redo.
+# The steps of one call run in order (-j1), also under a parallel make of the levels.
 # The platform sets the dont-use list and the wire parasitics after the level's settings, so both go
 # on the command line.
 define flow_run
 	mkdir -p build/$(1)/orfs
-	timeout $(PNR_TIMEOUT) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	timeout $(PNR_TIMEOUT) $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	  DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
 	  WORK_HOME=$(CURDIR)/build/$(1)/orfs \
 	  FLOW_VARIANT=base \
