@@ -258,7 +258,8 @@ proc buffer_scan_inputs {} {
     if {[llength $loads] == 0} {
       continue
     }
-    set net [odb::dbNet_create $block "[$port_net getName]_buffered"]
+    # Bus brackets stay out of the new name, so that the netlist needs no escaped identifier.
+    set net [odb::dbNet_create $block "[regsub -all {[][]} [$port_net getName] _]buffered"]
     set sum_x 0
     set sum_y 0
     foreach iterm $loads {
