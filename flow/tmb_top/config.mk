@@ -33,6 +33,9 @@ export SCAN_CHAINS := $(call chain_range,clk_core,$(TOP_FIRST_CHAIN),$(TOP_CORE_
 
 # PLACEMENT
 export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/tmb_top/after_global_place.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/tmb_top/after_detail_place.tcl
+export SCAN_SLEW_TARGET = 250
 
 # CORNERS
 # Placement repairs at the slow corner alone. The tree and routing stages repair at both, with each
@@ -44,11 +47,18 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(foreach part,$(PARTITIONS),$(VIEW
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(foreach part,$(PARTITIONS),$(VIEWS)/$(part)/views/$(part)_fast.lib)
 
 # CLOCK TREE
-# The partitions' clock pins stay on the tree, which balances them by the insertion delay that their
-# models give.
+# The tree clocks the top's own registers. The partitions' clock pins come off it and get a trunk of
+# their own afterwards, and the tree waits at its root for the partitions' insertion delay, which their
+# routed reports give. With the pins as sinks of the tree, balanced by their models, the partitions'
+# registers were clocked 60 to 80 ps after the top's.
 export PRE_CTS_TCL = $(FLOW_DIR)/common/cts_prepare.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/common/cts_repair.tcl
-export CTS_TREE_BLOCKS = tmb_bank tmb_xlat
+export CTS_EARLY_BLOCKS = tmb_bank tmb_xlat
+export CTS_BLOCK_FIGURES = $(foreach part,$(PARTITIONS),$(part) $(VIEWS)/$(part)/eco/figures.txt)
+export CTS_BLOCK_TRUNK_BUFFER = BUFx24_ASAP7_75t_L
+export CTS_BLOCK_PIN_BUFFER = BUFx12_ASAP7_75t_L
+export CTS_BLOCK_DELAY_BUFFER = BUFx4_ASAP7_75t_L
+export CTS_BLOCK_MAX_DELAYS = 12
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_MAX_SKEW = 40
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -root_buf BUFx24_ASAP7_75t_L \
@@ -64,6 +74,7 @@ export FASTROUTE_TCL = $(FLOW_DIR)/tmb_top/fastroute.tcl
 # is repaired instead on the routed wires, in the ECO stage.
 export SKIP_INCREMENTAL_REPAIR = 1
 export TOP_LAYER_ADJUSTMENT = 0.10
+export TOP_M7_ADJUSTMENT = 0.30
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/common/route_prepare.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/common/route_global.tcl
 
