@@ -27,12 +27,13 @@ set_false_path -hold -from [get_ports rst_pcie_n]
 
 # SCAN INPUTS
 # The chain inputs reach only the scan inputs of the first flops, which scan enable
-# keeps out of the registers. They are timed as the tester drives them in shift, so
-# that repair pads the hold of those first flops in the functional constraints too.
-set tester_budget [expr {0.25 * $core_period}]
-set_input_delay -max $tester_budget {*}$core_clock $core_scan_in
+# keeps out of the registers. Their setup counts only in shift, at the shift period.
+# Here they change at the clock edge, so that repair pads the hold of those first
+# flops, and take no share of the functional cycle: a chain input of the top crosses
+# the core to a partition's first flop, up to 475 ps at the slow corner.
+set_input_delay -max 0 {*}$core_clock $core_scan_in
 set_input_delay -min 0 {*}$core_clock $core_scan_in
-set_input_delay -max $tester_budget {*}$pcie_clock $pcie_scan_in
+set_input_delay -max 0 {*}$pcie_clock $pcie_scan_in
 set_input_delay -min 0 {*}$pcie_clock $pcie_scan_in
 
 # SCAN OUTPUTS
