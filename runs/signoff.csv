@@ -10,3 +10,18 @@ tmb_bank,power_mw,55.5131
 tmb_bank,setup_slack_ns,0.004267
 tmb_bank,synth_cells,45155
 tmb_bank,wire_length_um,617160
+tmb_xlat,bench_completion_latency_cycles,15
+tmb_xlat,bench_egress_gbps,601.2
+tmb_xlat,cell_area_um2,7711.29
+tmb_xlat,core_area_um2,12111.9
+tmb_xlat,die_area_um2,12769.7
+tmb_xlat,excepted_endpoints,2092
+tmb_xlat,exceptions,8
+tmb_xlat,hold_slack_ns,0.006332
+tmb_xlat,max_delays_ns,10.851
+tmb_xlat,period_ns,0.851
+tmb_xlat,power_mw,15.0168
+tmb_xlat,setup_slack_ns,0.032042
+tmb_xlat,synth_cells,45256
+tmb_xlat,timed_endpoints,40904
+tmb_xlat,wire_length_um,348165

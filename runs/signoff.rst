@@ -60,11 +60,54 @@ register file's drop of 0.98% (memory straps of their own), ten scan inputs with
 hold in shift of -55 ps (buffered scan inputs, timed in the functional constraints), and a 13th
 bench run (the bench allows 12).
 
+S3 and S4: tmb_xlat
+-------------------
+
+S3 ran on the translation partition of r82 (commit aa4461d) and ended SIGNOFF FAIL, with mutants,
+structure, crossings, electrical and record failing. Two of those were in the configuration:
+
+- structure: bits 102 to 127 of ``ats_rx_data`` are unread. No received message has a field there
+  (Interface, Messages on ats_rx_data), and they are now listed as allowed.
+- crossings: the two reset entries from ``rst_core_n`` and ``rst_pcie_n`` into the handshake
+  synchronizers matched nothing. They were written for a reset bypass that synthesis built as a
+  glitch-free mux, whose consensus term joined the pins to those flops. The bypass is now built
+  of kit cells and that path is gone, so the entries were removed. A run of structure and
+  crossings alone passed both.
+
+S4 ran on the same layout with ``--record`` and took 79 minutes with four cores, beside routing of
+the top. Its verdict is SIGNOFF OPEN:
+
+.. code-block:: text
+
+   SIGNOFF OPEN tmb_xlat (not signed off): 24 passed; open: mutants, electrical; not applicable:
+   frozen, macros, antenna, rebuilt, levels, goals, faults, record
+   OPEN  electrical   12 of 13 items passed, 1611 s
+           fail port_buffers: 31 ports meet logic with no buffer or pad between: lk_page[101], ...
+   OPEN  mutants      1 of 2 items passed, 4228 s
+           fail all: 66.667 % (at least 85), 20 of 30 caught (0 others proved equivalent)
+   PASS  slack        30 of 30 items passed, 1615 s
+   PASS  ir           2 of 2 items passed, 3382 s
+   PASS  drc          3 of 3 items passed, 3387 s
+   PASS  lvs          7 of 7 items passed, 268 s
+
+Figures (``runs/signoff.csv``): setup +32.0 ps, hold +6.3 ps, power 15.0 mW on the workload,
+45,256 synthesized cells, die 12,770 um2. LVS on ASAP7 traces the GDS's metal and vias to the cells'
+pins and extracts no device. The DRC deck ran on 36 of the die's 130 windows.
+
+While S4 ran, the flow rebuilt the partition in place because a script of the clock-tree stage
+changed. The rebuild wrote the same DEF, netlist, LEF and timing views byte for byte, and a GDS
+that strmcmp reads as equal, so the run judged one layout throughout.
+
+The 31 ``lk_page`` inputs that reach logic with no buffer are open (``tmb_xlat:electrical``), and so
+is the partition's own mutant draw (``tmb_xlat:mutants``). The survivors are in the tag ages and
+states, the reset handshake's history and port hold, two key bits and the pasid compare of an
+invalidation.
+
 Open
 ----
 
-- The bank's static drop on VSS: the core's M5 straps at a 4.32 um pitch are the next change.
+- The bank's static drop on VSS was mended by a second set of core M5 straps (r81). A run of the ir
+  check alone on that layout read 0.35% on VDD and 0.36% on VSS; its whole run is still to come.
 - The bank's own mutant draw: each survivor sits in one slot's copy of a term that the top's bench
   reaches only in some slots, and needs a directed case.
-- The whole runs of the translation partition and the top, and flat timing across the levels, are
-  not recorded yet.
+- The top's whole run, the bank's run on its current layout, and flat timing on those runs.

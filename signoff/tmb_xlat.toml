@@ -69,20 +69,6 @@ scheme = "reset"
 from = ["core_reset_q", "pcie_reset_q"]
 reason = "each side's reset, already synchronized by the top and taken into one flop here, a level of at least 16 cycles, into a tmb_sync of the other side for the reset handshake"
 
-# The test-mode bypass of the reset input flops is synthesized as a glitch-free mux,
-# whose consensus term still joins the pins into the handshake synchronizers.
-[[crossing]]
-scheme = "reset"
-from = ["rst_core_n"]
-to = ["u_link.u_core_reset_sync.stage1"]
-reason = "the clk_core reset pin, through the test-mode bypass, into the handshake tmb_sync on clk_pcie; a level of at least 16 cycles"
-
-[[crossing]]
-scheme = "reset"
-from = ["rst_pcie_n"]
-to = ["u_link.u_pcie_reset_sync.stage1"]
-reason = "the clk_pcie reset pin, through the test-mode bypass, into the handshake tmb_sync on clk_core; a level of at least 16 cycles"
-
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_core.core_mask", "u_pcie.tag_mask"]
@@ -97,3 +83,10 @@ reason = "acknowledgements of the reset handshake, levels held until the other s
 scheme = "synchroniser"
 from = ["scale"]
 reason = "the timeout scale, a register written once after reset, into a four-bit tmb_sync on clk_pcie that is taken only once two samples agree and no tag is in use"
+
+# The messages on ats_rx_data end with the invalidation's span at bit 101 (Interface, Messages on
+# ats_rx_data); bits 102 to 127 carry no field, and the translation partition leaves them unread.
+[[allow]]
+what = "unread_input"
+names = ["ats_rx_data[102]", "ats_rx_data[103]", "ats_rx_data[104]", "ats_rx_data[105]", "ats_rx_data[106]", "ats_rx_data[107]", "ats_rx_data[108]", "ats_rx_data[109]", "ats_rx_data[110]", "ats_rx_data[111]", "ats_rx_data[112]", "ats_rx_data[113]", "ats_rx_data[114]", "ats_rx_data[115]", "ats_rx_data[116]", "ats_rx_data[117]", "ats_rx_data[118]", "ats_rx_data[119]", "ats_rx_data[120]", "ats_rx_data[121]", "ats_rx_data[122]", "ats_rx_data[123]", "ats_rx_data[124]", "ats_rx_data[125]", "ats_rx_data[126]", "ats_rx_data[127]"]
+reason = "bits 102 to 127 of ats_rx_data carry no field of any received message"
