@@ -77,3 +77,8 @@ r77,tmb_top,grt,,,,,,14914,views of r75 and r76; scan inputs timed; a tenth of r
 r78,tmb_top,route,,,,,249288,,a twentieth of reserve and global routing allowed to end congested (735 edges short); detailed routing diverged from 192860 to 249288 violations; stopped
 r79,tmb_top,route,8.2,,-5.2,0,0,,strip of 64.8 um; a tenth of reserve; global route ended with no edge short; detailed route 0 violations; before the ECO
 r80,tmb_top,eco,-2.0,-0.003,7.7,0,0,15249,ECO on r79 with the partitions of r75 and r76 (views rebuilt); 4 rounds kept; 80731 cells; 9356 hold buffers; 1765243 um; GDS and views written
+r81,tmb_bank,eco,7.8,0.0,9.2,,0,10618,second set of core M5 straps at a 4.32 um pitch; buffered scan input nets without bus brackets; loop +35.7; 6925 hold buffers; 59747 cells; 599936 um
+r82,tmb_xlat,eco,30.7,0.0,6.1,,0,7711,buffered scan input nets without bus brackets; 1371 hold buffers; 50684 cells; 348745 um
+r83,tmb_top,route,,,,0,14173,,partition clock pins on a trunk of their own; scan input buffers at their ports; M7 at a tenth of reserve; global route -91.2 ps setup and -60.2 ps hold; 28 net pairs shorted on M7 tracks over the lower banks through six detailed-routing iterations; stopped
+r84,tmb_top,eco,2.1,0.0,7.1,0,0,16229,as r83 with M7 at 30% of reserve; detailed route 0 violations (route -42.9 ps setup and -40.9 ps hold); ECO 3 rounds; 18864 hold buffers; 90915 cells; 1842057 um; scan output buffer of the clk_pcie chain 125.9 fF and 515 ps; GDS and views written
+r85,tmb_top,route,,,,0,2053,,r84 with four repeaters on the clk_pcie chain's scan output wire; 7 net pairs shorted on M7 tracks over the lower banks through iterations 5 to 8; stopped; not committed

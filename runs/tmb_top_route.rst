@@ -83,3 +83,64 @@ gcell edges short, all in the strip under bank1's stream pins (r77). Letting glo
 congested at a twentieth of reserve took detailed routing from 192,860 to 249,288 violations in its
 first iterations, and it was stopped (r78). The strip was then raised by two steps of 2.16 um to
 64.8 um, which also brings the die to 1.503.
+
+Partition clock pins
+--------------------
+
+Up to r80 the tree took the partitions' clock pins as sinks and balanced them by the insertion delay
+that their timing models give. Their registers then arrived 60 to 80 ps after the top's own, and
+flat timing missed setup by 155.4 ps on crossings into the top. In r83 and r84 the pins come off
+the tree before it is built and get a trunk of their own beside its root, with a buffer midway to
+each pin and one at it. The tree then waits at its root, one buffer at a time, while the latest
+partition comes nearer the top's mean arrival, and each earlier branch waits in turn. A partition's
+mean insertion comes from its own routed report. At the tree stage of r84 the offsets were -16.9 to
++5.5 ps slow and +6.2 to +26.1 ps fast, with eleven buffers at the root. After routing the top's
+own registers came 24 ps later at the slow corner (10 ps at the fast one), and the own check of
+clock arrival across the levels read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - slow
+     - fast
+   * - r80 (pins on the tree)
+     - 79.4 ps
+     - 59.4 ps
+   * - r84 (own trunk)
+     - 43.6 ps (u_xlat -43.6, u_bank0 -11.0 ps from the top's mean)
+     - 19.6 ps
+
+The fast corner is within the 25 ps that we allow. At the slow corner the partitions' own spread
+(32.6 ps) is over it. At the tree stage the slow and fast offsets of one partition already
+differed by 9 ps (u_bank0) to 35 ps (u_xlat), and a branch's delay buffers move both corners
+together, so they cannot close the window at both.
+
+Shorts over the lower banks
+---------------------------
+
+r83 ended detailed routing with 14,173 violations, of which 13,977 were shorts on M7, and the count
+did not move from the second iteration to the sixth, when it was stopped. Each short lay on one of
+28 pairs of nets that shared an M7 track from the strip to the channel between the rows::
+
+   violation type: Short
+       srcs: net:net5622 net:net11547
+       bbox = (251.7760, 64.6290) - (251.8080, 64.6830) on Layer M7
+
+Over a partition only M7 is open, so the router cannot jog a wire to another track there, and a
+pair that track assignment puts together stays. Global routing had used only 22% of M7. With 30% of
+M7 held in reserve (the other layers keep a tenth) r84 routed with no violation in about ten minutes. A
+rerun with one change in placement (r85) left 7 such pairs (2,053 violations) through iterations 5
+to 8 and was stopped, so the reserve makes the pairs fewer but does not rule them out. A stage that
+destroys the wires of the paired nets and routes them again is the next step.
+
+Scan output wire
+----------------
+
+The clk_pcie chains of the top end beside the translation partition, about 400 um from their pins on
+the west edge, and the ECO of r84 reports the output buffer of one of them over its limits::
+
+   scan_out_buffer_60/Y                  320.00  515.38 -195.38 (VIOLATED)
+   scan_out_buffer_60/Y                   92.16  125.86  -33.70 (VIOLATED)
+
+Four repeaters spaced along that wire (r85) did not reach a clean route. The miss stands for r84.
