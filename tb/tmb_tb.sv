@@ -235,6 +235,18 @@ module tmb_tb;
     end
   end
 
+  // Pages of the translation requests on ats_tx_, in order, while a case asks for them
+  bit log_requests;
+  bit [VPAGE_BITS-1:0] requested_pages[$];
+
+  initial log_requests = 0;
+
+  always @(posedge clk_pcie) begin
+    if (log_requests && ats_tx_valid === 1'b1 && ats_tx_ready === 1'b1 && ats_tx_data[1:0] == ATS_TX_REQUEST) begin
+      requested_pages.push_back(ats_tx_data[31 +: VPAGE_BITS]);
+    end
+  end
+
   // WATCHDOG
   initial begin
     watchdog_ns = 200000.0;
@@ -356,6 +368,43 @@ module tmb_tb;
   task automatic release_all_pages();
     foreach (page_policy[page_key]) begin
       if (page_policy[page_key].answer == ANSWER_HOLD) release_page(page_key[VPAGE_BITS +: PASID_BITS], page_key[0 +: VPAGE_BITS]);
+    end
+  endtask
+
+  // Slots are taken lowest free first, so a bank that holds k requests
+  // puts the next one into slot k. Queue bank_queue(b, i) is steered to
+  // bank b until a test moves it.
+  function automatic int bank_queue(int bank, int index);
+    return BANKS * index + bank;
+  endfunction
+
+  task automatic wait_left(int count, int limit, string what);
+    int waited;
+    waited = 0;
+    while (requests_left < count) begin
+      @(posedge clk_core);
+      if (++waited > limit) stop($sformatf("%s: %0d of %0d requests left within %0d cycles", what, requests_left,
+                                           count, limit));
+    end
+  endtask
+
+  task automatic wait_invalidations_done(int count, int limit, string what);
+    int waited;
+    waited = 0;
+    while (host_inv_done < count) begin
+      @(posedge clk_core);
+      if (++waited > limit) stop($sformatf("%s: %0d of %0d invalidations completed within %0d cycles", what,
+                                           host_inv_done, count, limit));
+    end
+  endtask
+
+  task automatic wait_host_total(int count, int limit, string what);
+    int waited;
+    waited = 0;
+    while (host_requests < count) begin
+      @(posedge clk_core);
+      if (++waited > limit) stop($sformatf("%s: %0d of %0d translation requests within %0d cycles", what, host_requests,
+                                           count, limit));
     end
   endtask
 
@@ -680,6 +729,97 @@ module tmb_tb;
     wait_drain(3000, what);
   endtask
 
+  // WRITE QUEUE PLACES
+  // Each bank fills on a held page with one- and four-beat requests in
+  // turn, banks 0 and 2 starting with one beat and banks 1 and 3 with
+  // four, so every slot of some bank holds a one-beat request whose beat
+  // follows the first beats of a four-beat one. The second fill comes
+  // after one more beat into each bank, so every beat takes a place of the
+  // eight-entry write queue four places away from the first fill.
+  task automatic fill_places();
+    bit [PASID_BITS-1:0] pasid;
+    string what;
+    what = "write queue places";
+    pasid = queue_pasid(6);
+    for (int round = 0; round < 2; round++) begin
+      bit [VPAGE_BITS-1:0] page;
+      if (round == 1) begin
+        for (int b = 0; b < BANKS; b++) void'(request(bank_queue(b, 61), 1, 0, pasid, fresh_page(), 0, 0, 0));
+        wait_drain(3000, what);
+      end
+      page = fresh_page();
+      hold_page(pasid, page);
+      for (int i = 0; i < BANK_SLOTS; i++) begin
+        for (int b = 0; b < BANKS; b++) void'(request(bank_queue(b, 60), (i + b) % 2 ? 4 : 1, 0, pasid, page, 0, 0, 0));
+      end
+      wait_parked(BANKS * BANK_SLOTS, 6000, what);
+      cycles(50);
+      release_page(pasid, page);
+      wait_drain(6000, what);
+    end
+  endtask
+
+  // QUEUE ORDER BETWEEN SLOTS
+  // A translated request must wait for an older request of its queue in
+  // any other slot. The older requests of a round take one half of every
+  // bank on a held page, each on a queue of its own, and the younger ones
+  // take the other half on a page that is answered, each on the queue of
+  // an older one. Each round turns the pairing by one place more in each
+  // bank, so the rounds pair every slot of one half with every slot of the
+  // other. With the younger requests in the lower half, held requests on
+  // a second page keep that half taken while the older ones arrive.
+  task automatic queue_order_pairs();
+    bit [PASID_BITS-1:0] pasid;
+    int half;
+    int rounds;
+    string what;
+    pasid = queue_pasid(7);
+    half = BANK_SLOTS / 2;
+    rounds = (half + BANKS - 1) / BANKS;
+    for (int young_low = 1; young_low >= 0; young_low--) begin
+      what = young_low ? "queue order, younger request in the lower slot" : "queue order, younger request in the upper slot";
+      for (int round = 0; round < rounds; round++) begin
+        bit [VPAGE_BITS-1:0] old_page;
+        bit [VPAGE_BITS-1:0] young_page;
+        bit [VPAGE_BITS-1:0] place_page;
+        int left;
+
+        // OLDER REQUESTS
+        old_page = fresh_page();
+        hold_page(pasid, old_page);
+        if (young_low) begin
+          place_page = fresh_page();
+          hold_page(pasid, place_page);
+          for (int i = 0; i < half; i++) begin
+            for (int b = 0; b < BANKS; b++) void'(request(bank_queue(b, 40), 1, 0, pasid, place_page, 0, 0, 0));
+          end
+        end
+        for (int i = 0; i < half; i++) begin
+          for (int b = 0; b < BANKS; b++) void'(request(bank_queue(b, i), 1, 0, pasid, old_page, 0, 0, 0));
+        end
+        wait_parked(BANKS * half * (young_low ? 2 : 1), 4000, what);
+        if (young_low) begin
+          left = requests_left;
+          release_page(pasid, place_page);
+          wait_left(left + BANKS * half, 3000, what);
+        end
+
+        // YOUNGER REQUESTS
+        young_page = fresh_page();
+        for (int i = 0; i < half; i++) begin
+          for (int b = 0; b < BANKS; b++) begin
+            void'(request(bank_queue(b, (i + round * BANKS + b) % half), 1, 0, pasid, young_page, 0, 0, 0));
+          end
+        end
+        wait_parked(2 * BANKS * half, 4000, what);
+        wait_host_requests(key_of(pasid, young_page, 0), 1, 2000, what);
+        cycles(150);
+        release_page(pasid, old_page);
+        wait_drain(4000, what);
+      end
+    end
+  endtask
+
   // RUN: DRAIN
   task automatic drain_batch(int queue, int one_beat, int four_beat, string what);
     bit [VPAGE_BITS-1:0] page;
@@ -734,6 +874,9 @@ module tmb_tb;
     drain_batch(5, 0, BANK_SLOTS, "drain four-beat");
     wait_drain(4000, "drain");
 
+    fill_places();
+    queue_order_pairs();
+
     // INGRESS TO THE SAME BANK DURING FOUR-BEAT EGRESS
     page = fresh_page();
     hold_page(queue_pasid(8), page);
@@ -756,6 +899,177 @@ module tmb_tb;
     if (rate < 0.49) bench_fail($sformatf("drain: one queue alone reached %0.3f beat per cycle, below the half-rate bound of 0.5", rate));
     ing_queue.delete();
     wait_drain(20000, "drain busy queue");
+  endtask
+
+  // INVALIDATION COMPARE IN EVERY SLOT
+  // Every slot of every bank holds a request of its own queue on one held
+  // page. At a budget of zero, invalidations that miss the request by one
+  // bit of its pasid or of its page (with the span at that bit) must leave
+  // it alone. At a budget of three, four invalidations that each cover it
+  // in another way send it back three times and then abort it.
+  task automatic every_slot_invalidation();
+    bit [VPAGE_BITS-1:0] page;
+    bit [PASID_BITS-1:0] pasid;
+    key_t key;
+    int count;
+    int done;
+    int left;
+    string what;
+    count = BANKS * BANK_SLOTS;
+    pasid = 20'h5_a3c6;
+
+    // CLOSE MISSES AT A BUDGET OF ZERO
+    what = "invalidations that miss by one bit, every slot";
+    configure(CFG_RETRY, 0, 0, 0);
+    page = fresh_page();
+    key = key_of(pasid, page, 0);
+    hold_page(pasid, page);
+    for (int i = 0; i < count; i++) void'(request(i, 1, 0, pasid, page, 0, 0, 0));
+    wait_parked(count, 4000, what);
+    wait_host_requests(key, 1, 2000, what);
+    cycles(300);
+    done = host_inv_done;
+    for (int k = 0; k < PASID_BITS; k++) queue_invalidation(1, pasid ^ (PASID_BITS'(1) << k), page, 0);
+    for (int k = 0; k < VPAGE_BITS; k++) queue_invalidation(1, pasid, page ^ (VPAGE_BITS'(1) << k), k);
+    wait_invalidations_done(done + PASID_BITS + VPAGE_BITS, 8000, what);
+    if (host_requests_by_key[key] != 1) begin
+      bench_fail($sformatf("%s: %0d translation requests for the page, expected 1", what, host_requests_by_key[key]));
+    end
+    release_page(pasid, page);
+    wait_drain(4000, what);
+
+    // FOUR KINDS OF COVER AT A BUDGET OF THREE
+    what = "four covering invalidations, every slot";
+    configure(CFG_RETRY, 0, 0, 3);
+    page = fresh_page();
+    key = key_of(pasid, page, 0);
+    hold_page(pasid, page);
+    for (int i = 0; i < count; i++) void'(request(i, 1, 0, pasid, page, 0, 0, 2));
+    wait_parked(count, 4000, what);
+    wait_host_requests(key, 1, 2000, what);
+    cycles(300);
+    left = requests_left;
+    for (int hit = 0; hit < 4; hit++) begin
+      case (hit)
+        0: queue_invalidation(1, pasid, page, 0);
+        1: queue_invalidation(0, ~pasid, page, 0);
+        2: queue_invalidation(1, pasid, page ^ {1'b0, {(VPAGE_BITS-1){1'b1}}}, VPAGE_BITS - 1);
+        default: queue_invalidation(1, pasid, page ^ VPAGE_BITS'(1), 1);
+      endcase
+      if (hit < 3) begin
+        wait_host_requests(key, hit + 2, 2000, what);
+        cycles(300);
+        if (requests_left != left) begin
+          bench_fail($sformatf("%s: %0d requests left after %0d covering invalidations at a budget of 3", what,
+                               requests_left - left, hit + 1));
+        end
+      end
+    end
+    cycles(200);
+    release_page(pasid, page);
+    wait_drain(4000, what);
+  endtask
+
+  // INVALIDATION OF A REQUEST STALLED BETWEEN ITS BEATS
+  // Egress is stopped while two four-beat requests fill most of the top's
+  // room for their bank, so a third request, which the invalidation covers,
+  // starts and waits for credits before its last beat. The invalidation
+  // completion must wait until that beat has been taken on egress, also
+  // when egress takes every other held beat first. Its bank holds one
+  // parked request more every four rounds, so the stalled request takes
+  // every slot.
+  task automatic stalled_send_invalidation();
+    bit [VPAGE_BITS-1:0] filler_page;
+    bit [PASID_BITS-1:0] pasid;
+    int fillers[BANKS];
+    string what;
+    what = "invalidation of a request stalled between its beats";
+    pasid = queue_pasid(9);
+    filler_page = fresh_page();
+    hold_page(pasid, filler_page);
+    for (int b = 0; b < BANKS; b++) fillers[b] = 0;
+    host_latency_min = 6;
+    host_latency_max = 12;
+
+    for (int slot = 0; slot < BANK_SLOTS; slot++) begin
+      bit [VPAGE_BITS-1:0] page;
+      real completion_ns;
+      int bank;
+      int left;
+      int done;
+      int sent;
+      int covered;
+      int waited;
+      bank = slot % BANKS;
+      while (fillers[bank] < slot) begin
+        void'(request(bank_queue(bank, 52), 1, 0, pasid, filler_page, 0, 0, 0));
+        fillers[bank]++;
+      end
+
+      // EIGHT CREDITS TAKEN
+      sink_pattern.set(READY_LOW);
+      left = requests_left;
+      page = fresh_page();
+      completion_ns = last_completion_ns;
+      for (int i = 0; i < 2; i++) void'(request(bank_queue(bank, 53), 4, 0, pasid, page, 0, 0, 0));
+      wait_host_requests(key_of(pasid, page, 0), 1, 2000, what);
+      while (last_completion_ns == completion_ns) @(posedge clk_core);
+      cycles(30);
+
+      // COVERED REQUEST STARTS
+      page = fresh_page();
+      hold_page(pasid, page);
+      covered = request(bank_queue(bank, 54), 4, 0, pasid, page, 0, 0, 0);
+      watched[covered] = 1;
+      wait_host_requests(key_of(pasid, page, 0), 1, 2000, what);
+      cycles(10);
+      completion_ns = last_completion_ns;
+      release_page(pasid, page);
+      while (last_completion_ns == completion_ns) @(posedge clk_core);
+      cycles(30);
+
+      // INVALIDATION WHILE ITS LAST BEATS WAIT
+      done = host_inv_done;
+      sent = host_inv_sent;
+      queue_invalidation(1, pasid, page, 0);
+      while (host_inv_sent == sent) @(posedge clk_core);
+      cycles(40);
+      if (host_inv_done != done) begin
+        bench_fail($sformatf("%s, slot %0d of bank %0d: the invalidation completed while the covered request was stalled",
+                             what, slot, bank));
+      end
+
+      // HELD BEATS LEAVE, THE LAST ONE WAITS
+      // Egress runs until the covered request's third beat has been taken
+      // and stops again, so its last beat, read once credits came back,
+      // waits in the top. egr_ready is registered, so the pattern changes
+      // between edges once the second beat has gone.
+      sink_pattern.set(READY_ALWAYS);
+      waited = 0;
+      while (!watch_egr_beats.exists(covered) || watch_egr_beats[covered] < 2) begin
+        @(negedge clk_core);
+        if (++waited > 1000) stop($sformatf("%s: the covered request's first beats never left", what));
+      end
+      sink_pattern.set(READY_LOW);
+      cycles(150);
+      if (watch_egr_beats[covered] != 3) begin
+        bench_fail($sformatf("%s, slot %0d of bank %0d: %0d beats of the covered request left before egress stopped, expected 3",
+                             what, slot, bank, watch_egr_beats[covered]));
+      end
+      if (host_inv_done != done) begin
+        bench_fail($sformatf("%s, slot %0d of bank %0d: the invalidation completed before the covered request's last beat left",
+                             what, slot, bank));
+      end
+      sink_pattern.set(READY_ALWAYS);
+      wait_left(left + 3, 2000, what);
+      wait_invalidations_done(done + 1, 2000, what);
+    end
+
+    sink_pattern.set(READY_ALWAYS);
+    release_page(pasid, filler_page);
+    wait_drain(4000, what);
+    host_latency_min = 30;
+    host_latency_max = 60;
   endtask
 
   // RUN: INVALIDATE
@@ -789,29 +1103,36 @@ module tmb_tb;
     end
     sink_pattern.set(READY_ALWAYS);
 
+    // EVERY SLOT
+    every_slot_invalidation();
+    stalled_send_invalidation();
+
     // RETRIES AND ABORT AT THE BUDGET
+    // One request takes as many covering invalidations as the budget allows
+    // and leaves translated, the other takes one more and is aborted.
     for (int budget = 0; budget < 4; budget++) begin
-      for (int release_early = 0; release_early < 2; release_early++) begin
-        key_t key;
-        int hits;
-        hits = release_early ? budget : budget + 1;
-        if (budget < 3) configure(CFG_RETRY, 0, 0, budget);
-        pasid = queue_pasid(budget);
-        page = fresh_page();
-        key = key_of(pasid, page, 0);
-        hold_page(pasid, page);
-        void'(request(budget * 4 + release_early, 2, 0, pasid, page, 0, 0, release_early ? 0 : 2));
-        wait_host_requests(key, 1, 2000, "retry budget");
-        for (int hit = 0; hit < hits; hit++) begin
-          cycles(int'(SETTLE_NS / core_period_ns) + 100);
-          queue_invalidation(1, pasid, page, 0);
-          if (hit < budget) wait_host_requests(key, hit + 2, 2000, "retry after an invalidation");
-        end
-        cycles(int'(SETTLE_NS / core_period_ns) + 100);
-        release_page(pasid, page);
-        wait_drain(4000, "retry budget");
-        configure(CFG_RETRY, 0, 0, 3);
+      bit [VPAGE_BITS-1:0] pages[2];
+      if (budget < 3) configure(CFG_RETRY, 0, 0, budget);
+      pasid = queue_pasid(budget);
+      for (int r = 0; r < 2; r++) begin
+        pages[r] = fresh_page();
+        hold_page(pasid, pages[r]);
+        void'(request(budget * 4 + r, 2, 0, pasid, pages[r], 0, 0, r == 0 ? 0 : 2));
       end
+      for (int r = 0; r < 2; r++) wait_host_requests(key_of(pasid, pages[r], 0), 1, 2000, "retry budget");
+      for (int hit = 0; hit <= budget; hit++) begin
+        cycles(60);
+        for (int r = 0; r < 2; r++) begin
+          if (r == 1 || hit < budget) queue_invalidation(1, pasid, pages[r], 0);
+        end
+        if (hit < budget) begin
+          for (int r = 0; r < 2; r++) wait_host_requests(key_of(pasid, pages[r], 0), hit + 2, 2000, "retry after an invalidation");
+        end
+      end
+      cycles(200);
+      for (int r = 0; r < 2; r++) release_page(pasid, pages[r]);
+      wait_drain(4000, "retry budget");
+      configure(CFG_RETRY, 0, 0, 3);
     end
 
     // COVERAGE BY PASID AND SPAN
@@ -1125,6 +1446,143 @@ module tmb_tb;
     end
   endtask
 
+  // SHARING WHILE EVERY ENTRY IS PENDING
+  // Two banks each hold one request waiting on its own held page, and
+  // requests to other pages in the other two banks take every other
+  // translation entry. Every later request of the same key in those two
+  // banks must join the waiting one without a lookup, so one translation
+  // request serves each bank once its page is released. The banks then
+  // change roles.
+  task automatic share_with_full_table();
+    bit [PASID_BITS-1:0] pasid;
+    string what;
+    what = "sharing while every entry is pending";
+    pasid = queue_pasid(3);
+    for (int half = 0; half < 2; half++) begin
+      bit [VPAGE_BITS-1:0] share_page[2];
+      bit [VPAGE_BITS-1:0] filler_pages[$];
+      int requests_before;
+      int waited;
+      int left;
+      requests_before = host_requests;
+
+      // FIRST REQUEST IN EACH SHARING BANK
+      for (int s = 0; s < 2; s++) begin
+        share_page[s] = fresh_page();
+        hold_page(pasid, share_page[s]);
+        void'(request(bank_queue(2 * half + s, 50), 1, 0, pasid, share_page[s], 0, 0, 0));
+      end
+      for (int s = 0; s < 2; s++) wait_host_requests(key_of(pasid, share_page[s], 0), 1, 2000, what);
+      cycles(20);
+
+      // EVERY OTHER ENTRY TAKEN FROM THE OTHER BANKS
+      for (int i = 0; i < ENTRIES - 2; i++) begin
+        filler_pages.push_back(fresh_page());
+        hold_page(pasid, filler_pages[i]);
+        void'(request(bank_queue(2 * (1 - half) + i % 2, 51 + i % 8), 1, 0, pasid, filler_pages[i], 0, 0, 0));
+      end
+      waited = 0;
+      while (host_requests - requests_before < ENTRIES) begin
+        @(posedge clk_core);
+        if (++waited > 4000) stop($sformatf("%s: %0d translation requests, expected %0d", what,
+                                            host_requests - requests_before, ENTRIES));
+      end
+      cycles(20);
+
+      // THE REST OF THE SHARING BANKS
+      for (int i = 1; i < BANK_SLOTS; i++) begin
+        for (int s = 0; s < 2; s++) void'(request(bank_queue(2 * half + s, 50), 1, 0, pasid, share_page[s], 0, 0, 0));
+      end
+      wait_source(2000);
+      cycles(100);
+      left = requests_left;
+      for (int s = 0; s < 2; s++) release_page(pasid, share_page[s]);
+      wait_left(left + 2 * BANK_SLOTS, 4000, what);
+      for (int s = 0; s < 2; s++) begin
+        if (host_requests_by_key[key_of(pasid, share_page[s], 0)] != 1) begin
+          bench_fail($sformatf("%s: bank %0d sent %0d translation requests for one key, expected 1", what,
+                               2 * half + s, host_requests_by_key[key_of(pasid, share_page[s], 0)]));
+        end
+      end
+      foreach (filler_pages[i]) release_page(pasid, filler_pages[i]);
+      wait_drain(6000, what);
+    end
+  endtask
+
+  // LOOKUP ORDER IN A BANK
+  // Bank 0 fills with one request a slot. Every third slot from slot 1 holds
+  // a page of its own in one aligned block, and the other slots share one
+  // page, so that only the first of them looks up. Banks 1 and 2 then take
+  // the rest of the table. An invalidation of the block sends the block's
+  // slots back to lookup, where they wait for free entries, and the host
+  // then answers the stale translations. The round-robin arbiter must take
+  // the waiting slots in ascending order from where it stopped, so their
+  // translation requests leave in a rotation of slot order.
+  task automatic lookup_order();
+    bit [PASID_BITS-1:0] pasid;
+    bit [VPAGE_BITS-1:0] block;
+    bit [VPAGE_BITS-1:0] shared_page;
+    bit [VPAGE_BITS-1:0] fillers[$];
+    int order[$];
+    int slots;
+    int descents;
+    int requests_before;
+    int done;
+    string what;
+    what = "lookup order in a bank";
+    pasid = queue_pasid(5);
+    block = {fresh_page()[VPAGE_BITS-1:6], 6'd0};
+    shared_page = fresh_page();
+    hold_page(pasid, shared_page);
+
+    // BANK 0
+    requests_before = host_requests;
+    slots = 0;
+    for (int s = 0; s < BANK_SLOTS; s++) begin
+      if (s % 3 == 1) begin
+        hold_page(pasid, block + VPAGE_BITS'(s));
+        void'(request(bank_queue(0, 20 + s % 8), 1, 0, pasid, block + VPAGE_BITS'(s), 0, 0, 0));
+        slots++;
+      end else begin
+        void'(request(bank_queue(0, 20 + s % 8), 1, 0, pasid, shared_page, 0, 0, 0));
+      end
+    end
+    wait_parked(BANK_SLOTS, 3000, what);
+
+    // THE REST OF THE TABLE
+    for (int i = 0; i < ENTRIES - slots - 1; i++) begin
+      fillers.push_back(fresh_page());
+      hold_page(pasid, fillers[i]);
+      void'(request(bank_queue(1 + i % 2, 20 + i % 8), 1, 0, pasid, fillers[i], 0, 0, 0));
+    end
+    wait_host_total(requests_before + ENTRIES, 3000, what);
+    cycles(20);
+
+    // BLOCK SENT BACK TO LOOKUP
+    done = host_inv_done;
+    queue_invalidation(1, pasid, block, 6);
+    wait_invalidations_done(done + 1, 3000, what);
+    cycles(20);
+    requested_pages.delete();
+    log_requests = 1;
+    for (int s = 1; s < BANK_SLOTS; s += 3) release_page(pasid, block + VPAGE_BITS'(s));
+    wait_host_total(requests_before + ENTRIES + slots, 3000, what);
+    log_requests = 0;
+
+    foreach (requested_pages[i]) begin
+      if ((requested_pages[i] >> 6) == (block >> 6)) order.push_back(int'(requested_pages[i] - block));
+    end
+    descents = 0;
+    for (int i = 0; i + 1 < order.size(); i++) if (order[i + 1] < order[i]) descents++;
+    if (order.size() != slots || descents > 1 || (descents == 1 && order[order.size() - 1] > order[0])) begin
+      bench_fail($sformatf("%s: translation requests for slots %p, expected a rotation of slot order", what, order));
+    end
+
+    release_page(pasid, shared_page);
+    foreach (fillers[i]) release_page(pasid, fillers[i]);
+    wait_drain(6000, what);
+  endtask
+
   // RUN: CAPACITY
   task automatic run_capacity();
     bit [VPAGE_BITS-1:0] page;
@@ -1190,6 +1648,9 @@ module tmb_tb;
       wait_drain(8000, "more pages than entries");
       if (host_requests - requests_before != ENTRIES + 24) stop("more pages than entries: a page was translated twice or never");
     end
+
+    share_with_full_table();
+    lookup_order();
   endtask
 
   // Every slot of one bank holds a parked request of queue base. Each queue
