@@ -1210,6 +1210,111 @@ module tmb_tb;
     wait_drain(40000, "random invalidations");
   endtask
 
+  // EVERY TAG TIMES OUT
+  // Sixty-four held translations fill the table, and once all have been
+  // sent the host answers some and loses the others. In the first round
+  // every one is lost. In the second only the tags with bit 2 clear are
+  // lost, so each of them is released while the entry four places away is
+  // already free. Every entry must then serve again: with more held pages
+  // than entries, exactly 64 translation requests go out.
+  task automatic every_tag_timeout(real tick);
+    bit [PASID_BITS-1:0] pasid;
+    bit [VPAGE_BITS-1:0] pages[$];
+    int requests_before;
+    int lost;
+    string what;
+    pasid = queue_pasid(13);
+
+    for (int round = 0; round < 2; round++) begin
+      page_key_t round_pages[page_key_t];
+      what = $sformatf("every tag timed out, round %0d", round);
+      requests_before = host_requests;
+      for (int e = 0; e < ENTRIES; e++) begin
+        bit [VPAGE_BITS-1:0] page;
+        page = fresh_page();
+        round_pages[page_key_of(pasid, page)] = page_key_of(pasid, page);
+        hold_page(pasid, page);
+        void'(request(bank_queue(e % BANKS, 44), 1, 0, pasid, page, 0, 0, round == 0 ? 3 : -1));
+      end
+      wait_host_total(requests_before + ENTRIES, 3000, what);
+
+      // ANSWER OR LOSE BY TAG
+      lost = 0;
+      foreach (host_pending[i]) begin
+        if (round_pages.exists(host_pending[i].key[ACCESS_BITS +: PASID_BITS+VPAGE_BITS])) begin
+          if (round == 0 || host_pending[i].tag[2] == 0) begin
+            host_pending[i].answer = ANSWER_DROP;
+            lost++;
+          end else begin
+            host_pending[i].answer = ANSWER_NORMAL;
+            host_pending[i].due = pcie_cycle;
+          end
+        end
+      end
+      if (lost != (round == 0 ? ENTRIES : ENTRIES / 2)) stop($sformatf("%s: %0d translations lost", what, lost));
+      wait_drain(4000, what);
+
+      // The last release comes at most five tick lengths after the last timeout.
+      cycles(int'(5.0 * tick / core_period_ns) + 100);
+    end
+
+    // EVERY ENTRY SERVES AGAIN
+    what = "every entry back after the timeouts";
+    requests_before = host_requests;
+    for (int i = 0; i < ENTRIES + 8; i++) begin
+      pages.push_back(fresh_page());
+      hold_page(pasid, pages[i]);
+      void'(request(bank_queue(i % BANKS, 45), 1, 0, pasid, pages[i]));
+    end
+    wait_parked(ENTRIES + 8, 4000, what);
+    cycles(60);
+    if (host_requests - requests_before != ENTRIES) begin
+      bench_fail($sformatf("%s: %0d translation requests outstanding, expected %0d", what,
+                           host_requests - requests_before, ENTRIES));
+    end
+    foreach (pages[i]) release_page(pasid, pages[i]);
+    wait_drain(6000, what);
+  endtask
+
+  // NEW SCALE AFTER EVERY TAG COMPLETES
+  // Sixty-four held translations fill the table and are then answered. Every
+  // tag is idle again once its completion has arrived, so a new scale of 3
+  // written right after must apply to the next translation, which the host
+  // answers after two and a half of the new tick lengths.
+  task automatic scale_after_every_tag(int scale_after);
+    bit [PASID_BITS-1:0] pasid;
+    bit [VPAGE_BITS-1:0] pages[ENTRIES];
+    bit [VPAGE_BITS-1:0] page;
+    PagePolicy policy;
+    int requests_before;
+    int left;
+    string what;
+    what = "new scale after every tag completed";
+    pasid = queue_pasid(15);
+    requests_before = host_requests;
+    for (int e = 0; e < ENTRIES; e++) begin
+      pages[e] = fresh_page();
+      hold_page(pasid, pages[e]);
+      void'(request(bank_queue(e % BANKS, 48), 1, 0, pasid, pages[e], 0, 0, 0));
+    end
+    wait_host_total(requests_before + ENTRIES, 3000, what);
+    left = requests_left;
+    for (int e = 0; e < ENTRIES; e++) release_page(pasid, pages[e]);
+    wait_left(left + ENTRIES, 2000, what);
+
+    // PROBE ON THE NEW SCALE
+    configure(CFG_TIMEOUT, 0, 0, 0, 3);
+    page = fresh_page();
+    policy = policy_of(page_key_of(pasid, page));
+    policy.answer = ANSWER_LATE;
+    policy.late_cycles = int'(2.5 * 128.0);
+    void'(request(bank_queue(0, 49), 1, 0, pasid, page, 0, 0, 0));
+    wait_drain(3000, what);
+    configure(CFG_TIMEOUT, 0, 0, 0, scale_after);
+    wait_source(1000);
+    cycles(int'(SETTLE_NS / core_period_ns));
+  endtask
+
   // RUN: FAULTS
   task automatic fault_case(int queue, int result, bit [3:0] grant, int answer, int late, int accesses[$],
                             int expected[$], string what);
@@ -1342,6 +1447,8 @@ module tmb_tb;
       if (i % 8 == 0) random_request(48 + i % 8, 2, 100, 0, 0, 0);
     end
     wait_drain(20000, "timeouts past the table");
+    every_tag_timeout(tick);
+    scale_after_every_tag(2);
 
     // RANDOM FAULTS IN TRAFFIC
     host_fault_percent = 15;
@@ -1399,7 +1506,7 @@ module tmb_tb;
   // first, their timeouts still reach the way to clk_core before the lost
   // ones fill it. With the lost requests first, the answered ones time out
   // while that way is full.
-  task automatic held_messages(string what, int answered, int lost, bit lost_first);
+  task automatic held_messages(string what, int answered, int lost, bit lost_first, int late_step = 2);
     bit [VPAGE_BITS-1:0] page;
     bit [PASID_BITS-1:0] pasid;
     page = fresh_page();
@@ -1415,7 +1522,7 @@ module tmb_tb;
     for (int group = 0; group < 2; group++) begin
       if ((group == 0) != lost_first) begin
         for (int i = 0; i < answered; i++) begin
-          fault_case(16 + i, 0, 4'hf, ANSWER_LATE, 100 + 2 * i, '{0}, '{3}, "late completion behind held messages");
+          fault_case(16 + i, 0, 4'hf, ANSWER_LATE, 100 + late_step * i, '{0}, '{3}, "late completion behind held messages");
           if (i == 0 && group == 1) ing_queue[ing_queue.size() - 1].gap = 30;
         end
       end else begin
@@ -1444,6 +1551,11 @@ module tmb_tb;
     for (int round = 0; round < 2; round++) begin
       held_messages($sformatf("timeouts behind held messages, round %0d", round), 4, 12, 1);
     end
+
+    // Every tag above the lost ones is answered late, each 100 cycles after
+    // its request, so that every completion meets its tag's held timeout.
+    cycles(200);
+    held_messages("timeouts behind held messages, every later tag", ENTRIES - 12, 12, 1, 0);
   endtask
 
   // SHARING WHILE EVERY ENTRY IS PENDING
@@ -1505,6 +1617,113 @@ module tmb_tb;
         end
       end
       foreach (filler_pages[i]) release_page(pasid, filler_pages[i]);
+      wait_drain(6000, what);
+    end
+  endtask
+
+  // EVERY ENTRY: KEY COMPARE
+  // A lookup without a match takes the lowest free entry, so 64 new keys
+  // fill the table. Every key has all of its pasid and page bits set
+  // but six page bits that tell the keys apart. A second request of each key
+  // from another bank must join the pending entry. An invalidation of the
+  // block must make each pending entry stale, so that the request looks up
+  // again at once and a fresh translation request goes out while the first
+  // is still held. That needs free entries, so it is done for each half of
+  // the table in turn, with held requests of another pasid in the first half
+  // while the keys take the second.
+  task automatic every_entry_keys();
+    bit [PASID_BITS-1:0] pasid;
+    bit [VPAGE_BITS-1:0] pages[ENTRIES];
+    int earlier[ENTRIES];
+    int requests_before;
+    int left;
+    int done;
+    string what;
+    pasid = '1;
+    for (int e = 0; e < ENTRIES; e++) pages[e] = ~(VPAGE_BITS'(e) << 20);
+
+    // JOIN FROM ANOTHER BANK
+    what = "every entry joined from another bank";
+    requests_before = host_requests;
+    for (int e = 0; e < ENTRIES; e++) begin
+      earlier[e] = host_requests_by_key.exists(key_of(pasid, pages[e], 0)) ? host_requests_by_key[key_of(pasid, pages[e], 0)] : 0;
+      hold_page(pasid, pages[e]);
+      void'(request(bank_queue(e % 2, 30), 1, 0, pasid, pages[e], 0, 0, 0));
+    end
+    wait_host_total(requests_before + ENTRIES, 3000, what);
+    cycles(20);
+
+    // Lookups wait while no entry is free, so entry 0 is answered first and
+    // joined on its own afterwards. With one entry free the lookups pass one
+    // at a time, a few cycles each.
+    left = requests_left;
+    release_page(pasid, pages[0]);
+    wait_left(left + 1, 2000, what);
+    for (int e = 1; e < ENTRIES; e++) void'(request(bank_queue(2 + e % 2, 30), 1, 0, pasid, pages[e], 0, 0, 0));
+    wait_source(3000);
+    cycles(600);
+    for (int e = 1; e < ENTRIES; e++) release_page(pasid, pages[e]);
+    wait_drain(6000, what);
+
+    hold_page(pasid, pages[0]);
+    void'(request(bank_queue(0, 30), 1, 0, pasid, pages[0], 0, 0, 0));
+    wait_host_requests(key_of(pasid, pages[0], 0), earlier[0] + 2, 2000, what);
+    void'(request(bank_queue(2, 30), 1, 0, pasid, pages[0], 0, 0, 0));
+    wait_source(1000);
+    cycles(100);
+    release_page(pasid, pages[0]);
+    wait_drain(3000, what);
+    for (int e = 0; e < ENTRIES; e++) begin
+      int count;
+      count = host_requests_by_key[key_of(pasid, pages[e], 0)] - earlier[e];
+      if (count != (e == 0 ? 2 : 1)) begin
+        bench_fail($sformatf("%s: %0d translation requests for key %0d, expected %0d", what, count, e,
+                             e == 0 ? 2 : 1));
+      end
+    end
+
+    // INVALIDATION WHILE PENDING, ONE HALF AT A TIME
+    for (int half = 0; half < 2; half++) begin
+      bit [VPAGE_BITS-1:0] fillers[$];
+      int first;
+      what = $sformatf("every key invalidated while pending, keys %0d to %0d", half * ENTRIES / 2,
+                       (half + 1) * ENTRIES / 2 - 1);
+      first = half * ENTRIES / 2;
+      requests_before = host_requests;
+      if (half == 1) begin
+        for (int i = 0; i < ENTRIES / 2; i++) begin
+          fillers.push_back(fresh_page());
+          hold_page(queue_pasid(4), fillers[i]);
+          void'(request(bank_queue(i % 2, 31), 1, 0, queue_pasid(4), fillers[i], 0, 0, 0));
+        end
+        wait_host_total(requests_before + ENTRIES / 2, 3000, what);
+      end
+      for (int e = first; e < first + ENTRIES / 2; e++) begin
+        earlier[e] = host_requests_by_key[key_of(pasid, pages[e], 0)];
+        hold_page(pasid, pages[e]);
+        void'(request(bank_queue(2 + e % 2, 31), 1, 0, pasid, pages[e], 0, 0, 0));
+      end
+      wait_host_total(requests_before + ENTRIES / 2 + fillers.size(), 3000, what);
+      if (half == 1) begin
+        left = requests_left;
+        foreach (fillers[i]) release_page(queue_pasid(4), fillers[i]);
+        wait_left(left + fillers.size(), 2000, what);
+      end
+      cycles(20);
+
+      requests_before = host_requests;
+      done = host_inv_done;
+      queue_invalidation(1, pasid, pages[0], 26);
+      wait_invalidations_done(done + 1, 3000, what);
+      for (int waited = 0; waited < 400 && host_requests < requests_before + ENTRIES / 2; waited++) @(posedge clk_core);
+      cycles(20);
+      for (int e = first; e < first + ENTRIES / 2; e++) begin
+        if (host_requests_by_key[key_of(pasid, pages[e], 0)] - earlier[e] != 2) begin
+          bench_fail($sformatf("%s: no fresh translation request for key %0d while its first was held",
+                               what, e));
+        end
+        release_page(pasid, pages[e]);
+      end
       wait_drain(6000, what);
     end
   endtask
@@ -1651,6 +1870,7 @@ module tmb_tb;
 
     share_with_full_table();
     lookup_order();
+    every_entry_keys();
   endtask
 
   // Every slot of one bank holds a parked request of queue base. Each queue
@@ -2009,6 +2229,63 @@ module tmb_tb;
     wait_drain(8000, "lost completion");
   endtask
 
+  // EVERY TAG ACROSS A RESET
+  // All 64 tags are outstanding with their completions lost when one domain
+  // is reset, and more requests than entries then wait for a tag. No tag may
+  // go out again while a completion for it may still arrive, which the
+  // model checks. The scale is raised for the case, to 4 before a clk_pcie
+  // reset so that every request leaves within a small part of a tick. That
+  // reset comes 2.7 tick lengths after the first request, so every tag has
+  // counted at least two ticks when it is reset.
+  task automatic every_tag_across_reset(int which);
+    bit [PASID_BITS-1:0] pasid;
+    PagePolicy policies[$];
+    int scale;
+    real tick;
+    real first_ns;
+    int requests_before;
+    string what;
+    what = which == 0 ? "every tag across a clk_core reset" : "every tag across a clk_pcie reset";
+    pasid = queue_pasid(14);
+    scale = which == 0 ? 2 : 4;
+    tick = real'(1 << (scale + 4));
+    configure(CFG_TIMEOUT, 0, 0, 0, scale);
+    wait_drain(4000, what);
+    cycles(100);
+
+    // LOST TRANSLATIONS
+    requests_before = host_requests;
+    for (int e = 0; e < ENTRIES; e++) begin
+      PagePolicy policy;
+      bit [VPAGE_BITS-1:0] page;
+      page = fresh_page();
+      policy = policy_of(page_key_of(pasid, page));
+      policy.answer = ANSWER_DROP;
+      policies.push_back(policy);
+      void'(request(bank_queue(e % BANKS, 46), 1, 0, pasid, page));
+    end
+    wait_host_total(requests_before + 1, 2000, what);
+    first_ns = $realtime;
+    wait_host_total(requests_before + ENTRIES, 2000, what);
+
+    // RESET
+    if (which == 0) begin
+      core_reset();
+      ing_queue.push_front(config_message(CFG_TIMEOUT, 0, 0, 0, scale));
+    end else begin
+      while ($realtime < first_ns + 2.7 * tick) @(posedge clk_core);
+      pcie_reset();
+      foreach (policies[i]) policies[i].answer = ANSWER_NORMAL;
+    end
+
+    // REQUESTS WAITING FOR TAGS
+    for (int i = 0; i < ENTRIES + 8; i++) void'(request(bank_queue(i % BANKS, 47), 1, 0, pasid, fresh_page()));
+    wait_drain(8000, what);
+    configure(CFG_TIMEOUT, 0, 0, 0, 1);
+    wait_source(1000);
+    cycles(int'(SETTLE_NS / core_period_ns));
+  endtask
+
   // Once the tags reserved by the resets have been released, every entry
   // must serve a translation again. More pages than entries are parked, and
   // exactly as many translation requests as entries must go out while the
@@ -2115,6 +2392,7 @@ module tmb_tb;
       cycles(100);
     end
 
+    if (which != 2) every_tag_across_reset(which);
     if (which == 1) late_tag_behind_held_clear();
     if (which == 0) lost_completion_reset();
     if (which != 2) all_entries_back($sformatf("%s with a tag reserved", name), 1);
