@@ -1625,8 +1625,8 @@ module tmb_tb;
   // A lookup without a match takes the lowest free entry, so 64 new keys
   // fill the table. Every key has all of its pasid and page bits set
   // but six page bits that tell the keys apart. A second request of each key
-  // from another bank must join the pending entry. An invalidation of the
-  // block must make each pending entry stale, so that the request looks up
+  // from another bank must join the pending entry. An invalidation of a
+  // key must make its pending entry stale, so that the request looks up
   // again at once and a fresh translation request goes out while the first
   // is still held. That needs free entries, so it is done for each half of
   // the table in turn, with held requests of another pasid in the first half
@@ -1711,10 +1711,25 @@ module tmb_tb;
       end
       cycles(20);
 
+      // Keys are invalidated one by one, those whose tag has bit 2 set first,
+      // so that every entry with bit 2 clear is invalidated while the entry
+      // four places up is already stale. The tags are read off the requests.
       requests_before = host_requests;
-      done = host_inv_done;
-      queue_invalidation(1, pasid, pages[0], 26);
-      wait_invalidations_done(done + 1, 3000, what);
+      for (int pass = 0; pass < 2; pass++) begin
+        int count;
+        count = 0;
+        done = host_inv_done;
+        foreach (host_pending[i]) begin
+          bit [VPAGE_BITS-1:0] page;
+          page = host_pending[i].key[ACCESS_BITS +: VPAGE_BITS];
+          if (host_pending[i].key[ACCESS_BITS+VPAGE_BITS +: PASID_BITS] == pasid && host_pending[i].tag[2] == (pass == 0)
+              && host_requests_by_key[key_of(pasid, page, 0)] == earlier[int'(~page[25:20])] + 1) begin
+            queue_invalidation(1, pasid, page, 0);
+            count++;
+          end
+        end
+        wait_invalidations_done(done + count, 4000, what);
+      end
       for (int waited = 0; waited < 400 && host_requests < requests_before + ENTRIES / 2; waited++) @(posedge clk_core);
       cycles(20);
       for (int e = first; e < first + ENTRIES / 2; e++) begin
@@ -2233,21 +2248,24 @@ module tmb_tb;
   // All 64 tags are outstanding with their completions lost when one domain
   // is reset, and more requests than entries then wait for a tag. No tag may
   // go out again while a completion for it may still arrive, which the
-  // model checks. The scale is raised for the case, to 4 before a clk_pcie
-  // reset so that every request leaves within a small part of a tick. That
-  // reset comes 2.7 tick lengths after the first request, so every tag has
-  // counted at least two ticks when it is reset.
+  // model checks. After a clk_core reset each tag is held for two phases,
+  // so every tag must be free again eight tick lengths after the reset. The
+  // scale is raised for the case, to 4 before a clk_pcie reset so that every
+  // request leaves within a small part of a tick. That reset comes 2.7 tick
+  // lengths after the first request, so every tag has counted at least two
+  // ticks when it is reset.
   task automatic every_tag_across_reset(int which);
     bit [PASID_BITS-1:0] pasid;
     PagePolicy policies[$];
     int scale;
     real tick;
     real first_ns;
+    real reset_end_ns;
     int requests_before;
     string what;
     what = which == 0 ? "every tag across a clk_core reset" : "every tag across a clk_pcie reset";
     pasid = queue_pasid(14);
-    scale = which == 0 ? 2 : 4;
+    scale = which == 0 ? 3 : 4;
     tick = real'(1 << (scale + 4));
     configure(CFG_TIMEOUT, 0, 0, 0, scale);
     wait_drain(4000, what);
@@ -2271,6 +2289,7 @@ module tmb_tb;
     // RESET
     if (which == 0) begin
       core_reset();
+      reset_end_ns = $realtime;
       ing_queue.push_front(config_message(CFG_TIMEOUT, 0, 0, 0, scale));
     end else begin
       while ($realtime < first_ns + 2.7 * tick) @(posedge clk_core);
@@ -2279,7 +2298,19 @@ module tmb_tb;
     end
 
     // REQUESTS WAITING FOR TAGS
+    // The releases and the lookups that take them need about a cycle a tag.
+    requests_before = host_requests;
     for (int i = 0; i < ENTRIES + 8; i++) void'(request(bank_queue(i % BANKS, 47), 1, 0, pasid, fresh_page()));
+    if (which == 0) begin
+      while (host_requests < requests_before + ENTRIES) begin
+        @(posedge clk_core);
+        if ($realtime > reset_end_ns + 8.0 * tick + 150.0) begin
+          bench_fail($sformatf("%s: %0d of %0d tags free again eight tick lengths after the reset", what,
+                               host_requests - requests_before, ENTRIES));
+          break;
+        end
+      end
+    end
     wait_drain(8000, what);
     configure(CFG_TIMEOUT, 0, 0, 0, 1);
     wait_source(1000);
