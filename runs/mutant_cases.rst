@@ -1,0 +1,219 @@
+Directed cases for the mutant survivors
+=======================================
+
+The mutant check of the bank (S1) and of the translation partition (S3) left survivors that sit in
+one copy of a per-slot, per-entry or per-tag term. The top's bench reached those copies only in
+some slots, entries or tags, so we added cases that take every slot, entry or tag through one
+event and check the outcome at the ports with the reference model. The bench allows twelve runs,
+so every case joins an existing run.
+
+Each case was shown to fail with its mutant on and to pass without it:
+
+- bank: the sign-off's own mutated netlist of ``tmb_bank`` (``mutants/mutated.v`` of the S1 run),
+  rebuilt with the new bench and selected with ``+signoff_mutant=N``;
+- translation partition: a scratch copy of the RTL with each change written into the source and
+  switched on by a plusarg, for one entry or tag at a time where the change sits in one copy of a
+  loop.
+
+Both were built with Verilator as the bench's make include builds it. No mutant was run in the
+RTL tree itself.
+
+Bank (S1 draw)
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change
+     - case (run)
+     - first failure seen
+   * - 2
+     - slot 34 covered by an invalidation of any pasid
+     - one-bit misses in every slot (invalidate)
+     - request 178 ... left with status 2, the test expects 0
+   * - 14
+     - write queue last flag lost at one place
+     - write queue places (drain)
+     - write queue places: not drained after 6000 cycles (8 requests parked)
+   * - 18
+     - page bit 0 left out of slot 41's compare
+     - one-bit misses in every slot (invalidate)
+     - request 206 ... left with status 2, the test expects 0
+   * - 20
+     - slot 44 never keeps a shared entry
+     - sharing while every entry is pending (capacity)
+     - bank 0 sent 2 translation requests for one key, expected 1
+   * - 24
+     - slot 2 dropped from ``inv_wait`` between invalidations
+     - request stalled before its last beat (invalidate)
+     - slot 2 of bank 2: the invalidation completed before the covered request's last beat left
+   * - 26
+     - slot 30 missing from slot 12's same-queue row
+     - queue order between slot halves (drain)
+     - request 1721 (queue 30, bank 2) left with page offset b35, expected c98
+   * - 28
+     - one bit of the lookup arbiter's upper mask
+     - lookup order in a bank (capacity)
+     - translation requests for slots 1, 4, 7, 10, 16, ... 43, 13, expected a rotation of slot order
+   * - 95
+     - slot 22 never spends its retry budget
+     - four kinds of cover (invalidate)
+     - request 315 ... left with status 0, the test expects 2
+   * - 102
+     - slot 1 ignores invalidations of any pasid
+     - four kinds of cover (invalidate)
+     - request 231 ... left with status 0, the test expects 2
+   * - 107
+     - bit 0 of slot 13's retry count stuck at 1
+     - four kinds of cover (invalidate)
+     - left with its retry budget spent after at most 3 covering invalidations, budget 3
+
+Three survivors of the control draw change nothing at the ports, and still pass every run:
+
+- 91, slot 27 writes status 2 at every covering invalidation. The slot then goes back to lookup,
+  and every way back to translated or aborted writes the status again (the completion, or a cover
+  with the budget spent), while the status is read only at the pick.
+- 94 and 106, slots 13 and 44 write the physical page at a completion that is not granted. The
+  slot is then aborted, and an aborted request leaves with address 0. A later translated state
+  comes only from a granted completion, which writes the page in the same cycle.
+
+Translation partition (S3 draw)
+-------------------------------
+
+A change inside a loop over entries or tags was written for one index, and the case was run for
+the indexes in the table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change
+     - case (run)
+     - first failure seen
+   * - 3
+     - a tag's age kept through a ``clk_pcie`` reset (tags 0, 37, 63)
+     - every tag across a ``clk_pcie`` reset (reset_pcie)
+     - tag 37 reused ... while its request of 7955.889 ns ... may still be answered
+   * - 10
+     - pasid bit 14 of entry 11's key stuck at 0
+     - every key joined from another bank (capacity)
+     - second translation request (tag 0) ... while tag 11 asked at 4891.889 ns is outstanding
+   * - 16
+     - no second hold phase after a ``clk_core`` reset (tags 0, 37, 63)
+     - every tag across a ``clk_core`` reset (reset_core)
+     - tag 37 reused ... while its request of 2595.889 ns ... may still be answered
+   * - 21
+     - pasid bit 9 of entry 12 inverted in the invalidation compare
+     - every key invalidated while pending (capacity)
+     - no fresh translation request for key 13 while its first was held
+   * - 25
+     - page bit 10 of entry 59's key stuck at 0
+     - every key joined from another bank (capacity)
+     - second translation request (tag 0) ... while tag 59 asked at 4939.889 ns is outstanding
+   * - 29
+     - the stale marking of entry 35 reads the state of entry 39 (sign-off's mutated netlist)
+     - every key invalidated while pending, bit 2 of the tag set first (capacity)
+     - keys 32 to 63: no fresh translation request for key 34 while its first was held
+   * - 26
+     - any completion frees the tag (tags 12, 20, 40, 63)
+     - held timeouts, every later tag (faults)
+     - timeouts behind held messages, every later tag: not drained after 8000 cycles
+   * - 91
+     - a completion never frees the tag (scratch RTL, tags 20, 50)
+     - new scale after every tag (faults)
+     - request 450 ... left with status 3, the test expects 0
+
+The mutant check of the partition was run once more on the bench with these cases (``signoff run
+signoff/tmb_xlat.toml --only mutants -j 3``, 1,000 s). It caught 26 of 30 over all modules and
+16 of 20 in control logic, and left 4, 11, 20 and 29 and the control mutants 91, 97, 100 and 107.
+Its mutated netlist showed where three of them sit, and we checked them on that netlist:
+
+- 29 is the stale marking of an invalidation or a ``clk_pcie`` reset, not the release. The case
+  above now invalidates the keys one by one, and catches it.
+- 11 turns tag 9 outstanding instead of expired at a ``clk_core`` reset, so the tag is released
+  four ticks late. The case across a ``clk_core`` reset now bounds the releases at eight tick
+  lengths, but it counts translation requests, and the new requests are answered and free their
+  tags again, so the late tag goes unseen. Holding the new pages until 64 requests are out is the
+  next step. Still open.
+- 91 lets a lower write of tag 44's state through in the cycle of its completion, which matters
+  only where a tick or a notice of that tag falls in the same cycle. Still open. Our scratch
+  version of 91 (a completion that never frees the tag) is caught by the new scale case.
+
+Mutant 26 is caught only for tags 12 to 63. The lost requests that fill the way to ``clk_core``
+must time out first, so they take the lowest tags, and a completion of those tags never meets a
+held timeout.
+
+Three survivors change no port behaviour within the specified operation, and still pass:
+
+- 4, ``core_cleared`` also cleared late in a ``clk_core`` reset. At the specified periods the other
+  side's acknowledgement is back before the six-cycle history fills (Coverage of the RTL over the bench runs, Exclusions), so
+  ``core_zero`` holds from then on and the flop ends each reset of at least 16 cycles as it should.
+- 20 and 97 (control), ``pcie_port_hold`` stuck at 0, and the same term of the completion load.
+  The flop is high for one ``clk_pcie`` cycle at the start of a ``clk_core`` reset, after
+  ``ats_rx_ready`` and ``ats_tx_valid`` have already fallen. Without it an invalidation at the head
+  is recorded, and an answered one loaded toward ``ats_tx_``, one cycle earlier. Completions still
+  wait on the FIFO hold, and the interface gives no cycle for the answer.
+
+Mutant 100 (control, an expired tag not freed by its late completion, tag 30) was not caught by
+the faults run. Mutant 107 (control, the scale not taken during a ``clk_pcie`` reset) was not run.
+
+Note that the Interface of Reinosa-TMB (Completion timeout) and the Reinosa-TMB design
+specification (Completion timeout and tag lifetime) still say that a tag outstanding at a
+``clk_core`` reset is released three to four tick lengths after it. The RTL holds it for two phases (seven to eight tick lengths), and the model
+and mutant 16's case hold it to the host's bound of seven tick lengths after the request.
+
+Run time
+--------
+
+Both benches were built as the make include builds them and run one run at a time on a shared
+machine, so the processor times of unchanged runs moved by up to 15% between the two lists. The
+simulated time is exact. Only six runs changed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - simulated before
+     - simulated after
+     - processor time before
+     - processor time after
+   * - capacity
+     - 4 us
+     - 6 us
+     - 1.5 s
+     - 2.2 s
+   * - drain
+     - 3 us
+     - 11 us
+     - 1.0 s
+     - 3.7 s
+   * - faults
+     - 11 us
+     - 15 us
+     - 3.3 s
+     - 4.8 s
+   * - invalidate
+     - 22 us
+     - 28 us
+     - 7.9 s
+     - 9.6 s
+   * - reset_core
+     - 10 us
+     - 11 us
+     - 3.3 s
+     - 4.3 s
+   * - reset_pcie
+     - 16 us
+     - 18 us
+     - 5.8 s
+     - 7.2 s
+   * - all twelve runs
+     - 162 us
+     - 185 us
+     - 76.0 s wall
+     - 79.1 s wall
+
+The cases add 23 us of simulated time, about 9 s of processor time. The list was already above
+the 40 s that the sign-off command advises for its gate-level and mutant checks before them, and
+the drain cases (write queue places and queue order, 8 us) are the largest share.
