@@ -255,11 +255,65 @@ balances the partitions' clock pins by the insertion delay in their timing model
 those models the top reads -2.0 ps; flat, the difference shows. Hold at the fast corner misses by
 up to 22.4 ps on the top's own flops and by 8.3 ps on crossings.
 
+Second flat run
+---------------
+
+Run F2 read the views of r81 (bank), r82 (translation partition) and r84 (top), in which the
+partitions' clock pins have a trunk of their own and the scan-input nets carry no brackets, so every
+loaded driver has parasitics (155 tie-cell outputs have none and no load). Only the translation
+partition's own figures came from a whole run (S4); the bank's and the top's were not compared.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner and mode
+     - setup WNS (F1 / F2)
+     - hold WNS (F1 / F2)
+     - the worst by kind, F2
+   * - slow, func
+     - -155.4 / -87.8 ps (35 endpoints)
+     - -5.2 / +16.9 ps
+     - setup: inside +12.0, crossing -87.8, top +31.6 ps
+   * - slow, shift
+     - +6,209.6 / +6,027.7 ps
+     - -5.2 / -0.9 ps
+     - hold: ``rst_pcie_n`` into its synchronizer
+   * - fast, func
+     - +198.9 / +214.9 ps
+     - -22.4 / +6.1 ps
+     - hold: inside +6.1, crossing +15.7, top +8.5 ps
+   * - fast, shift
+     - +6,770.6 / +6,649.4 ps
+     - -22.4 / -2.0 ps
+     - hold: ``rst_pcie_n`` into its synchronizer
+
+Hold at the fast corner now passes in functional mode. The worst setup path runs from a register of
+the translation partition's last chain to ``scan_out[44]``, whose functional output budget counts
+from the mean clock arrival at the registers. Flat, that mean takes in the partitions' registers,
+which arrive earlier at the slow corner than the top's (``u_bank3`` register at 507.6 ps against the
+launch at 559.0 ps). The crossings from the banks into the top's ingress follow (-53.7 ps,
+``u_bank0/u_egress.out_valid`` to ``u_ingress.hold_count[2]``). Timed through the partitions'
+views, the top's ECO read +2.1 ps on the same layout. In shift, ``rst_pcie_n`` still misses hold
+into its synchronizer by 0.9 and 2.0 ps, after two held buffers that took it from -7.6 ps.
+
+Third flat run
+--------------
+
+Run F3 read the whole runs' netlists and parasitics: S5 for the top, S4 for the translation
+partition, and for the bank a run of the parasitics check alone on r81 (the bank's whole run S1 was
+on r75). It gave setup -82.9 ps at the slow corner in functional mode (33 endpoints), hold +12.6 ps
+slow and +7.6 ps fast in functional mode, and -2.4 and -2.5 ps of hold in shift from ``rst_pcie_n``
+into its synchronizer. The setup misses are chain outputs of the partitions to ``scan_out`` pins
+(-82.9 ps from ``u_xlat``, -62.9 ps from ``u_bank3``) and ``u_bank3``'s ``in_ready`` into the
+ingress clock gate's enable (-52.8 ps). Inside the translation partition flat timing reads
++54.3 ps setup against its own +32.0 ps, and +24.5 ps hold against +16.5 ps. Sign-off of the top
+through the views read +10.0 ps setup and +6.2 ps hold on the same layout; the difference lies in
+the paths that cross.
+
 Open
 ----
 
-- The top's tree must start the partitions' clock pins about 80 ps earlier, or delay the top's own
-  registers, before flat timing can pass.
-- The scan-input nets need names without brackets, so that the views' parasitics annotate.
-- The whole sign-off runs of the translation partition and the top, from which the script reads by
-  default, are not recorded.
+- The partitions' chain outputs to ``scan_out`` and crossings into the top's ingress miss setup by
+  up to 82.9 ps at the slow corner (F3), and ``rst_pcie_n`` misses shift hold by 2.5 ps.
+- F3 read the bank's netlist and parasitics from a run of one check; the bank's whole run on its
+  current layout is still to come.

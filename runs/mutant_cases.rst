@@ -168,7 +168,9 @@ Run time
 
 Both benches were built as the make include builds them and run one run at a time on a shared
 machine, so the processor times of unchanged runs moved by up to 15% between the two lists. The
-simulated time is exact. Only six runs changed.
+simulated time is exact. Only six runs changed. The processor times after were read before the last
+change to the capacity and reset_core cases, whose simulated times are those of the final list. On
+the final list all twelve runs pass in 76.6 s of processor time.
 
 .. list-table::
    :header-rows: 1
@@ -180,7 +182,7 @@ simulated time is exact. Only six runs changed.
      - processor time after
    * - capacity
      - 4 us
-     - 6 us
+     - 7 us
      - 1.5 s
      - 2.2 s
    * - drain
@@ -200,7 +202,7 @@ simulated time is exact. Only six runs changed.
      - 9.6 s
    * - reset_core
      - 10 us
-     - 11 us
+     - 12 us
      - 3.3 s
      - 4.3 s
    * - reset_pcie
@@ -210,10 +212,10 @@ simulated time is exact. Only six runs changed.
      - 7.2 s
    * - all twelve runs
      - 162 us
-     - 185 us
+     - 188 us
      - 76.0 s wall
      - 79.1 s wall
 
-The cases add 23 us of simulated time, about 9 s of processor time. The list was already above
+The cases add 26 us of simulated time, about 9 s of processor time. The list was already above
 the 40 s that the sign-off command advises for its gate-level and mutant checks before them, and
 the drain cases (write queue places and queue order, 8 us) are the largest share.

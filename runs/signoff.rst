@@ -103,6 +103,44 @@ is the partition's own mutant draw (``tmb_xlat:mutants``). The survivors are in 
 states, the reset handshake's history and port hold, two key bits and the pasid compare of an
 invalidation.
 
+S5: tmb_top
+-----------
+
+S5 runs on the top of r84 (commit c0488a4) with the partitions of r81 and r82 as views, with
+``--record`` and four cores. At the time of this record it had run for three hours and judged every
+check but drc, mutants and levels, whose DRC deck was still running on the top's windows:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 2159 s
+   PASS  clocks       16 of 16 items passed, 5104 s
+   PASS  lvs          7 of 7 items passed, 3884 s
+   PASS  equiv        6 of 6 items passed, 3936 s
+   PASS  gatesim      24 of 24 items passed, 8271 s
+   OPEN  electrical   5 of 13 items passed, 2145 s
+           fail slew/func/SS: 34 pins over; worst scan_out_buffer_60/Y 0.5162 ns (at most 0.32),
+           max_length43405/A 0.3255 ns (at most 0.32)
+           fail capacitance/func/SS: 1 pins over; worst scan_out_buffer_60/Y 126.4 fF (at most 92.16)
+   FAIL  ir           1 of 2 items passed, 4577 s
+           fail drop/VDD: 3.7153 % (at most 2), 26 mV at clkbuf_2_0__f__029519_ (67.446, 3.51)
+   FAIL  sdc          20 of 21 items passed, 5107 s
+           fail input_delay/func: scan_in[0], scan_in[10], scan_in[11] and 58 more: [0, 0] ns
+           against the mean clock arrival at SS (max above 0)
+
+The worst slacks in its timing reports, with the partitions as views, are +10.0 ps setup (func, SS)
+and +6.2 ps hold (shift, FF). Every other check that finished passes: lock, size, structure, design,
+placement, grid, crossings, rtl, bench, parasitics, corners, macros, coverage, power, exceptions,
+constrained and routing.
+
+- ir: the drop on VDD peaks at the strip's south edge, 3.5 um from the die's edge. VDD is fed at
+  162 source points and VSS at 210, and VSS passes. The cause is not yet traced.
+- sdc: the functional constraints give the chain inputs no input delay, so that setup on them
+  counts only in shift. The command wants a positive maximum in every mode. A small functional
+  budget, now that each chain input is buffered at its pin, is the next change.
+- electrical: besides the clk_pcie chain's scan output wire, 33 pins stand up to 5.5 ps over the
+  320 ps slew limit at the slow corner. The ECO's rounds ended with 69 pins at or over its own,
+  tighter target.
+
 Open
 ----
 
@@ -110,4 +148,6 @@ Open
   check alone on that layout read 0.35% on VDD and 0.36% on VSS; its whole run is still to come.
 - The bank's own mutant draw: each survivor sits in one slot's copy of a term that the top's bench
   reaches only in some slots, and needs a directed case.
-- The top's whole run, the bank's run on its current layout, and flat timing on those runs.
+- The top's drop on VDD, the functional budget of its chain inputs and its slew misses (S5).
+- The bank's whole run on its current layout (r81). A bank run with the timing audit at patience 6
+  was judged too long to finish inside the time left beside S5, and was not started.

@@ -131,8 +131,10 @@ Over a partition only M7 is open, so the router cannot jog a wire to another tra
 pair that track assignment puts together stays. Global routing had used only 22% of M7. With 30% of
 M7 held in reserve (the other layers keep a tenth) r84 routed with no violation in about ten minutes. A
 rerun with one change in placement (r85) left 7 such pairs (2,053 violations) through iterations 5
-to 8 and was stopped, so the reserve makes the pairs fewer but does not rule them out. A stage that
-destroys the wires of the paired nets and routes them again is the next step.
+to 8 and was stopped, so the reserve makes the pairs fewer but does not rule them out. In a scratch
+run of the router alone on r85's global route, six iterations left 292 violations (131 shorts); destroying the wires
+of every shorted net and routing again on the same guides ended at 1,729 and was stopped. The paired
+nets need new guides, or the columns over the partitions more free tracks, and that is still open.
 
 Scan output wire
 ----------------

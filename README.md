@@ -14,41 +14,54 @@ three hardened levels: `tmb_bank` (used four times), `tmb_xlat` and
 ## State
 
 Nothing is signed off. Every level is built from committed files through
-detailed routing, a timing ECO on the routed database, GDS and views. The
+detailed routing, a timing ECO on the routed database, GDS and views, and
+every level has a whole sign-off run on record (`runs/signoff.rst`). The
 RTL is frozen at the commit named in the specification (RTL freeze). The
 table gives the requirements' targets against what has been measured, with
 the run that measured it (run ids are rows of `runs/runs.csv`; sign-off
-figures are in `runs/signoff.rst`).
+runs are S1 to S5 in `runs/signoff.rst`, flat runs F1 and F2 in
+`runs/flat_timing.rst`).
 
 | target | required | measured | run |
 |---|---|---|---|
-| clk_core, bank | 0.851 ns at SS with 5% OCV | sign-off setup +4.3 ps, hold +7.2 ps over both modes and three corners (flow's extraction +0.1 ps); scheduler loop +33.3 ps; power 55.5 mW on the workload | sign-off S1, r75 |
-| clk_core, translation partition | 0.851 ns | +30.7 ps routed after the ECO; fast hold +8.6 ps | r76 |
-| clk_pcie, translation partition | 1.0 ns | met (within the +30.7 ps worst slack of both clocks) | r76 |
-| clk_core, top | 0.851 ns | -2.0 ps (total -2.6 ps) after the ECO with the partitions as views, fast hold +7.7 ps, no router violation, GDS written; flat across the levels -155.4 ps setup, -22.4 ps hold | r80, flat F1 |
+| clk_core, bank | 0.851 ns at SS with 5% OCV | sign-off setup +4.3 ps, hold +7.2 ps (r75); current layout +7.8 ps setup, +9.2 ps fast hold, loop +35.7 ps in the flow's extraction | S1, r81 |
+| clk_core and clk_pcie, translation partition | 0.851 ns, 1.0 ns | sign-off setup +32.0 ps, hold +6.3 ps; 15.0 mW | S4, r82 |
+| clk_core and clk_pcie, top | 0.851 ns, 1.0 ns | sign-off +10.0 ps setup, +6.2 ps hold over both modes and three corners, with the partitions as views | S5, r84 |
+| flat timing across the levels | met | setup -82.9 ps slow (chain outputs and bank-to-ingress crossings), hold +7.6 ps fast in functional mode, -2.5 ps in shift | F3 |
 | egress throughput | 601 Gb/s | 601.2 Gb/s | bench, +test=workload |
 | completion to first egress beat | 16 clk_core cycles | 15 | bench, +test=latency |
 | coverage | 90% of lines and branches | top 100% / 99.77%, bank 100% / 100%, translation partition 100% / 99.49% | sign-off coverage check |
-| mutants | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 | sign-off mutant check on the top |
-| SLVT share | at most 28% of cells | 0% at every level and over the chip (366,702 cells) | own check, r75, r76, r80 |
+| mutants | 26 of 30, 14 of 20 | top 28 of 30, 17 of 20; translation partition's own draw 26 of 30 and 16 of 20 with the directed cases (20 of 30 in S4); bank's own draw 23 of 30 in S1, not run again since its directed cases | the top's check, S4, a mutant check run alone, S1 |
+| SLVT share | at most 28% of cells | 0% at every level and over the chip (380,587 cells) | own check on r81, r82, r84 |
 | starting utilization | 62% bank, 60% xlat | 61.3%, 59.2% | r75, r76 |
-| top channels | at most 12 um | 10.8 um between partitions, 2.16 um to the strip | own check, r80 |
-| clock arrival across levels | 25 ps (own limit) | 79.4 ps slow, 59.4 ps fast (open) | own check, r80 |
+| top channels | at most 12 um | 10.8 um between partitions, 2.16 um to the strip | own check, r84 |
+| clock arrival across levels | 25 ps (own limit) | 43.6 ps slow (open), 19.6 ps fast | own check on r81, r82, r84 |
 | scan chains | one domain, at most 2,500 flops | 61 chains, at most 2,220 flops | r75, r76, r80 |
-| static IR drop | 0.5% per partition, 2.0% top | bank 0.64% on VSS (open), VDD within; others not yet measured | sign-off S1 |
+| static IR drop | 0.5% per partition, 2.0% top | bank 0.36% (r81, ir check alone), translation partition within (S4), top VDD 3.72% (open), VSS within | S4, S5 |
 | proposed outline | near 3:2 | 490.32 x 326.16 um, 1.503, 159,923 um2 | specification, Proposed outline |
 
-Every level reaches GDS with no router violation. The partitions have
-positive slack at both corners in the flow's extraction, and the top misses
-setup by 2.0 ps after its ECO. The bank's whole sign-off run (S1,
-`runs/signoff.rst`) measured every check: all pass except the static drop on
-VSS and the bank's own mutant draw, and rows of `signoff/pending` that the
-run found passing were removed after it. The whole runs of the translation
-partition and the top, flat timing across the levels, and the balance of
-clock arrival between the levels are open. Open items stand in
-`signoff/pending`, each with its reason, among them the ECO revision, which
+![Routed top: M7 wires to the upper banks cross the lower row](doc/images/tmb_top_final.png)
+
+Every level reaches GDS with no router violation. The translation
+partition's whole run (S4) ends SIGNOFF OPEN, with its own mutant draw and
+31 lookup page inputs without an input buffer open. The top's whole run (S5,
+on r84) had judged every check but drc, mutants and levels when this was
+written (see `runs/signoff.rst`); its open items are the static
+drop on VDD near the strip's south edge, the functional input budget of the
+chain inputs, slew on the scan output wire of one clk_pcie chain and 33
+other pins up to 325.5 ps, and the levels check, which waits for the
+partitions' runs to pass. The bank's last whole run (S1) is on its r75
+layout; the layout since then differs by a second set of core M5 straps,
+for which only the drop was judged again. Flat timing and the balance of
+clock arrival across the levels remain open, as do the ECO revision, which
 is not built, and a reference model that is transaction-level rather than
-cycle-exact. Figures come from builds of commit bca0743 and the runs named.
+cycle-exact. Every open item stands in `signoff/pending` with its reason.
+The interface and the specification (Completion timeout) still say that a
+tag outstanding at a clk_core reset is released three to four tick lengths
+after it, where the RTL holds it for seven to eight; the documents are to
+be corrected. Layout figures come from builds of commit c0488a4 and the
+runs named; the directed bench cases for mutant survivors landed after it
+(`runs/mutant_cases.rst`) and change no layout.
 
 ## Documents
 
