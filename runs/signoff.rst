@@ -106,9 +106,11 @@ invalidation.
 S5: tmb_top
 -----------
 
-S5 runs on the top of r84 (commit c0488a4) with the partitions of r81 and r82 as views, with
-``--record`` and four cores. At the time of this record it had run for three hours and judged every
-check but drc, mutants and levels, whose DRC deck was still running on the top's windows:
+S5 ran on the top of r84 (commit c0488a4) with the partitions of r81 and r82 as views, with
+``--record`` and four cores. It was stopped after 3 hours 56 minutes, so that the session's work
+could land, with the DRC deck on the 139th of its windows and the mutant check still running. It
+therefore has no verdict, and wrote no figures to ``runs/signoff.csv``; drc, mutants and levels
+were not judged. Every other check had ended:
 
 .. code-block:: text
 
@@ -148,6 +150,8 @@ Open
   check alone on that layout read 0.35% on VDD and 0.36% on VSS; its whole run is still to come.
 - The bank's own mutant draw: each survivor sits in one slot's copy of a term that the top's bench
   reaches only in some slots, and needs a directed case.
-- The top's drop on VDD, the functional budget of its chain inputs and its slew misses (S5).
+- The top's drop on VDD, the functional budget of its chain inputs and its slew misses (S5), and
+  a whole run of the top that ends, for its drc, mutants, levels and record. At the top the DRC
+  deck took most of the run: 138 windows in three hours.
 - The bank's whole run on its current layout (r81). A bank run with the timing audit at patience 6
   was judged too long to finish inside the time left beside S5, and was not started.

@@ -45,8 +45,9 @@ runs are S1 to S5 in `runs/signoff.rst`, flat runs F1 and F2 in
 Every level reaches GDS with no router violation. The translation
 partition's whole run (S4) ends SIGNOFF OPEN, with its own mutant draw and
 31 lookup page inputs without an input buffer open. The top's whole run (S5,
-on r84) had judged every check but drc, mutants and levels when this was
-written (see `runs/signoff.rst`); its open items are the static
+on r84) was stopped after four hours with every check judged but drc,
+mutants and levels, and has no verdict or recorded figures
+(`runs/signoff.rst`); its open items are the static
 drop on VDD near the strip's south edge, the functional input budget of the
 chain inputs, slew on the scan output wire of one clk_pcie chain and 33
 other pins up to 325.5 ps, and the levels check, which waits for the
