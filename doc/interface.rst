@@ -406,11 +406,10 @@ A reset changes which tags stay reserved:
   lengths after the reset ends or when its late completion arrives. The
   other tags can be used at once.
 - After a ``clk_core`` reset alone, the tags that were in use stay reserved,
-  and each is released three to four tick lengths after the reset ends or
-  when its late completion arrives. Translations start again at once on the
-  other tags. A late completion that arrives after the release, within the
-  host's seven tick lengths, is not covered by this rule (see the design
-  specification, Open items).
+  and each is released seven to eight tick lengths after the reset reaches
+  the ``clk_pcie`` side, or when its late completion arrives. Translations
+  start again at once on the other tags. Since the request left before the
+  reset, the release is never earlier than the host's seven tick lengths.
 - After both resets together no tag is reserved, and the host must return no
   completion for a request sent before them.
 

@@ -158,10 +158,11 @@ Three survivors change no port behaviour within the specified operation, and sti
 Mutant 100 (control, an expired tag not freed by its late completion, tag 30) was not caught by
 the faults run. Mutant 107 (control, the scale not taken during a ``clk_pcie`` reset) was not run.
 
-Note that the Interface of Reinosa-TMB (Completion timeout) and the Reinosa-TMB design
-specification (Completion timeout and tag lifetime) still say that a tag outstanding at a
-``clk_core`` reset is released three to four tick lengths after it. The RTL holds it for two phases (seven to eight tick lengths), and the model
-and mutant 16's case hold it to the host's bound of seven tick lengths after the request.
+The Interface of Reinosa-TMB (Completion timeout) and the Reinosa-TMB design specification
+(Completion timeout and tag lifetime) say that a tag outstanding at a ``clk_core`` reset is held
+for two phases, seven to eight tick lengths after the reset, as the RTL does (earlier revisions of both
+said three to four). The model and mutant 16's case hold it to the host's bound of seven tick
+lengths after the request.
 
 Run time
 --------
