@@ -27,16 +27,13 @@ set_false_path -hold -from [get_ports rst_pcie_n]
 
 # SCAN INPUTS
 # The chain inputs reach only the scan inputs of the first flops, which scan enable
-# keeps out of the registers, so nothing in this mode depends on their value and their
-# setup counts in shift, at the shift period. Here they are taken to change 5 ps after
-# the clock edge: a positive maximum, as every timed input has, and the hold of those
-# first flops is still padded from the edge. A larger share of the cycle does not fit:
-# a chain input of the top crosses the core to a partition's first flop, up to 475 ps
-# at the slow corner, counted from the top's mean register arrival.
-set scan_in_delay 5
-set_input_delay -max $scan_in_delay {*}$core_clock $core_scan_in
+# keeps out of the registers. Their setup counts only in shift, at the shift period.
+# Here they change at the clock edge, so that repair pads the hold of those first
+# flops, and take no share of the functional cycle: a chain input of the top crosses
+# the core to a partition's first flop, up to 475 ps at the slow corner.
+set_input_delay -max 0 {*}$core_clock $core_scan_in
 set_input_delay -min 0 {*}$core_clock $core_scan_in
-set_input_delay -max $scan_in_delay {*}$pcie_clock $pcie_scan_in
+set_input_delay -max 0 {*}$pcie_clock $pcie_scan_in
 set_input_delay -min 0 {*}$pcie_clock $pcie_scan_in
 
 # SCAN OUTPUTS
