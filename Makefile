@@ -149,8 +149,15 @@ ci-mutants:
 ci-function-%:
 	signoff run signoff/$*.toml --only $(SIGNOFF_FUNCTION) --out build/signoff/$*.function
 
+# The early run reads no pending list, so a check that it fails is taken only where signoff/pending
+# names it for the level; a run that stops with an error, or prints no verdict, fails.
 ci-early-%: eco-%
-	signoff run signoff/$*.toml --early build/$*/final.def --out build/signoff/$*.early
+	@mkdir -p build/signoff
+	@status=0; signoff run signoff/$*.toml --early build/$*/final.def --out build/signoff/$*.early \
+	  > build/signoff/$*.early.log 2>&1 || status=$$?; \
+	cat build/signoff/$*.early.log; \
+	if [ $$status -gt 1 ]; then echo "$*: the early run stopped with exit $$status"; exit 1; fi; \
+	scripts/listed_failures.sh $* build/signoff/$*.early.log signoff/pending
 
 # Opens and design-rule violations that the router left fail unless signoff/pending lists the level's
 # routing, and negative slack in the flow's extracted report at either corner unless it lists the
