@@ -164,6 +164,17 @@ for two phases, seven to eight tick lengths after the reset, as the RTL does (ea
 said three to four). The model and mutant 16's case hold it to the host's bound of seven tick
 lengths after the request.
 
+The bank's own check, run again
+-------------------------------
+
+The bank's mutant check was run alone on the current bench and RTL (``signoff run
+signoff/tmb_bank.toml --only mutants -j 3``, 1,646 s, tree of commit ddd7041). It caught 30 of
+30 over all modules (at least 85% needed; 7 set aside by the
+command's rule as changing only a RAM's idle pins, unused reads or word order, or scan mode) and
+17 of 20 in control logic (at least 70%). Its three survivors are 91, 94 and 106, the three control
+survivors above that change nothing at the ports. The run failed only on the pending row that
+still listed the bank's mutants, which has since been removed.
+
 Run time
 --------
 

@@ -82,3 +82,4 @@ r82,tmb_xlat,eco,30.7,0.0,6.1,,0,7711,buffered scan input nets without bus brack
 r83,tmb_top,route,,,,0,14173,,partition clock pins on a trunk of their own; scan input buffers at their ports; M7 at a tenth of reserve; global route -91.2 ps setup and -60.2 ps hold; 28 net pairs shorted on M7 tracks over the lower banks through six detailed-routing iterations; stopped
 r84,tmb_top,eco,2.1,0.0,7.1,0,0,16229,as r83 with M7 at 30% of reserve; detailed route 0 violations (route -42.9 ps setup and -40.9 ps hold); ECO 3 rounds; 18864 hold buffers; 90915 cells; 1842057 um; scan output buffer of the clk_pcie chain 125.9 fF and 515 ps; GDS and views written
 r85,tmb_top,route,,,,0,2053,,r84 with four repeaters on the clk_pcie chain's scan output wire; 7 net pairs shorted on M7 tracks over the lower banks through iterations 5 to 8; stopped; not committed
+r86,tmb_top,route,,,,0,9761,,r84 with the chain inputs at 5 ps in the functional constraints (commit 909e0a3): placement +107.9 ps (r84 +32.6); the tree step added 20145 hold buffers (r84 13673) and 1796 tree cells (1557); global route 87686 cells -116.9 ps setup -97.1 ps hold; detailed route 27899 10024 9840 9788 9761 violations in iterations 0 to 4 (9582 of them M7 shorts over the lower banks); stopped; constraints reverted
