@@ -27,8 +27,8 @@ in a third file that they source:
      - ``tmb_xlat.shift.sdc``
      - ``tmb_xlat.common.sdc``
 
-A fourth file per level, ``<level>.flow.sdc``, serves synthesis, placement
-and repair (see `Constraints for the flow`_). Times in the SDC files are in
+A fourth file per level, ``<level>.flow.sdc``, serves one repair step of
+the flow (see `Constraints for the flow`_). Times in the SDC files are in
 ps and loads in fF, the units of the ASAP7 libraries. The sign-off
 configurations and the design descriptions give times in ns.
 
@@ -339,14 +339,18 @@ to that mode.
 Constraints for the flow
 ------------------------
 
-Synthesis, placement, clock tree and repair run once for both modes, so they
-read ``<level>.flow.sdc``: the functional clocks, the shared part, and the
+Synthesis, placement, the clock tree, routing and the timing repair of the
+routed ECO read the functional file (``<level>.func.sdc`` with the shared
+part); from the tree on, with the tree marked as built. Under its case
+analysis ``scan_en`` is a constant, so no repair sees the slew of the scan
+enable tree. The partitions' ECO therefore first reads ``<level>.flow.sdc``
+for a design-rule repair: the functional clocks, the shared part, and the
 test ports timed at the functional period, with ``scan_en`` and
-``scan_mode`` left free. The flow then sees the functional paths and the
-shift paths together and repairs hold on both, which it would not do under
-the functional file's case analysis. The partitions' test ports take their
-75% budget, and the top's take the stream budget of 340 ps. The top's reset
-bounds are those of the functional mode. Sign-off never reads these files.
+``scan_mode`` left free, so that the scan enable nets carry slew. The
+partitions' test ports take their 75% budget there, and the top's the
+stream budget of 340 ps. The top skips that repair, which buffered its
+long wires anew and left routing violations, and reads its flow file in no
+step. Sign-off never reads these files.
 
 Names that follow the netlist
 -----------------------------

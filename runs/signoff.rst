@@ -143,15 +143,68 @@ constrained and routing.
   320 ps slew limit at the slow corner. The ECO's rounds ended with 69 pins at or over its own,
   tighter target.
 
+S6: tmb_bank (stopped)
+----------------------
+
+S6 started on the bank of r81 (tree of commit 40b16e2) with ``--record`` and eight cores, and was
+stopped after 46 minutes so that the top's run could have the machine; it has no verdict and
+recorded nothing. Every check that had ended passed: lock, placement, size, structure, grid,
+design, crossings, lvs, equiv, bench, rtl, routing, macros, coverage, electrical, parasitics,
+corners and slack. The timing audit, gatesim, power, drc and mutants were still running.
+
+The bank's mutant check was then run alone (``--only mutants``, three cores, 1,646 s): 30 of 30
+over all modules and 17 of 20 in control logic, with the three port-invisible survivors of
+``runs/mutant_cases.rst``. It failed only on its pending row, which was removed.
+
+S7: tmb_top
+-----------
+
+S7 ran on the top of r84 (layout of commit c0488a4; tree of commit ddd7041, whose constraints are
+those of c0488a4 again) with the partitions of r81 and r82 as views, with ``--record`` and 14
+cores, in 2 hours 5 minutes. Its verdict is SIGNOFF OPEN, and its 15 figures are in
+``runs/signoff.csv``:
+
+.. code-block:: text
+
+   SIGNOFF OPEN tmb_top (not signed off): 25 passed; open: ir, electrical, sdc, levels; not
+   applicable: frozen, antenna, rebuilt, faults, record
+   PASS  slack        36 of 36 items passed, 1008 s
+   PASS  mutants      2 of 2 items passed, 3690 s
+   PASS  drc          3 of 3 items passed, 7587 s
+           note: the deck ran on 330 of the die's 1650 windows; --seed draws others
+   OPEN  ir           1 of 2 items passed, 3674 s
+           fail drop/VDD: 3.7153 % (at most 2), 26 mV at clkbuf_2_0__f__029519_ (67.446, 3.51)
+   OPEN  sdc          20 of 21 items passed, 3737 s
+           fail input_delay/func: scan_in[0], scan_in[10], scan_in[11] and 58 more: [0, 0] ns
+   OPEN  electrical   5 of 13 items passed, 971 s
+           fail slew/func/SS: 34 pins over; worst scan_out_buffer_60/Y 0.5162 ns (at most 0.32)
+   OPEN  levels       0 of 2 items passed, 0 s
+           tmb_bank: no run of its own has judged this GDS
+           tmb_xlat: build/signoff/tmb_xlat/report.json says OPEN
+
+Figures: setup +10.0 ps, hold +6.2 ps (through the partitions' views), power 61.08 mW on the
+workload, 47,018 synthesized cells, die 159,923 um2, wire 1,840,151 um; bench 601.2 Gb/s and 15
+cycles. The mutant check over all modules caught 28 of 30 (two more proved equivalent) and 19 of
+20 in control logic. The DRC deck ran on 330 of 1,650 windows with no marker outside the 12 rules
+that stock blocks break too; with 14 cores it took about 85 minutes from cutting the windows to the last one, against three hours for 138 windows
+with four cores in S5. Every other check passes: lock, size, structure, design, placement, grid,
+crossings, rtl, bench, coverage, gatesim, equiv, lvs, power, routing, corners, parasitics,
+clocks, constrained, exceptions, macros and goals.
+
+- ir: the grid's first VDD stripes, and with them the first VDD bumps, stand 38.6 um in from the
+  south and west edges, where VSS starts 13.6 um in. The strip's rows along the south edge are
+  about 36 um from the nearest VDD feed, with mesh on one side only.
+- sdc: a 5 ps functional budget on the chain inputs (commit 909e0a3) passed the constraint check
+  in an early run on r84, but the rebuilt top (r86) placed and repaired differently (20,145 hold
+  buffers at the tree step against 13,673) and its detailed routing stalled at 9,761 violations,
+  9,582 of them M7 shorts over the lower banks. The budget was taken back (commit 30ecbe3) so that
+  the committed files rebuild r84.
+- levels: the bank's run on this GDS has not ended and the translation partition's S4 is OPEN.
+
 Open
 ----
 
-- The bank's static drop on VSS was mended by a second set of core M5 straps (r81). A run of the ir
-  check alone on that layout read 0.35% on VDD and 0.36% on VSS; its whole run is still to come.
-- The bank's own mutant draw: each survivor sits in one slot's copy of a term that the top's bench
-  reaches only in some slots, and needs a directed case.
-- The top's drop on VDD, the functional budget of its chain inputs and its slew misses (S5), and
-  a whole run of the top that ends, for its drc, mutants, levels and record. At the top the DRC
-  deck took most of the run: 138 windows in three hours.
-- The bank's whole run on its current layout (r81). A bank run with the timing audit at patience 6
-  was judged too long to finish inside the time left beside S5, and was not started.
+- The top: the drop on VDD, the functional budget of the chain inputs, which waits for M7 routing
+  that does not hang on the budget, and the slew misses (S7).
+- The translation partition: its 31 unbuffered ``lk_page`` inputs (S4).
+- The bank's whole run on its current layout (r81): see S8 below, if present, or the README.
