@@ -201,10 +201,32 @@ clocks, constrained, exceptions, macros and goals.
   the committed files rebuild r84.
 - levels: the bank's run on this GDS has not ended and the translation partition's S4 is OPEN.
 
+S8: tmb_bank (stopped)
+----------------------
+
+S8 ran on the bank of r81 (tree of commit 9a59f1c) with ``--record`` and 14 cores, and was stopped
+after 2 hours 26 minutes so that the session's work could land. Every check but the timing audit
+had ended, and all passed; the audit behind clocks, sdc, constrained and exceptions had judged 588
+of the 1,464 ports in its second pass (functional mode, slow corner). With no verdict it recorded
+nothing, so S1 (r75) stays the bank's recorded run.
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 550 s
+   PASS  drc          3 of 3 items passed, 1687 s
+   PASS  gatesim      24 of 24 items passed, 1912 s
+   PASS  mutants      2 of 2 items passed, 2196 s
+   PASS  power        3 of 3 items passed, 2538 s
+   PASS  ir           2 of 2 items passed, 2712 s
+
+The other checks that passed: lock, placement, size, structure, grid, design, crossings, lvs,
+equiv, bench, electrical, parasitics, corners, coverage, rtl, macros and routing.
+
 Open
 ----
 
 - The top: the drop on VDD, the functional budget of the chain inputs, which waits for M7 routing
   that does not hang on the budget, and the slew misses (S7).
 - The translation partition: its 31 unbuffered ``lk_page`` inputs (S4).
-- The bank's whole run on its current layout (r81): see S8 below, if present, or the README.
+- The bank's timing audit, which did not finish in S1 or S8, and so a recorded whole run of the
+  bank's current layout (r81).

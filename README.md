@@ -19,50 +19,56 @@ every level has a whole sign-off run on record (`runs/signoff.rst`). The
 RTL is frozen at the commit named in the specification (RTL freeze). The
 table gives the requirements' targets against what has been measured, with
 the run that measured it (run ids are rows of `runs/runs.csv`; sign-off
-runs are S1 to S5 in `runs/signoff.rst`, flat runs F1 and F2 in
+runs are S1 to S8 in `runs/signoff.rst`, flat runs F1 to F3 in
 `runs/flat_timing.rst`).
 
 | target | required | measured | run |
 |---|---|---|---|
-| clk_core, bank | 0.851 ns at SS with 5% OCV | sign-off setup +4.3 ps, hold +7.2 ps (r75); current layout +7.8 ps setup, +9.2 ps fast hold, loop +35.7 ps in the flow's extraction | S1, r81 |
+| clk_core, bank | 0.851 ns at SS with 5% OCV | sign-off setup +4.3 ps, hold +7.2 ps (S1, r75); current layout: slack, drc, ir and 20 more checks pass (S8, stopped before its timing audit ended); +7.8 ps setup, +9.2 ps fast hold in the flow's extraction | S1, S8, r81 |
 | clk_core and clk_pcie, translation partition | 0.851 ns, 1.0 ns | sign-off setup +32.0 ps, hold +6.3 ps; 15.0 mW | S4, r82 |
-| clk_core and clk_pcie, top | 0.851 ns, 1.0 ns | sign-off +10.0 ps setup, +6.2 ps hold over both modes and three corners, with the partitions as views | S5, r84 |
+| clk_core and clk_pcie, top | 0.851 ns, 1.0 ns | sign-off +10.0 ps setup, +6.2 ps hold over both modes and three corners, with the partitions as views; 61.08 mW | S7, r84 |
 | flat timing across the levels | met | setup -82.9 ps slow (chain outputs and bank-to-ingress crossings), hold +7.6 ps fast in functional mode, -2.5 ps in shift | F3 |
 | egress throughput | 601 Gb/s | 601.2 Gb/s | bench, +test=workload |
 | completion to first egress beat | 16 clk_core cycles | 15 | bench, +test=latency |
 | coverage | 90% of lines and branches | top 100% / 99.77%, bank 100% / 100%, translation partition 100% / 99.49% | sign-off coverage check |
-| mutants | 26 of 30, 14 of 20 | top 28 of 30, 17 of 20; translation partition's own draw 26 of 30 and 16 of 20 with the directed cases (20 of 30 in S4); bank's own draw 23 of 30 in S1, not run again since its directed cases | the top's check, S4, a mutant check run alone, S1 |
+| mutants | 26 of 30, 14 of 20 | top 28 of 30, 19 of 20; translation partition's own draw 26 of 30 and 16 of 20 with the directed cases (20 of 30 in S4); bank's own draw 30 of 30 and 17 of 20 (23 of 30 in S1) | S7, mutant checks run alone |
 | SLVT share | at most 28% of cells | 0% at every level and over the chip (380,587 cells) | own check on r81, r82, r84 |
 | starting utilization | 62% bank, 60% xlat | 61.3%, 59.2% | r75, r76 |
 | top channels | at most 12 um | 10.8 um between partitions, 2.16 um to the strip | own check, r84 |
 | clock arrival across levels | 25 ps (own limit) | 43.6 ps slow (open), 19.6 ps fast | own check on r81, r82, r84 |
 | scan chains | one domain, at most 2,500 flops | 61 chains, at most 2,220 flops | r75, r76, r80 |
-| static IR drop | 0.5% per partition, 2.0% top | bank 0.36% (r81, ir check alone), translation partition within (S4), top VDD 3.72% (open), VSS within | S4, S5 |
+| static IR drop | 0.5% per partition, 2.0% top | bank within (S8, r81), translation partition within (S4), top VDD 3.72% (open), VSS within | S8, S4, S7 |
 | proposed outline | near 3:2 | 490.32 x 326.16 um, 1.503, 159,923 um2 | specification, Proposed outline |
 
 ![Routed top: M7 wires to the upper banks cross the lower row](doc/images/tmb_top_final.png)
 
-Every level reaches GDS with no router violation. The translation
-partition's whole run (S4) ends SIGNOFF OPEN, with its own mutant draw and
-31 lookup page inputs without an input buffer open. The top's whole run (S5,
-on r84) was stopped after four hours with every check judged but drc,
-mutants and levels, and has no verdict or recorded figures
-(`runs/signoff.rst`); its open items are the static
-drop on VDD near the strip's south edge, the functional input budget of the
-chain inputs, slew on the scan output wire of one clk_pcie chain and 33
-other pins up to 325.5 ps, and the levels check, which waits for the
-partitions' runs to pass. The bank's last whole run (S1) is on its r75
-layout; the layout since then differs by a second set of core M5 straps,
-for which only the drop was judged again. Flat timing and the balance of
-clock arrival across the levels remain open, as do the ECO revision, which
-is not built, and a reference model that is transaction-level rather than
-cycle-exact. Every open item stands in `signoff/pending` with its reason.
-The interface and the specification (Completion timeout) still say that a
-tag outstanding at a clk_core reset is released three to four tick lengths
-after it, where the RTL holds it for seven to eight; the documents are to
-be corrected. Layout figures come from builds of commit c0488a4 and the
-runs named; the directed bench cases for mutant survivors landed after it
-(`runs/mutant_cases.rst`) and change no layout.
+Every level reaches GDS with no router violation. The top's whole run
+(S7, on r84) ends SIGNOFF OPEN: 25 checks pass, drc and mutants among
+them; open are the static drop on VDD near the strip's south edge (the
+grid's first VDD bumps stand 38.6 um in from that edge), the functional
+input budget of the chain inputs, slew on the scan output wire of one
+clk_pcie chain and 33 other pins up to 325.5 ps, and the levels check,
+which waits for the partitions' runs to pass. A 5 ps chain-input budget
+was tried and taken back: the rebuilt top (r86) stalled in detailed
+routing on M7 shorts over the lower banks, so the top's M7 routing is not
+yet robust to small changes upstream. The translation partition's whole
+run (S4) ends SIGNOFF OPEN, with 31 lookup page inputs left without an
+input buffer by the placer's timing-driven repair. The bank's whole run on its current layout (S8, r81) was stopped
+after 2 h 26 min with every check passed but its timing audit, which had
+judged 588 of 1,464 ports; its recorded run is still S1 (r75). Flat timing
+and the balance of clock arrival across the levels remain open, as do the
+ECO revision, which is not built, and a reference model that is
+transaction-level rather than cycle-exact. Every open item stands in
+`signoff/pending` with its reason. Known weaknesses: three mutants of the
+top's draw survive (a reset-handshake flag reachable only by a reset
+shorter than the specified minimum, the test-mode reset bypass of one
+buffer, and one tag state's reset term), and three control mutants of the
+bank's draw change nothing at the ports (`runs/mutant_cases.rst`); the
+top's hold repair adds 13,673 buffers at the tree step, which points to
+the partitions' clocks arriving before the top's own registers
+(clock_levels). Layout figures come
+from builds of commit c0488a4 (the top's constraints of commit 30ecbe3
+are the same) and the runs named; records are from the commit that carries this README.
 
 ## Documents
 
@@ -105,7 +111,9 @@ This is what continuous integration runs (`.ci/run`): every level through
 detailed routing, the ECO, GDS and views; the floorplan, scan and pin
 checks; equivalence of each level's last netlist with its RTL; the sign-off
 command's lock, design, bench and coverage checks at every level, its
-mutant check on the top, its constraint checks on each final DEF, and its
+mutant check on the top, its constraint checks on each final DEF (the early
+run reads no pending list, so a check that it fails passes only where
+`signoff/pending` names it for the level: `scripts/listed_failures.sh`), and its
 placement, macro and grid checks on each level. Router opens and violations,
 and negative slack in the flow's extracted report, fail unless
 `signoff/pending` lists them.
