@@ -88,6 +88,7 @@ module tmb_xlat_pcie
   logic                      pop;
 
   logic [ENTRIES-1:0]        tags_busy;
+  logic [ENTRIES-1:0]        tags_waiting;
   logic [ENTRIES-1:0]        tags_queued;
 
   logic                      head_valid;
@@ -167,6 +168,17 @@ module tmb_xlat_pcie
     end
   end
 
+  // COMPLETIONS HELD
+  always_comb begin
+    tags_waiting = '0;
+    if (held != 2'd0 && head[1:0] == ATS_RX_COMPLETION) begin
+      tags_waiting[head[RXF_TAG +: ENTRY_BITS]] = 1'b1;
+    end
+    if (held == 2'd2 && spare[1:0] == ATS_RX_COMPLETION) begin
+      tags_waiting[spare[RXF_TAG +: ENTRY_BITS]] = 1'b1;
+    end
+  end
+
   // HEAD DECISION
   // An expired tag's completion is dropped and releases the tag at once. A
   // completion after the timeout is dropped too while the timeout notice
@@ -227,6 +239,7 @@ module tmb_xlat_pcie
     .cfg_scale      (cfg_scale),
     .core_reset     (core_reset),
     .core_mask      (core_mask),
+    .waiting        (tags_waiting),
     .send           (sent),
     .send_tag       (sent_tag),
     .complete       (head_go && head_completion),

@@ -8,6 +8,7 @@ module tmb_xlat_tags
   input  logic [3:0]            cfg_scale,          // level from the clk_core register
   input  logic                  core_reset,         // core reset seen in clk_pcie
   input  logic [ENTRIES-1:0]    core_mask,          // entries in use at clk_core, synchronized
+  input  logic [ENTRIES-1:0]    waiting,            // a completion of the tag is held in the input stage
 
   // EVENTS
   input  logic                  send,               // request left on ats_tx_
@@ -95,18 +96,20 @@ module tmb_xlat_tags
   // A completion frees an outstanding or an expired tag. One that meets a due
   // notice is dropped and leaves the tag to its notice, which may be written
   // in the same cycle.
-  // A reset of clk_pcie loses what was sent before. The tag of every entry
-  // that the core still holds starts expired and is released after a full
-  // lifetime, and the others start idle. A core reset turns every
-  // outstanding tag expired, since its waiters are gone. Such a tag may
-  // have left just before the reset, so it stays expired for two phases,
-  // which covers the whole lifetime that its completion may still take.
+  // A reset of clk_pcie loses what was sent before, and a core reset the
+  // waiters of every outstanding tag. Either may come just after a request
+  // left, so a tag that the core still holds at a clk_pcie reset, and an
+  // outstanding one at a core reset, stays expired for two phases, which
+  // covers the whole lifetime that its completion may still take. Other
+  // tags start idle at a clk_pcie reset.
+  // A tag's ticks stop while a completion of it is held in the input
+  // stage, so the completion is judged by the state at its transfer.
   always_ff @(posedge clk_pcie) begin
     for (int i = 0; i < ENTRIES; i++) begin
       if (!rst_pcie_n) begin
         state[i] <= core_mask[i] ? TAG_EXPIRED : TAG_IDLE;
         age[i] <= '0;
-        long_hold[i] <= 1'b0;
+        long_hold[i] <= core_mask[i];
       end else if (send && send_tag == ENTRY_BITS'(i)) begin
         state[i] <= TAG_OUTSTANDING;
         age[i] <= '0;
@@ -121,13 +124,13 @@ module tmb_xlat_tags
         state[i] <= TAG_EXPIRED;
         age[i] <= '0;
         long_hold[i] <= 1'b1;
-      end else if (tick && state[i] == TAG_OUTSTANDING) begin
+      end else if (tick && !waiting[i] && state[i] == TAG_OUTSTANDING) begin
         if (age[i] != LAST_TICK) begin
           age[i] <= age[i] + 2'd1;
         end else begin
           state[i] <= TAG_TIMEOUT_DUE;
         end
-      end else if (tick && state[i] == TAG_EXPIRED) begin
+      end else if (tick && !waiting[i] && state[i] == TAG_EXPIRED) begin
         if (age[i] != LAST_TICK) begin
           age[i] <= age[i] + 2'd1;
         end else if (long_hold[i]) begin
