@@ -287,8 +287,9 @@ a first stage short, so that it has most of a cycle to settle before the
 second stage samples it. A FIFO word is read through the read multiplexer in
 the cycle that uses it, so its bound works as one cycle of ``clk_core`` from
 the storage flop to the register that takes it, and as a cycle less 149 ps
-toward ``clk_pcie``. The wires are the same in shift mode, so the bound is
-the same there.
+toward ``clk_pcie``. In shift mode the flops take only their chain inputs,
+and the bound is the shift period of 10 ns, which the tester's reset input
+can meet with 7 ns of it spent outside the partition.
 
 Exceptions
 ----------
@@ -320,8 +321,9 @@ in the SDC.
      - ``set_false_path -hold`` from ``rst_core_n`` and ``rst_pcie_n``
      - hold has no meaning for an input with no clock
    * - ``tmb_xlat``, both
-     - ``set_max_delay -ignore_clock_latency 851`` from ``clk_pcie`` to
-       ``clk_core`` and back
+     - ``set_max_delay -ignore_clock_latency`` from ``clk_pcie`` to
+       ``clk_core`` and back, 851 ps in functional mode and 10 ns (the shift
+       period) in shift
      - see `Clock crossings`_
    * - ``tmb_xlat``, both
      - ``set_false_path -hold`` between the clocks, both ways
@@ -351,7 +353,7 @@ enable tree. The partitions' ECO therefore first reads ``<level>.flow.sdc``
 for a design-rule repair: the functional clocks, the shared part, and the
 test ports timed at the functional period, with ``scan_en`` and
 ``scan_mode`` left free, so that the scan enable nets carry slew. The
-partitions' test ports take their 75% budget there, and the top's the
+partitions' test ports take ``core_budget`` (70% of the period) there, and the top's the
 stream budget of 340 ps. The top skips that repair, which buffered its
 long wires anew and left routing violations, and reads its flow file in no
 step. Sign-off never reads these files.

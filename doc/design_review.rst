@@ -134,7 +134,8 @@ their plusarg.
      - high
      - A tag stays reserved (its entry stale) until its completion arrives
        or its lifetime passes. After a pcie reset the tags of the entries
-       the core holds start expired.
+       the core holds start expired for two phases, so each is released
+       eight tick lengths after the reset ends.
      - ``+test=faults`` (timeout with a late completion),
        ``+test=reset_pcie``
    * - S3

@@ -113,8 +113,9 @@ Ingress hold
 cannot go on, because its bank holds ``in_ready`` low or because a steering
 change holds ingress, the block still takes at most two more beats, which
 wait in the input stage, and ``ing_ready`` is low from the cycle after the
-second. A steering message counts as the beat that cannot go on, so at most
-two beats after it are taken before ingress waits.
+second. A steering message that moves its queue to another bank counts as
+the beat that cannot go on; one that names the queue's present bank does not
+hold ingress.
 
 A configuration message is one beat with kind 1 and ``ing_last`` high. Its
 fields sit in ``ing_data``. It leaves nothing on egress, and it takes effect
@@ -142,6 +143,8 @@ before the next ingress beat is steered.
    * - scale
      - ``[40 +: 4]``
      - timeout scale ``s``, see `Completion timeout`_
+
+Other bits of ``ing_data`` and every header field but kind are ignored.
 
 Registers
 ---------
@@ -233,7 +236,7 @@ last.
      - physical address ``{ppage, va[11:0]}`` for status 0, else 0
 
 A translated request leaves with as many beats as it arrived with, carrying
-the same payload. A request with any other status leaves as a single beat
+the same beats, all 512 bits of each. A request with any other status leaves as a single beat
 that carries its first payload beat, with ``egr_last`` high.
 
 ATS ports
@@ -402,14 +405,16 @@ same tag.
 A reset changes which tags stay reserved:
 
 - After a ``clk_pcie`` reset alone, the tags of the translations that were
-  outstanding or timed out stay reserved, and each is released four tick
-  lengths after the reset ends or when its late completion arrives. The
+  outstanding or timed out stay reserved, and each is released eight tick
+  lengths after the reset ends, or when its late completion arrives. The
   other tags can be used at once.
-- After a ``clk_core`` reset alone, the tags that were in use stay reserved,
-  and each is released seven to eight tick lengths after the reset reaches
-  the ``clk_pcie`` side, or when its late completion arrives. Translations
-  start again at once on the other tags. Since the request left before the
-  reset, the release is never earlier than the host's seven tick lengths.
+- After a ``clk_core`` reset alone, each tag that was still outstanding is
+  released seven to eight tick lengths after the reset reaches the
+  ``clk_pcie`` side, and one that had already timed out keeps its release,
+  or either when its late completion arrives. Translations start again at
+  once on the other tags.
+- In both cases the request may have left just before the reset, so the
+  release is never earlier than the host's seven tick lengths.
 - After both resets together no tag is reserved, and the host must return no
   completion for a request sent before them.
 
@@ -431,14 +436,19 @@ Resets
        `Completion timeout`_).
    * - ``rst_pcie_n`` alone
      - 16 ``clk_pcie`` cycles
-     - every outstanding translation and invalidation is lost. Parked
-       requests that were waiting or translated look up again, or leave with
-       status 2 at the retry budget. No completion of an invalidation that
+     - every outstanding translation and invalidation is lost. It reaches
+       the banks as an invalidation of every page once the invalidation then
+       in the banks has finished, and every request then waiting or
+       translated, one that looked up after the reset included, looks up
+       again or leaves with status 2 at the retry budget. No completion of an invalidation that
        arrived before the reset is sent. The tags of translations that were
-       outstanding stay reserved (see `Completion timeout`_).
+       outstanding or timed out stay reserved (see `Completion timeout`_).
    * - both
-     - the longer of the two
+     - each its own minimum
      - the block starts empty
+
+The minimum lengths hold at the rated clocks. At other frequencies each
+reset lasts at least 16 cycles of the slower clock.
 
 No port accepts a transfer while the logic behind it is in reset or has not
 finished the handshake between the two sides. ``ing_ready`` and

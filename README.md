@@ -44,7 +44,7 @@ runs are in `runs/signoff.rst`, flat runs in `runs/flat_timing.rst`).
 | clk_core and clk_pcie, translation partition | 0.851 ns, 1.0 ns | sign-off +44.4 ps setup, +6.7 ps hold, SIGNOFF PASS; flow extraction +42.1 ps (r107) | S11, r107 |
 | clk_core and clk_pcie, top | 0.851 ns, 1.0 ns | sign-off slack check -24.2 ps setup at SS on 3 endpoints (an ingress clock-gate enable) and -4.3 ps of shift hold at FF on `rst_pcie_n` (open); flow extraction after the routed ECO -6.1 ps (r108 -40.6 ps), +4.3 / +6.1 ps hold, 0 router violations; electrical: 8 pins over the slew limit on strip wires (r108: 837, mostly scan enable) (open) | r111 |
 | flat timing across the levels | met | setup -28.3 ps slow on the top's ingress clock-gate enable, hold -11.8 ps fast on the top's chain outputs and -6.7 ps in shift from `rst_pcie_n`; no crossing misses (r108: -90.9 ps into bank0); the partitions pass inside (open) | F5 on r111 |
-| egress throughput | 601 Gb/s | 601.2 Gb/s in Verilator, which runs clk_core at 0.852 ns for 0.851; the four-state simulator gives 600.73 to 600.84 Gb/s | S9 bench, +test=workload |
+| egress throughput | 601 Gb/s | 601.2 Gb/s in Verilator, which runs clk_core at 0.852 ns for 0.851; the four-state simulator gives 600.73 to 600.84 Gb/s; traffic of 32 queues over the 256, each sending from one page for about sixteen requests, one to four beats and then one beat a request, host answering in 80 to 88 clk_pcie cycles, `egr_ready` always high (specification, Payload port and bandwidth, for the bound on other traffic) | S9 bench, +test=workload |
 | completion to first egress beat | 16 clk_core cycles | 15 | S9 bench, +test=latency |
 | coverage | 90% of lines and branches | both partitions pass the sign-off coverage check (S10, S11); the top passed it in r104 | S10, S11, r104 |
 | mutants | 26 of 30, 14 of 20 | both partitions' draws pass (S10, S11); top 28 of 30, 19 of 20 in r104 | S10, S11, r104 |
