@@ -7,9 +7,9 @@ set_clock_uncertainty -hold 8 [get_clocks clk_core]
 source [file join [file dirname [info script]] tmb_bank.common.sdc]
 
 # TEST PORTS
-# Synthesis, placement and repair read this file in place of the two modes. Scan
-# enable and test mode stay free, so the flow sees the functional paths and the shift
-# paths at once, and mends hold on both; sign-off holds them by case analysis.
+# Only the routed ECO's design repair reads this file; every other step reads the
+# functional file. Scan enable and test mode stay free, so the repair sees the slew of
+# the scan enable nets; sign-off holds them by case analysis.
 set_input_delay -max $core_budget {*}$core_clock [get_ports {scan_en scan_in[*]}]
 set_input_delay -min 0 {*}$core_clock [get_ports {scan_en scan_in[*]}]
 set_output_delay -max $core_budget {*}$core_clock [get_ports {scan_out[*]}]
