@@ -1602,6 +1602,7 @@ module tmb_cycle_model
     set_t                  release_due;
     set_t                  busy;
     set_t                  queued;
+    set_t                  held_tags;
     bit                    all_idle;
 
     pcie_edge_count++;
@@ -1690,6 +1691,11 @@ module tmb_cycle_model
       rx_ready <= !port_hold_next && held_next != 2;
       if (notice && head_valid_p && head_write && !pcie_hold && !rx_full) notice_turn <= !notice_turn;
     end
+
+    // completions in the input stage stop their tags' ticks
+    held_tags = '0;
+    if (rx_held != 0 && rx_head[1:0] == ATS_RX_COMPLETION) held_tags[rx_head[2 +: ENTRY_BITS]] = 1;
+    if (rx_held == 2 && rx_spare[1:0] == ATS_RX_COMPLETION) held_tags[rx_spare[2 +: ENTRY_BITS]] = 1;
     if (accept && (rx_held == 0 || (rx_held == 1 && head_go))) rx_head <= ats_rx_data[101:0];
     else if (head_go && rx_held == 2) rx_head <= rx_spare;
     if (accept && ((rx_held == 1 && !head_go) || rx_held == 2)) rx_spare <= ats_rx_data[101:0];
@@ -1747,7 +1753,7 @@ module tmb_cycle_model
       if (!run) begin
         tag_state[i] <= core_mask_sync[1][i] ? TAG_EXPIRED : TAG_IDLE;
         tag_age[i] <= 0;
-        long_hold[i] <= 0;
+        long_hold[i] <= core_mask_sync[1][i];
       end else if (sent && sent_tag == i) begin
         tag_state[i] <= TAG_OUTSTANDING;
         tag_age[i] <= 0;
@@ -1762,10 +1768,10 @@ module tmb_cycle_model
         tag_state[i] <= TAG_EXPIRED;
         tag_age[i] <= 0;
         long_hold[i] <= 1;
-      end else if (tick && tag_state[i] == TAG_OUTSTANDING) begin
+      end else if (tick && !held_tags[i] && tag_state[i] == TAG_OUTSTANDING) begin
         if (tag_age[i] != 2'd3) tag_age[i] <= tag_age[i] + 1;
         else tag_state[i] <= TAG_TIMEOUT_DUE;
-      end else if (tick && tag_state[i] == TAG_EXPIRED) begin
+      end else if (tick && !held_tags[i] && tag_state[i] == TAG_EXPIRED) begin
         if (tag_age[i] != 2'd3) tag_age[i] <= tag_age[i] + 1;
         else if (long_hold[i]) begin
           tag_age[i] <= 0;

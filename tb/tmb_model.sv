@@ -55,6 +55,8 @@ module tmb_model
   Translation by_tag[ENTRIES];
   Translation by_key[key_t][$];
   Completion by_ppage[bit [PPAGE_BITS-1:0]][$];
+  Translation sent_all[$];
+  real rx_arrivals[$];                    // completions and invalidations taken on ats_rx_, in order
   Completion completions_by_key[key_t][$];
   Invalidation inv_all[$];
   Invalidation inv_pending[$];
@@ -77,6 +79,7 @@ module tmb_model
   bit pcie_started;
   real pcie_releases[$];
   real pcie_release_tick[$];
+  real pcie_held_until;                   // tags held by the core at a clk_pcie reset may be busy until then
 
   // EGRESS
   Request egress_request;
@@ -117,6 +120,7 @@ module tmb_model
     pcie_live_edges = 0;
     t_pcie_assert = -1.0e9;
     pcie_block_until = -1.0e9;
+    pcie_held_until = -1.0e9;
     both_in_reset = 0;
     pcie_started = 0;
     egress_request = null;
@@ -171,7 +175,7 @@ module tmb_model
     if (any_busy) return;
     if (scale_written < scale_low) scale_low = scale_written;
     if (scale_written > scale_high) scale_high = scale_written;
-    if (now < scale_written_ns + SCALE_TAKE_NS) return;
+    if (now < scale_written_ns + SCALE_TAKE_NS || now < pcie_held_until) return;
     all_idle = 1;
     for (int i = 0; i < tag_count && all_idle; i++) all_idle = tag_surely_idle(by_tag[i], now);
     if (all_idle) begin
@@ -200,9 +204,12 @@ module tmb_model
   endfunction
 
   // TAG LIFETIME
+  // A completion may arrive until seven tick lengths after its request
+  // left. The block loses its send times in a clk_pcie reset, so for a tag
+  // that was in use then the seven tick lengths count from the reset.
   function automatic bit released(Translation t, real now);
     if (t == null) return 1;
-    if (t.orphan) return (t.t_reuse >= 0.0 && now >= t.t_reuse) || (t.answered && t.t_answer > t.t_orphan);
+    if (t.orphan) return (t.t_reuse >= 0.0 && now >= t.t_lifetime_end) || (t.answered && t.t_answer > t.t_orphan);
     if (t.answered) return 1;
     return now >= t.t_sent + 7.0 * t.tick_low;
   endfunction
@@ -256,7 +263,7 @@ module tmb_model
       end
     end
     foreach (pcie_releases[i]) begin
-      if (pcie_releases[i] + 4.0 * pcie_release_tick[i] >= from && pcie_releases[i] + 3.0 * pcie_release_tick[i] <= upto) count += ENTRIES;
+      if (pcie_releases[i] + 8.0 * pcie_release_tick[i] >= from && pcie_releases[i] + 7.0 * pcie_release_tick[i] <= upto) count += ENTRIES;
     end
     return count;
   endfunction
@@ -387,6 +394,29 @@ module tmb_model
     return count;
   endfunction
 
+  // A timeout is written toward clk_core in turn with the messages taken
+  // after it was due, at most one between two notices, so it may follow as
+  // many later messages as there are timeouts due around it, plus one.
+  function automatic real timeout_served(Translation t);
+    real due;
+    int ahead;
+    int first;
+    due = t.t_sent + 4.0 * t.tick_high;
+    ahead = 1;
+    foreach (sent_all[i]) begin
+      Translation other;
+      other = sent_all[i];
+      if (other == t || other.t_sent > due + 8.0 * other.tick_high) continue;
+      if (other.answered && other.t_answer < other.t_sent + 3.0 * other.tick_low) continue;
+      if (other.t_sent + 4.0 * other.tick_high < due - 8.0 * t.tick_high) continue;
+      ahead++;
+    end
+    first = rx_arrivals.size();
+    for (int i = rx_arrivals.size() - 1; i >= 0 && rx_arrivals[i] > due; i--) first = i;
+    if (first + ahead >= rx_arrivals.size()) return 1.0e12;
+    return served_time(rx_arrivals[first + ahead] + 0.5);
+  endfunction
+
   function automatic bit timeout_legal(Request r, real now);
     key_t key;
     key = r.key();
@@ -398,10 +428,41 @@ module tmb_model
       if (t.orphan && t.t_orphan < t.t_sent + 3.0 * t.tick_low) continue;
       if (t.answered && t.t_answer < t.t_sent + 3.0 * t.tick_low) continue;
       if (now < t.t_sent + 3.0 * t.tick_low) continue;
-      if (r.t_last > served_time(t.t_sent + 4.0 * t.tick_high) + RACE_NS) continue;
+      if (r.t_last > served_time(t.t_sent + 4.0 * t.tick_high) + RACE_NS && r.t_last > timeout_served(t) + RACE_NS) continue;
       return 1;
     end
     return 0;
+  endfunction
+
+  // A completion taken within three tick lengths of its request must be
+  // used. The request is held to it when that translation is the only one
+  // of its key that could have served it, the completion is not one that
+  // the block must drop, and no invalidation or reset could have sent the
+  // request back.
+  function automatic Completion bound_completion(Request r, real now);
+    key_t key;
+    Translation only;
+    key = r.key();
+    if (!by_key.exists(key) || !completions_by_key.exists(key) || possible_hits(r, now) != 0) return null;
+    only = null;
+    for (int i = 0; i < by_key[key].size(); i++) begin
+      Translation t;
+      t = by_key[key][i];
+      if (t.core_epoch != r.core_epoch || t.t_sent >= now) continue;
+      if (t.answered && served_time(t.t_answer) <= r.t_last - RACE_NS) continue;
+      if (only != null) return null;
+      only = t;
+    end
+    if (only == null) return null;
+    if (!only.answered || only.orphan) return null;
+    for (int i = 0; i < completions_by_key[key].size(); i++) begin
+      Completion c;
+      c = completions_by_key[key][i];
+      if (c.translation != only || c.t_arrival != only.t_answer) continue;
+      if (c.must_drop || c.t_arrival >= only.t_sent + 3.0 * only.tick_low) return null;
+      return c;
+    end
+    return null;
   endfunction
 
   // RESET EFFECTS
@@ -414,10 +475,11 @@ module tmb_model
     t_pcie_assert = $realtime;
   end
 
-  // After a clk_pcie reset alone, a tag that was in use starts a fresh
-  // lifetime, and the shared tick lets it end three tick lengths after the
-  // reset at the earliest. With both resets the block starts empty. The
-  // clk_pcie side takes the written scale during its reset.
+  // After a clk_pcie reset alone, a tag that the core still holds is held
+  // for two lifetimes of four ticks, and the tick restarts with the reset,
+  // so the block releases it seven to eight tick lengths after the reset.
+  // With both resets the block starts empty. The clk_pcie side takes the
+  // written scale during its reset.
   always @(posedge rst_pcie_n) begin
     real tick;
     scale_low = scale_written;
@@ -425,12 +487,18 @@ module tmb_model
     tick = tick_of(scale_written);
     pcie_releases.push_back($realtime);
     pcie_release_tick.push_back(tick);
-    pcie_block_until = both_in_reset ? $realtime : $realtime + 4.0 * tick;
+    pcie_block_until = both_in_reset ? $realtime : $realtime + 8.0 * tick;
+    pcie_held_until = both_in_reset ? $realtime : $realtime + 8.0 * tick + SCALE_TAKE_NS;
     for (int t = 0; t < ENTRIES; t++) begin
-      if (by_tag[t] != null && by_tag[t].orphan && by_tag[t].t_reuse < 0.0) begin
-        by_tag[t].t_reuse = both_in_reset ? $realtime : $realtime + 3.0 * tick;
-        by_tag[t].tick_low = tick;
-        by_tag[t].tick_high = tick;
+      Translation orphan;
+      orphan = by_tag[t];
+      if (orphan != null && orphan.orphan && orphan.t_reuse < 0.0) begin
+        orphan.t_reuse = both_in_reset ? $realtime : $realtime + 7.0 * tick;
+        orphan.t_lifetime_end = both_in_reset ? $realtime
+                                : (orphan.t_sent > orphan.t_orphan ? orphan.t_sent : orphan.t_orphan)
+                                  + 7.0 * (tick < orphan.tick_low ? tick : orphan.tick_low);
+        orphan.tick_low = tick;
+        orphan.tick_high = tick;
       end
     end
   end
@@ -486,10 +554,17 @@ module tmb_model
     inv_outstanding -= inv_pending.size();
     inv_pending.delete();
     for (int t = 0; t < ENTRIES; t++) begin
-      if (by_tag[t] != null && !by_tag[t].orphan && !released(by_tag[t], $realtime)) begin
-        by_tag[t].orphan = 1;
-        by_tag[t].t_orphan = t_pcie_assert;
-        by_tag[t].t_reuse = -1.0;
+      Translation held;
+      held = by_tag[t];
+      if (held == null) continue;
+      if (!held.orphan && !released(held, $realtime)) begin
+        held.orphan = 1;
+        held.t_orphan = t_pcie_assert;
+        held.t_reuse = -1.0;
+      end else if (held.orphan && held.t_reuse >= 0.0 && !(held.answered && held.t_answer > held.t_orphan)
+                   && $realtime < held.t_reuse + held.tick_high) begin
+        // still held from an earlier reset, so the block holds it afresh
+        held.t_reuse = -1.0;
       end
     end
     pcie_block_until = 1.0e12;
@@ -611,7 +686,10 @@ module tmb_model
     bit [ACCESS_BITS-1:0] access;
     bit [PA_BITS-1:0] pa;
     string why;
+    Completion bound;
+    bit bound_failed;
 
+    bound_failed = 0;
     status = int'(egr_hdr[EH_STATUS +: 2]);
     queue = int'(egr_hdr[EH_QUEUE +: QUEUE_BITS]);
     beats_field = int'(egr_hdr[EH_BEATS +: 2]);
@@ -633,6 +711,20 @@ module tmb_model
     end
     if (r.expected >= 0 && status != r.expected) begin
       bench_fail($sformatf("%s left with status %0d, the test expects %0d", r.name(), status, r.expected));
+    end
+
+    // COMPLETION IN TIME
+    bound = bound_completion(r, now);
+    if (bound != null) begin
+      int bound_status;
+      bound_status = (bound.result != 0 || !grant_covers(bound.grant, r.access)) ? 1 : 0;
+      if (status != bound_status || (status == 0 && pa[PA_BITS-1:OFFSET_BITS] != bound.ppage)) begin
+        bench_fail($sformatf("%s left with status %0d and page %h, but the completion of tag %0d taken %0.2f tick lengths after its request at %0.3f ns must be used (status %0d, page %h)",
+                             r.name(), status, pa[PA_BITS-1:OFFSET_BITS], bound.translation.tag,
+                             (bound.t_arrival - bound.translation.t_sent) / bound.translation.tick_low,
+                             bound.translation.t_sent, bound_status, bound.ppage));
+        bound_failed = 1;
+      end
     end
 
     if (status == 0) begin
@@ -664,7 +756,7 @@ module tmb_model
         bench_fail($sformatf("%s left with its retry budget spent after at most %0d covering invalidations, budget %0d",
                              r.name(), possible_hits(r, now), budget_bound(r.t_first, now, 0)));
       end
-      if (status == 3 && !timeout_legal(r, now)) begin
+      if (status == 3 && !bound_failed && !timeout_legal(r, now)) begin
         bench_fail($sformatf("%s left timed out, but no translation for it went unanswered for three ticks", r.name()));
       end
     end
@@ -735,8 +827,14 @@ module tmb_model
       end
       previous = by_tag[tag];
       if (previous != null && !released(previous, now)) begin
-        bench_fail($sformatf("tag %0d reused for %s while its request of %0.3f ns for %s may still be answered",
-                             tag, key_text(key), previous.t_sent, key_text(previous.key)));
+        if (previous.orphan) begin
+          bench_fail($sformatf("tag %0d reused for %s while its request of %0.3f ns for %s, lost in the clk_pcie reset of %0.3f ns, may still be answered until %0.3f ns",
+                               tag, key_text(key), previous.t_sent, key_text(previous.key), previous.t_orphan,
+                               previous.t_lifetime_end));
+        end else begin
+          bench_fail($sformatf("tag %0d reused for %s while its request of %0.3f ns for %s may still be answered",
+                               tag, key_text(key), previous.t_sent, key_text(previous.key)));
+        end
       end
       if (!in_grace) begin
         if (!(unleft_by_key.exists(key) && unleft_by_key[key] > 0) && !aborted_by_key.exists(key)) begin
@@ -767,6 +865,7 @@ module tmb_model
       t.alloc_lower = (unleft_by_key.exists(key) && unleft_by_key[key] > 0) ? first_unleft_by_key[key] - RACE_NS : -1.0e9;
       by_tag[tag] = t;
       by_key[key].push_back(t);
+      sent_all.push_back(t);
     end else if (data[1:0] == ATS_TX_INV_DONE) begin
       Invalidation inv;
       if (data[ATS_BITS-1:23] != '0) bench_fail($sformatf("invalidation completion with unused bits set: %h", data));
@@ -821,6 +920,7 @@ module tmb_model
         completions_by_key[t.key].push_back(c);
       end
       last_completion_ns = now;
+      rx_arrivals.push_back(now);
     end else if (data[1:0] == ATS_RX_INVALIDATE) begin
       Invalidation inv;
       inv = new();
@@ -840,6 +940,7 @@ module tmb_model
       inv.done = 0;
       inv.lost = 0;
       inv_all.push_back(inv);
+      rx_arrivals.push_back(now);
       inv_pending.push_back(inv);
       inv_open.push_back(inv);
       inv_outstanding++;
@@ -974,13 +1075,16 @@ module tmb_model
     end
     if (ats_tx_valid === 1'b1 && $isunknown(ats_tx_data)) bench_fail("ats_tx_ message with unknown bits");
 
-    if (ats_tx_valid === 1'b1 && ats_tx_ready === 1'b1) begin
-      note($sformatf("ats_tx_ %h", ats_tx_data));
-      ats_tx_taken(ats_tx_data, now);
-    end
+    // A completion taken at the edge at which its tag leaves again belongs
+    // to the tag's earlier request, since the tag's record changes a cycle
+    // after the send.
     if (ats_rx_valid === 1'b1 && ats_rx_ready === 1'b1) begin
       note($sformatf("ats_rx_ %h", ats_rx_data));
       ats_rx_taken(ats_rx_data, now);
+    end
+    if (ats_tx_valid === 1'b1 && ats_tx_ready === 1'b1) begin
+      note($sformatf("ats_tx_ %h", ats_tx_data));
+      ats_tx_taken(ats_tx_data, now);
     end
 
     if (pcie_low_edges == LIVE_EDGES) pcie_reset_apply();

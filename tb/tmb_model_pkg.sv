@@ -45,7 +45,8 @@ package tmb_model_pkg;
     real alloc_lower;
     bit orphan;
     real t_orphan;
-    real t_reuse;
+    real t_reuse;                         // earliest release by the block after a clk_pcie reset
+    real t_lifetime_end;                  // no completion may arrive after this, once orphaned
   endclass
 
   // A translation completion seen on ats_rx_
