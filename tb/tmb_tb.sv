@@ -270,6 +270,42 @@ module tmb_tb;
     end
   end
 
+  // Send and completion times by tag, and the tag of each page's first
+  // translation request, for the cases that time completions
+  real tag_sent_ns[ENTRIES];
+  bit [VPAGE_BITS-1:0] tag_page[ENTRIES];
+  real tag_taken_ns[ENTRIES];               // first completion taken since the request
+  int page_tag[bit [VPAGE_BITS-1:0]];
+  real page_sent_ns[bit [VPAGE_BITS-1:0]];
+
+  initial begin
+    for (int t = 0; t < ENTRIES; t++) begin
+      tag_sent_ns[t] = -1.0;
+      tag_page[t] = '0;
+      tag_taken_ns[t] = -1.0;
+    end
+  end
+
+  always @(posedge clk_pcie) begin
+    int tag;
+    bit [VPAGE_BITS-1:0] page;
+    if (ats_tx_valid === 1'b1 && ats_tx_ready === 1'b1 && ats_tx_data[1:0] == ATS_TX_REQUEST) begin
+      tag = int'(ats_tx_data[2 +: ENTRY_BITS]);
+      page = ats_tx_data[31 +: VPAGE_BITS];
+      tag_sent_ns[tag] = $realtime;
+      tag_page[tag] = page;
+      tag_taken_ns[tag] = -1.0;
+      if (!page_tag.exists(page)) begin
+        page_tag[page] = tag;
+        page_sent_ns[page] = $realtime;
+      end
+    end
+    if (ats_rx_valid === 1'b1 && ats_rx_ready === 1'b1 && ats_rx_data[1:0] == ATS_RX_COMPLETION) begin
+      tag = int'(ats_rx_data[2 +: ENTRY_BITS]);
+      if (tag_taken_ns[tag] < 0.0) tag_taken_ns[tag] = $realtime;
+    end
+  end
+
   // WATCHDOG
   initial begin
     watchdog_ns = 200000.0;
@@ -1454,6 +1490,114 @@ module tmb_tb;
     wait_drain(4000, what);
   endtask
 
+  // COMPLETIONS HELD IN THE RECEIVE STAGE
+  // Egress is stopped once request S has reached the top's buffer. The
+  // invalidation of S's page then waits for its clear, and a second one
+  // holds every message behind it at clk_core. Four cycles after the second
+  // was taken the host answers a batch of translations, one a cycle and a
+  // fraction of a tick after each request, until ats_rx_ready falls. Egress
+  // resumes eight tick lengths later. Every completion taken within three
+  // tick lengths must be used, the last of them after waiting in the
+  // clk_pcie side's input stage for most of that time. Those taken after
+  // egress resumed came after the timeout and must be dropped.
+  task automatic held_completions(int scale, int count);
+    bit [VPAGE_BITS-1:0] page_s;
+    bit [VPAGE_BITS-1:0] pages[$];
+    int ids[$];
+    int expected[$];
+    real taken_ticks[$];
+    real tick;
+    real completion_ns;
+    real stall_end_ns;
+    int requests_before;
+    int sent;
+    int in_time;
+    int late;
+    string what;
+    what = $sformatf("completions held in the receive stage, scale %0d", scale);
+    tick = real'(1 << (scale + 4));
+    configure(CFG_TIMEOUT, 0, 0, 0, scale);
+    wait_source(1000);
+    cycles(int'(SETTLE_NS / core_period_ns));
+    host_latency_min = 4;
+    host_latency_max = 8;
+
+    // REQUEST S WAITS ON EGRESS
+    sink_pattern.set(READY_LOW);
+    page_s = fresh_page();
+    completion_ns = last_completion_ns;
+    void'(request(60, 1, 0, queue_pasid(60), page_s, 0, 0, 0));
+    wait_host_requests(key_of(queue_pasid(60), page_s, 0), 1, 2000, what);
+    while (last_completion_ns == completion_ns) @(posedge clk_core);
+    cycles(40);
+
+    // TRANSLATIONS HELD BY THE HOST
+    requests_before = host_requests;
+    for (int i = 0; i < count; i++) begin
+      pages.push_back(fresh_page());
+      hold_page(queue_pasid(i), pages[i]);
+      ids.push_back(request(64 + i, 1, 0, queue_pasid(i), pages[i]));
+      watched[ids[i]] = 1;
+    end
+    wait_host_total(requests_before + count, 2000, what);
+    pcie_cycles(int'(0.2 * tick));
+
+    // TWO INVALIDATIONS, THEN THE ANSWERS
+    sent = host_inv_sent;
+    queue_invalidation(1, queue_pasid(60), page_s, 0);
+    queue_invalidation(1, queue_pasid(61), fresh_page(), 0);
+    while (host_inv_sent < sent + 2) @(posedge clk_pcie);
+    pcie_cycles(4);
+    foreach (pages[i]) release_page(queue_pasid(i), pages[i]);
+
+    // EGRESS HELD FOR EIGHT TICK LENGTHS
+    stall_end_ns = $realtime + 8.0 * tick;
+    while ($realtime < stall_end_ns) @(posedge clk_core);
+    in_time = 0;
+    late = 0;
+    foreach (pages[i]) begin
+      int tag;
+      real taken;
+      expected.push_back(-1);
+      taken_ticks.push_back(-1.0);
+      if (!page_tag.exists(pages[i])) stop($sformatf("%s: no translation request for request %0d", what, ids[i]));
+      tag = page_tag[pages[i]];
+      taken = tag_taken_ns[tag];
+      if (tag_sent_ns[tag] != page_sent_ns[pages[i]]) continue;
+      if (taken >= 0.0 && taken < page_sent_ns[pages[i]] + 3.0 * tick) begin
+        expected[i] = 0;
+        taken_ticks[i] = (taken - page_sent_ns[pages[i]]) / tick;
+        in_time++;
+      end else if (taken < 0.0 || taken >= page_sent_ns[pages[i]] + 4.0 * tick) begin
+        expected[i] = 3;
+        late++;
+      end
+    end
+    if (in_time < 8 || in_time == count) begin
+      bench_fail($sformatf("%s: %0d of %0d completions taken within three tick lengths, expected 8 or more but not all",
+                           what, in_time, count));
+    end
+    sink_pattern.set(READY_ALWAYS);
+    wait_drain(8000, what);
+
+    foreach (ids[i]) begin
+      if (expected[i] < 0 || watch_egr_status[ids[i]] == expected[i]) continue;
+      if (expected[i] == 0) begin
+        bench_fail($sformatf("%s: request %0d (tag %0d) left with status %0d, but its completion was taken %0.2f tick lengths after its request",
+                             what, ids[i], page_tag[pages[i]], watch_egr_status[ids[i]], taken_ticks[i]));
+      end else begin
+        bench_fail($sformatf("%s: request %0d (tag %0d) left with status %0d, but its completion was taken after the timeout",
+                             what, ids[i], page_tag[pages[i]], watch_egr_status[ids[i]]));
+      end
+    end
+    $display("%s: %0d of %0d completions taken within three tick lengths, %0d after four", what, in_time, count, late);
+
+    // Late tags are held for a second lifetime before the scale can change.
+    cycles(int'(9.0 * tick / core_period_ns));
+    host_latency_min = 20;
+    host_latency_max = 40;
+  endtask
+
   task automatic run_faults();
     real tick;
     int late_cycles;
@@ -1466,6 +1610,32 @@ module tmb_tb;
     // SHORT TIMEOUT: tick 64 cycles, timeout after 192 to 256, release after 448 to 512
     tick = 64.0;
     scale_after_traffic(2);
+
+    for (int scale = 1; scale <= 3; scale++) held_completions(scale, rng.range(24, 33));
+    configure(CFG_TIMEOUT, 0, 0, 0, 2);
+    wait_source(1000);
+    cycles(int'(SETTLE_NS / core_period_ns));
+
+    // PROMPT HOST, LONG EGRESS STALLS AND FREQUENT INVALIDATIONS
+    // An invalidation every 33 cycles on average often waits for its clear
+    // behind stopped egress, so completions wait in the input stage for
+    // several ticks. Every one taken within three tick lengths must be used.
+    host_latency_min = 10;
+    host_latency_max = 40;
+    sink_pattern.set(READY_BURSTS, 0, 20, 200, 50, 400);
+    for (int i = 0; i < 400; i++) begin
+      random_request(rng.range(0, 31), random_beats(60), 30, 20, rng.range(0, 2), 10);
+      if (i % 4 == 0) begin
+        int queue;
+        queue = rng.range(0, 31);
+        queue_invalidation(rng.chance(80), queue_pasid(queue), queue_page[queue] ^ VPAGE_BITS'(rng.range(0, 3)),
+                           rng.range(0, 2), pcie_cycle + 33 * (i / 4));
+      end
+    end
+    wait_drain(40000, "completions behind stalled invalidations");
+    host_latency_min = 20;
+    host_latency_max = 40;
+    sink_pattern.set(READY_RANDOM, 80);
 
     fault_case(0, 1, 4'hf, ANSWER_NORMAL, 0, '{0, 1, 2}, '{1, 1, 1}, "unsupported request");
     fault_case(1, 2, 4'hf, ANSWER_NORMAL, 0, '{0, 4}, '{1, 1}, "completer abort");
@@ -2323,8 +2493,8 @@ module tmb_tb;
   // All 64 tags are outstanding with their completions lost when one domain
   // is reset, and more requests than entries then wait for a tag. No tag may
   // go out again while a completion for it may still arrive, which the
-  // model checks. After a clk_core reset each tag is held for two phases,
-  // so every tag must be free again eight tick lengths after the reset. The
+  // model checks. After either reset each tag is held for two phases, so
+  // every tag must be free again eight tick lengths after the reset. The
   // scale is raised for the case, to 4 before a clk_pcie reset so that every
   // request leaves within a small part of a tick. That reset comes 2.7 tick
   // lengths after the first request, so every tag has counted at least two
@@ -2369,6 +2539,7 @@ module tmb_tb;
     end else begin
       while ($realtime < first_ns + 2.7 * tick) @(posedge clk_core);
       pcie_reset();
+      reset_end_ns = $realtime;
       foreach (policies[i]) policies[i].answer = ANSWER_NORMAL;
     end
 
@@ -2376,14 +2547,12 @@ module tmb_tb;
     // The releases and the lookups that take them need about a cycle a tag.
     requests_before = host_requests;
     for (int i = 0; i < ENTRIES + 8; i++) void'(request(bank_queue(i % BANKS, 47), 1, 0, pasid, fresh_page()));
-    if (which == 0) begin
-      while (host_requests < requests_before + ENTRIES) begin
-        @(posedge clk_core);
-        if ($realtime > reset_end_ns + 8.0 * tick + 150.0) begin
-          bench_fail($sformatf("%s: %0d of %0d tags free again eight tick lengths after the reset", what,
-                               host_requests - requests_before, ENTRIES));
-          break;
-        end
+    while (host_requests < requests_before + ENTRIES) begin
+      @(posedge clk_core);
+      if ($realtime > reset_end_ns + 8.0 * tick + 150.0) begin
+        bench_fail($sformatf("%s: %0d of %0d tags free again eight tick lengths after the reset", what,
+                             host_requests - requests_before, ENTRIES));
+        break;
       end
     end
     wait_drain(8000, what);
@@ -2433,6 +2602,84 @@ module tmb_tb;
     cycles(int'(SETTLE_NS / core_period_ns));
   endtask
 
+  // TAG OF A TRANSLATION LOST IN A CLK_PCIE RESET
+  // Request A takes tag 0, and the link is reset a few cycles after A's
+  // translation request left. Requests of other pages keep arriving, and
+  // the host answers each 2.8 tick lengths after it left, but A's only 6.5
+  // tick lengths after it left, inside the host's bound of seven. No other
+  // page may take tag 0 before that answer has arrived or seven tick
+  // lengths have passed since the reset began, or it would be given A's
+  // answer.
+  task automatic lost_tag_reuse();
+    bit [PASID_BITS-1:0] pasid_a;
+    bit [VPAGE_BITS-1:0] page_a;
+    bit [VPAGE_BITS-1:0] reuse_page;
+    PagePolicy policy;
+    real tick;
+    real reset_ns;
+    real answer_ns;
+    real reuse_ns;
+    string what;
+    what = "tag of a translation lost in a clk_pcie reset";
+    tick = 64.0;
+    configure(CFG_TIMEOUT, 0, 0, 0, 2);
+    wait_source(1000);
+    cycles(int'(SETTLE_NS / core_period_ns));
+    host_latency_min = int'(2.8 * tick);
+    host_latency_max = int'(2.8 * tick);
+
+    // REQUEST A ON TAG 0
+    // Its retry after the reset is answered like the other pages.
+    pasid_a = 20'h0_1234;
+    page_a = 52'h10_1111;
+    policy = policy_of(page_key_of(pasid_a, page_a));
+    policy.answer = ANSWER_LATE;
+    policy.late_cycles = int'(6.5 * tick);
+    void'(request(5, 1, 0, pasid_a, page_a, 0, 0, 0));
+    wait_host_requests(key_of(pasid_a, page_a, 0), 1, 2000, what);
+    policy.late_cycles = int'(2.8 * tick);
+    if (!page_tag.exists(page_a) || page_tag[page_a] != 0) stop($sformatf("%s: request A did not take tag 0", what));
+
+    // RESET 5 TO 15 CYCLES AFTER A LEFT
+    while ($realtime < page_sent_ns[page_a] + real'(rng.range(4, 13))) @(posedge clk_pcie);
+    pcie_reset();
+    reset_ns = $realtime - 16.0;
+    for (int i = 0; i < 28; i++) begin
+      void'(request(bank_queue(i % BANKS, 30), 1, 0, queue_pasid(30), fresh_page(), rng.range(30, 45), 0, 0));
+    end
+
+    // WATCH TAG 0
+    answer_ns = -1.0;
+    reuse_ns = -1.0;
+    reuse_page = '0;
+    while ($realtime < reset_ns + 10.0 * tick) begin
+      @(posedge clk_pcie);
+      if (answer_ns < 0.0 && tag_sent_ns[0] < reset_ns && tag_taken_ns[0] >= 0.0) answer_ns = tag_taken_ns[0];
+      if (reuse_ns < 0.0 && tag_sent_ns[0] > reset_ns) begin
+        reuse_ns = tag_sent_ns[0];
+        reuse_page = tag_page[0];
+      end
+    end
+    if (reuse_ns < 0.0) begin
+      bench_fail($sformatf("%s: tag 0 not used again within ten tick lengths of the reset", what));
+    end else begin
+      $display("%s: tag 0 sent again for page %h %0.2f tick lengths after the reset began, A's answer taken at %0.2f",
+               what, reuse_page, (reuse_ns - reset_ns) / tick, answer_ns < 0.0 ? -1.0 : (answer_ns - reset_ns) / tick);
+      if (reuse_page != page_a && reuse_ns < reset_ns + 7.0 * tick && (answer_ns < 0.0 || reuse_ns < answer_ns)) begin
+        bench_fail($sformatf("%s: tag 0 sent for page %h %0.2f tick lengths after the reset began, while A's answer may still arrive",
+                             what, reuse_page, (reuse_ns - reset_ns) / tick));
+      end
+    end
+    wait_drain(8000, what);
+
+    cycles(int'(9.0 * tick / core_period_ns));
+    host_latency_min = 20;
+    host_latency_max = 60;
+    configure(CFG_TIMEOUT, 0, 0, 0, 1);
+    wait_source(1000);
+    cycles(int'(SETTLE_NS / core_period_ns));
+  endtask
+
   task automatic run_reset(int which);
     string name;
     name = which == 0 ? "clk_core reset" : (which == 1 ? "clk_pcie reset" : "both resets");
@@ -2444,6 +2691,7 @@ module tmb_tb;
     power_on();
     configure(CFG_TIMEOUT, 0, 0, 0, 1);
     cycles(100);
+    if (which == 1) lost_tag_reuse();
 
     // MID-TRAFFIC AT THE MINIMUM LENGTH
     for (int round = 0; round < 10; round++) begin
@@ -2474,10 +2722,12 @@ module tmb_tb;
     configure(CFG_RETRY, 0, 0, 3);
 
     // A PARKED REQUEST ACROSS THE RESET
-    // The scale is raised while the block is idle, so that the held request
-    // outlives the settling time without timing out.
+    // The scale is raised once the block is idle and the tags that the last
+    // reset reserved (eight ticks of scale 1) are free, so that the held
+    // request outlives the settling time without timing out.
     if (which == 1) begin
       bit [VPAGE_BITS-1:0] page;
+      cycles(int'(8.0 * 32.0 / core_period_ns) + 100);
       configure(CFG_TIMEOUT, 0, 0, 0, 6);
       wait_source(1000);
       cycles(100);
@@ -2493,7 +2743,7 @@ module tmb_tb;
         wait_drain(12000, "parked across reset");
       end
       configure(CFG_RETRY, 0, 0, 3);
-      cycles(int'(4.0 * 1024.0 / core_period_ns) + 100);
+      cycles(int'(8.0 * 1024.0 / core_period_ns) + 100);
       configure(CFG_TIMEOUT, 0, 0, 0, 1);
       cycles(100);
     end
