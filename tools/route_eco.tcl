@@ -71,14 +71,4 @@ global_connect
 check_placement -verbose
 write_db $::env(ECO_OUT_ODB)
 
-# ROUTING FAULTS
-# Opens by metal and the router's design-rule violations, counted for the flow's gate.
-set opens [check_wiring]
-drt::check_drc -output_file $::env(ECO_REPORT_DIR)/drc.rpt
-set handle [open $::env(ECO_REPORT_DIR)/drc.rpt]
-set violations [regexp -all -line {^\s*violation type} [read $handle]]
-close $handle
-set handle [open $::env(ECO_REPORT_DIR)/faults.txt w]
-puts $handle "opens $opens"
-puts $handle "drc_violations $violations"
-close $handle
+source [file join [file dirname [info script]] routing_faults.tcl]
