@@ -208,6 +208,25 @@ eco_design_repair = $(if $(filter tmb_top,$(1)),scan_enable,1)
 ECO_HOLD_MARGIN = 6
 ECO_FILL_CELLS = $(addsuffix L,FILLERxp5_ASAP7_75t_ FILLER_ASAP7_75t_ DECAPx1_ASAP7_75t_ DECAPx2_ASAP7_75t_ \
   DECAPx4_ASAP7_75t_ DECAPx6_ASAP7_75t_ DECAPx10_ASAP7_75t_)
+LAST_SLEW_TARGET_PS = 290
+LAST_SLEW_MARGIN = 20
+last_fixes = $(wildcard flow/$(1)/last_fixes.tcl)
+
+# $(call last_fixes_run,LEVEL)
+define last_fixes_run
+	mv build/$(1)/eco.odb build/$(1)/eco/before_fixes.odb
+	SLOW_LIBS="$(call corner_libs,$(1),SS)" SLEW_ODB=build/$(1)/eco/before_fixes.odb \
+	SLEW_TARGET_PS=$(LAST_SLEW_TARGET_PS) SLEW_REPORT=build/$(1)/eco/slew_target.rpt SLEW_NETS=build/$(1)/eco/slew_nets.txt \
+	$(call pnr_script,$(1),flow/common/slew_nets.tcl,build/$(1)/eco/slew_nets.log)
+	CORNERS="slow fast" SLOW_LIBS="$(call corner_libs,$(1),SS)" FAST_LIBS="$(call corner_libs,$(1),FF)" \
+	FIX_IN_ODB=build/$(1)/eco/before_fixes.odb FIX_OUT_ODB=build/$(1)/eco.odb SLEW_NETS=build/$(1)/eco/slew_nets.txt \
+	FIX_SLEW_MARGIN=$(LAST_SLEW_MARGIN) DONT_USE_CELLS="$(TMB_DONT_USE)" LEGALIZE_NEAR=1 \
+	MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=$(route_top_layer.$(1)) MIN_CLK_ROUTING_LAYER=M4 FILL_CELLS="$(ECO_FILL_CELLS)" \
+	$(call pnr_script,$(1),$(call last_fixes,$(1)),build/$(1)/eco/last_fixes.log)
+	FAULTS_ODB=build/$(1)/eco.odb ECO_REPORT_DIR=build/$(1)/eco \
+	$(call pnr_script,$(1),tools/routing_faults.tcl,build/$(1)/eco/faults.log)
+endef
+
 route_top_layer.tmb_bank = M6
 route_top_layer.tmb_xlat = M6
 route_top_layer.tmb_top = M7
@@ -278,11 +297,14 @@ run-route-$(1):
 
 # TIMING ECO ON THE ROUTED DATABASE
 # The last misses are repaired on extracted wires, and the nets of changed cells are routed again.
+# A level with flow/LEVEL/last_fixes.tcl then mends what that repair leaves: the nets over the slew
+# target are listed from the extracted database in one session and repaired in another, since
+# extraction drops the router's patches, and the routing faults are counted again.
 eco-$(1): route-$(1)
 	@STAGE_SETTINGS="$(TMB_DONT_USE) $(VT_FLAVORS) $(PNR_THREADS) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_SLEW_MARGIN) $(call eco_design_repair,$(1))" \
 	  $(STAGE) $(call stamp,$(1),eco) build/$(1)/final.def \
-	  $(call stamp,$(1),route) tools/route_eco.tcl flow/common/scan_enable.tcl flow/common/route_report.tcl flow/common/report_corners.tcl \
-	  constraints/$(1).flow.sdc \
+	  $(call stamp,$(1),route) tools/route_eco.tcl tools/routing_faults.tcl flow/common/scan_enable.tcl flow/common/route_report.tcl flow/common/report_corners.tcl \
+	  constraints/$(1).flow.sdc $(if $(call last_fixes,$(1)),$(call last_fixes,$(1)) flow/common/slew_nets.tcl flow/common/legalize.tcl tools/legalize_nearby.tcl) \
 	  flow/$(1)/config.mk flow/common.mk tools/tools.mk $(call level_sdc_files,$(1)) \
 	  -- $(MAKE) --no-print-directory run-eco-$(1)
 
@@ -298,6 +320,12 @@ run-eco-$(1):
 	MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=$(route_top_layer.$(1)) MIN_CLK_ROUTING_LAYER=M4 \
 	FILL_CELLS="$(ECO_FILL_CELLS)" \
 	$(call pnr_script,$(1),tools/route_eco.tcl,build/$(1)/eco/eco.log)
+	$(MAKE) --no-print-directory run-eco-finish-$(1)
+
+run-eco-finish-$(1): export LEVEL_SDC = $(CURDIR)/$(call level_sdc,$(1))
+run-eco-finish-$(1): export REPORT_LOOP = $($(1).loop)
+run-eco-finish-$(1):
+	$(if $(call last_fixes,$(1)),$(call last_fixes_run,$(1)))
 	CORNERS="slow fast" SLOW_LIBS="$(call corner_libs,$(1),SS)" FAST_LIBS="$(call corner_libs,$(1),FF)" \
 	REPORT_DIR=build/$(1)/eco REPORT_ODB=build/$(1)/eco.odb REPORT_DEF=build/$(1)/final.def \
 	$(call pnr_script,$(1),flow/common/route_report.tcl,build/$(1)/eco/report.log)
