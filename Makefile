@@ -173,8 +173,9 @@ ci-early-%: eco-%
 	scripts/listed_failures.sh $* build/signoff/$*.early.log signoff/pending
 
 # Opens and design-rule violations that the router left fail unless signoff/pending lists the level's
-# routing, and negative slack in the flow's extracted report at either corner unless it lists the
-# level's slack. The sign-off routing and slack checks themselves run in the whole run.
+# routing. Each of the flow's setup and hold figures at either corner must be non-negative, or no
+# more than a few picoseconds worse than the flow figure of its own slack row. The sign-off routing
+# and slack checks themselves run in the whole run.
 ci-layout-%: gds-% views-%
 	@for file in build/$*/eco/faults.txt build/$*/eco/figures.txt; do \
 	  test -s $$file || { echo "$*: $$file is missing"; exit 1; }; \
@@ -183,9 +184,7 @@ ci-layout-%: gds-% views-%
 	@faults=$$(awk '$$2 > 0 { print $$1 " " $$2 }' build/$*/eco/faults.txt); \
 	if [ -n "$$faults" ] && ! grep -q "^$*:routing " signoff/pending; then \
 	  echo "$*: routing faults that signoff/pending does not list: $$faults"; exit 1; fi
-	@misses=$$(awk '$$1 ~ /^(slow|fast)_(hold_)?wns_ps$$/ && $$2 < 0 { print $$1 " " $$2 }' build/$*/eco/figures.txt); \
-	if [ -n "$$misses" ] && ! grep -q "^$*:slack " signoff/pending; then \
-	  echo "$*: negative slack that signoff/pending does not list: $$misses"; exit 1; fi
+	@scripts/slack_gate.sh $* build/$*/eco/figures.txt signoff/pending
 	signoff run signoff/$*.toml --only $(SIGNOFF_LAYOUT) -j $(CI_SIGNOFF_CORES) --out build/signoff/$*.layout
 
 # CLOCK TREE AND ROUTING
@@ -194,9 +193,10 @@ ci-layout-%: gds-% views-%
 # Detailed routing waits for global-route setup within 5% of the core period.
 ROUTE_WNS_FLOOR ?= -43
 # The top's repair after global routing is left to the ECO stage, so its global-route slack reads
-# unrepaired long wires (-1,031 ps in r73, -64 ps once routed and extracted), and the floor is
-# set out of reach.
-route_wns_floor.tmb_top = -2000
+# unrepaired long wires: -263.4 ps on r113, whose repeater trees follow the bands of rows, and
+# -994.5 ps on r111, where one strip net was led round a partition. The floor stops a run whose
+# wires have gone that far astray.
+route_wns_floor.tmb_top = -400
 route_wns_floor = $(or $(route_wns_floor.$(1)),$(ROUTE_WNS_FLOOR))
 # The ECO's repair times on its own extraction, which read 5.9 ps better than the stage's report on
 # the bank of r105 (+2.8 against -3.1 ps on an output), so it aims past that.
