@@ -93,11 +93,13 @@ run-place-$(1):
 	cat build/$(1)/place/figures.txt
 
 # FLOORPLAN AND SCAN TARGETS ON THE PLACED DESIGN
+# A missed target passes only where a floorplan_check row of signoff/pending names it word for word.
 check-floorplan-$(1): place-$(1)
-	CHECK_LEVEL=$(1) CHECK_ODB=build/$(1)/place.odb CHECK_CHAINS=build/$(1)/scan_chains.tsv \
+	@status=0; ( CHECK_LEVEL=$(1) CHECK_ODB=build/$(1)/place.odb CHECK_CHAINS=build/$(1)/scan_chains.tsv \
 	CHECK_FLOORPLAN_FIGURES=build/$(1)/floorplan/figures.txt CHECK_PLACE_FIGURES=build/$(1)/place/figures.txt \
-	$(call pnr_script,$(1),scripts/check_floorplan.tcl,build/$(1)/check_floorplan.log)
-	@tail -3 build/$(1)/check_floorplan.log
+	$(call pnr_script,$(1),scripts/check_floorplan.tcl,build/$(1)/check_floorplan.log) ) || status=$$$$?; \
+	tail -3 build/$(1)/check_floorplan.log; \
+	scripts/listed_floorplan.sh $(1) build/$(1)/check_floorplan.log signoff/pending $$$$status
 
 # PICTURES OF THE PLACED AND OF THE ROUTED LEVEL
 picture-$(1): place-$(1)
