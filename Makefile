@@ -60,7 +60,10 @@ floorplan-$(1): synth-$(1) $(foreach part,$($(1).blackboxes),views-$(part))
 	  $(call level_sdc_files,$(1)) \
 	  -- $(MAKE) --no-print-directory run-floorplan-$(1)
 
+# The stock flow's folder is emptied first: a top placed again in a folder that held an earlier
+# run's files came out different (+87.6 ps against +67.0 ps from an empty folder, r118).
 run-floorplan-$(1):
+	rm -rf build/$(1)/orfs
 	mkdir -p $(call results,$(1))
 	cp build/$(1)/synth.v $(call results,$(1))/1_2_yosys.v
 	echo "source $(CURDIR)/$(call level_sdc,$(1))" > $(call results,$(1))/1_2_yosys.sdc
