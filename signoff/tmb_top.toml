@@ -77,6 +77,12 @@ lef = "build/tmb_xlat/views/tmb_xlat.lef"
 gds = "build/tmb_xlat/final.gds"
 lib = { slow = "build/tmb_xlat/views/tmb_xlat_slow.lib", typical = "build/tmb_xlat/views/tmb_xlat_typical.lib", fast = "build/tmb_xlat/views/tmb_xlat_fast.lib" }
 
+# Each partition's power is the figure of its own sign-off run on the workload (runs/signoff.csv),
+# since the static drop of the top's grid is judged with the partitions' current.
+[power]
+macro_mw.tmb_bank = 55.3
+macro_mw.tmb_xlat = 15.1
+
 # The banks' memories, which the top simulates inside the banks' RTL.
 [[macro]]
 name = "fakeram_256x128"
