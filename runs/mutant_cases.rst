@@ -164,6 +164,61 @@ for two phases, seven to eight tick lengths after the reset, as the RTL does (ea
 said three to four). The model and mutant 16's case hold it to the host's bound of seven tick
 lengths after the request.
 
+Top (tmb_top draw)
+------------------
+
+The top's mutant check left control mutant 109, ``rst_pcie_n`` stuck at 1 in the reset of the tag
+states in ``tmb_xlat_tags``. A tag that the core still holds then keeps its state through a
+``clk_pcie`` reset instead of starting expired for two phases. The case of a tag lost in a
+``clk_pcie`` reset resets the link within 15 cycles of the request, and the tag is then freed by
+the host's late answer with or without the mutant.
+
+The new case resets the link two to three tick lengths after request A left on tag 0, and A is
+never answered. Requests of other pages keep the lower tags busy for a while each, so tag 0 goes
+out again at the first lookup after its release. The case fails unless that falls between seven
+tick lengths after the reset began and eight tick lengths plus 150 ns after it ended. The
+transaction model holds the lower bound as well. On the RTL the tag went out again 8.35 tick
+lengths after the reset ended (seed 1, reset 2.76 tick lengths after A left).
+
+We wrote the mutant into a scratch copy of the RTL in two forms and ran reset_pcie on each:
+
+- the whole reset branch of the tag records skipped, so the tag also keeps its tick count, times
+  out four ticks after its own send and is freed four ticks later;
+- the state alone kept, since the check places its mutant in the logic of ``state``. The tick
+  count and the two-phase hold are still reset, so the tag times out four ticks after the reset
+  and is freed twelve tick lengths after it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change
+     - case (run)
+     - first failure seen
+   * - 109
+     - reset branch of the tag records never taken
+     - tag lost late in its lifetime in a ``clk_pcie`` reset (reset_pcie)
+     - cycle model: clk_pcie edge 3641: ats_tx_data is ...07800, expected ...07814
+   * - 109
+     - tag state not reset by ``rst_pcie_n`` (age and hold flag reset)
+     - tag lost late in its lifetime in a ``clk_pcie`` reset (reset_pcie)
+     - cycle model: clk_pcie edge 3825: ats_tx_data is ...07810, expected ...07800
+
+The cycle model sees the other tag first in both. With the run continued past its first error
+(``+verilator+error+limit+50``), the first form also fails the model's rule (tag 0 reused ...
+while its request of 3095.889 ns ..., lost in the ``clk_pcie`` reset of 3274.221 ns, may still be
+answered until 3722.221 ns) and the case's own check (tag 0 sent again 5.74 tick lengths after the
+reset began). The second form fails the case's check (tag 0 still held 662 ns after the reset
+ended).
+
+Both forms also fail the reset_pcie run of the bench before the case, on the cycle model after
+the earlier case had passed (clk_pcie edges 4811 and 3326). Neither scratch
+form therefore shows why the check kept the mutant, and the top's mutant check has not been run
+again on the new bench, so whether it now catches 109 is still open.
+
+All twelve runs pass on the RTL with the case in place (60.3 s wall for the list, reset_pcie
+6.7 s and 29 us simulated).
+
 The bank's own check, run again
 -------------------------------
 

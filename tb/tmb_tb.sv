@@ -2680,6 +2680,82 @@ module tmb_tb;
     cycles(int'(SETTLE_NS / core_period_ns));
   endtask
 
+  // TAG OF A TRANSLATION LATE IN ITS LIFETIME AT A CLK_PCIE RESET
+  // Request A takes tag 0 and is never answered, and the link is reset two
+  // to three tick lengths after A's translation request left. Tag 0 must
+  // then be held for two phases from the reset, not for the rest of A's own
+  // lifetime, which would free it about five ticks after the reset. Requests
+  // of other pages keep arriving and are answered 2.8 tick lengths after
+  // they leave, so the lowest free entry is taken at the first lookup after
+  // tag 0 is released. Tag 0 must go out again between seven tick lengths
+  // after the reset began and eight after it ended.
+  task automatic late_lost_tag_release();
+    bit [PASID_BITS-1:0] pasid_a;
+    bit [VPAGE_BITS-1:0] page_a;
+    PagePolicy policy;
+    real tick;
+    real delay_ticks;
+    real reset_ns;
+    real reset_end_ns;
+    real reuse_ns;
+    real bound_ns;
+    string what;
+    what = "tag lost late in its lifetime in a clk_pcie reset";
+    tick = 64.0;
+    configure(CFG_TIMEOUT, 0, 0, 0, 2);
+    wait_source(1000);
+    cycles(int'(SETTLE_NS / core_period_ns));
+    host_latency_min = int'(2.8 * tick);
+    host_latency_max = int'(2.8 * tick);
+
+    // REQUEST A ON TAG 0, NEVER ANSWERED
+    // Its retry after the reset is answered like the other pages.
+    pasid_a = 20'h0_2345;
+    page_a = 52'h10_2222;
+    policy = policy_of(page_key_of(pasid_a, page_a));
+    policy.answer = ANSWER_DROP;
+    void'(request(5, 1, 0, pasid_a, page_a, 0, 0, 0));
+    wait_host_requests(key_of(pasid_a, page_a, 0), 1, 2000, what);
+    policy.answer = ANSWER_NORMAL;
+    if (!page_tag.exists(page_a) || page_tag[page_a] != 0) stop($sformatf("%s: request A did not take tag 0", what));
+
+    // RESET TWO TO THREE TICK LENGTHS AFTER A LEFT
+    delay_ticks = 2.0 + real'(rng.range(0, 99)) / 100.0;
+    while ($realtime < page_sent_ns[page_a] + delay_ticks * tick) @(posedge clk_pcie);
+    pcie_reset();
+    reset_end_ns = $realtime;
+    reset_ns = reset_end_ns - 16.0;
+    for (int i = 0; i < 30; i++) begin
+      void'(request(bank_queue(i % BANKS, 31), 1, 0, queue_pasid(31), fresh_page(), rng.range(30, 45), 0, 0));
+    end
+
+    // WATCH TAG 0
+    bound_ns = reset_end_ns + 8.0 * tick + 150.0;
+    reuse_ns = -1.0;
+    while (reuse_ns < 0.0 && $realtime < bound_ns) begin
+      @(posedge clk_pcie);
+      if (tag_sent_ns[0] > reset_ns) reuse_ns = tag_sent_ns[0];
+    end
+    if (reuse_ns < 0.0) begin
+      bench_fail($sformatf("%s: reset %0.2f tick lengths after A left, tag 0 still held %0.0f ns after the reset ended",
+                           what, delay_ticks, bound_ns - reset_end_ns));
+    end else if (reuse_ns < reset_ns + 7.0 * tick) begin
+      bench_fail($sformatf("%s: reset %0.2f tick lengths after A left, tag 0 sent again %0.2f tick lengths after the reset began",
+                           what, delay_ticks, (reuse_ns - reset_ns) / tick));
+    end else begin
+      $display("%s: reset %0.2f tick lengths after A left, tag 0 sent again %0.2f tick lengths after the reset ended",
+               what, delay_ticks, (reuse_ns - reset_end_ns) / tick);
+    end
+    wait_drain(8000, what);
+
+    cycles(int'(9.0 * tick / core_period_ns));
+    host_latency_min = 20;
+    host_latency_max = 60;
+    configure(CFG_TIMEOUT, 0, 0, 0, 1);
+    wait_source(1000);
+    cycles(int'(SETTLE_NS / core_period_ns));
+  endtask
+
   task automatic run_reset(int which);
     string name;
     name = which == 0 ? "clk_core reset" : (which == 1 ? "clk_pcie reset" : "both resets");
@@ -2691,7 +2767,10 @@ module tmb_tb;
     power_on();
     configure(CFG_TIMEOUT, 0, 0, 0, 1);
     cycles(100);
-    if (which == 1) lost_tag_reuse();
+    if (which == 1) begin
+      lost_tag_reuse();
+      late_lost_tag_release();
+    end
 
     // MID-TRAFFIC AT THE MINIMUM LENGTH
     for (int round = 0; round < 10; round++) begin
