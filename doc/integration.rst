@@ -10,13 +10,15 @@ the structure and budgets behind them in the Reinosa-TMB design
 specification.
 
 In the frozen revision the two partitions are signed off (``tmb_bank`` in
-S10 and ``tmb_xlat`` in S11, on r107); the top and the ECO revision are not.
+S15 on r107's layout, ``tmb_xlat`` in S14 on r112, whose tag timers differ
+from r107's); the top and the ECO revision are not.
 Layout figures below come from r104, the clean build of commit b906adb,
 unless another run is named; r107 and r108 changed the partitions' port
 buffer names, the bank's ``in_ready`` budget, the bank master and the top's
 chain ports of bank2 and bank3 (bank2 on the west edge at its scan pins,
-bank3 on the north edge), and r111 the top's repeaters between the
-partitions, with the pins of r108. Run ids are rows of the run table in
+bank3 on the north edge), r111 the top's repeaters between the
+partitions, with the pins of r108, and r113 the top's last fixes after its
+routed ECO, on r112's translation partition. Run ids are rows of the run table in
 ``runs/``.
 
 Revisions
@@ -388,24 +390,24 @@ models.
      - Drop share
      - Drop, VDD / VSS
    * - ``tmb_bank``, each of four
-     - 41.65 mW, 13.5 mW of it in macros (S8, r81)
+     - 55.3 mW (S15, r107)
      - 0.5%
-     - 0.35% / 0.36% (I4, r81)
+     - 0.49% / 0.36% (S15, r107)
    * - ``tmb_xlat``
-     - 15.0 mW (S4, r82)
+     - 15.1 mW (S14, r112)
      - 0.5%
-     - 0.33% / 0.26% (S4, r82)
-   * - ``tmb_top``, with the banks at 0 W
-     - 61.08 mW (S7, r84)
+     - 0.29% / 0.22% (S14, r112)
+   * - ``tmb_top``, with each partition at its own power
+     - not measured on r113
      - 2.0%
-     - 3.72% / 1.57% (S7, r84, banks counted at 0 W)
+     - 3.13% / 3.40% (ir check on r113)
 
-The paired M8 and M9 mesh of r104 was laid onto r84 and run with the banks'
-power (I2). It brings the strip to 1.1% but leaves 2.36% on VDD and 2.57% on
-VSS at the banks' middles, so a bank's cells see about 2.7% and 2.9% in all
-(record of the top's static drop). The ECO bank draws 55.3 mW on the
-workload and drops 0.497% on VDD and 0.364% on VSS (the sign-off command's
-power and ir checks on r110, a partial run); the ECO top is not measured.
+The top's sign-off configuration states each partition's power from its own
+sign-off run. With it, the paired M8 and M9 mesh drops 3.13% on VDD at bank1
+and 3.40% on VSS at bank0 (r113), so a bank's cells see about 3.6% and 3.8%
+in all, over the 2.5% per rail. This is open (record of r113). The ECO bank
+draws 55.3 mW on the workload and drops 0.497% on VDD and 0.364% on VSS
+(S13); the ECO top reads the same 3.13% and 3.40%.
 
 Outline
 -------
@@ -438,19 +440,22 @@ Open items
 
 The full list with figures is ``signoff/pending``. For integration:
 
-- The top (r111) misses setup at SS by 24.2 ps on three ends of an ingress
-  clock-gate enable and shift hold at FF by 4.3 ps from ``rst_pcie_n``, and
-  has 8 pins over the slew limit on strip wires (the sign-off command's
-  slack and electrical checks, not a whole run). The crossings between the
-  partitions pass.
-- The top has had no whole sign-off run on r111, so the levels are not
-  judged together.
-- Flat timing across the levels on r111 (F5) misses setup by 28.3 ps on the
-  top's ingress clock-gate enable and hold by 11.8 ps on the top's chain
-  outputs; no crossing misses (F4 on r108 missed by 90.9 ps into bank0).
-  Clock arrival
-  across the levels spreads 66.5 ps at SS and 47.4 ps at FF against 25 ps
-  on r111.
-- The ECO revision's bank (r110) is signed off (S13). Its top on r111 reads
-  the frozen top's misses in the slack and electrical checks and has had no
-  whole run.
+- The top (r113) passes the sign-off command's slack and electrical checks
+  (+6.1 ps setup, +4.9 ps hold), each in a run of its own, but its static
+  drop with the partitions' power is 3.13% on VDD and 3.40% on VSS against
+  the top's 2.0%.
+- The top has had no whole sign-off run, so the levels are not judged
+  together.
+- Flat timing across the levels passes on r113 (F6: +9.2 ps setup, +4.3 ps
+  hold). Clock arrival across the levels spreads 64.4 ps at SS and 45.7 ps
+  at FF against our own 25 ps.
+- The translation partition's scan enable tree has one net of 65 loads,
+  over the project's 64 (floorplan check).
+- With a short timeout scale, egress stalls longer than seven tick lengths
+  can hold ``ats_rx_ready`` low for longer than the host's answer time, and
+  a tag can then be reused before its old answer is taken (tag timers
+  record). At the reset scale (a tick of 65.5 us) this needs a stall of
+  about 0.46 ms.
+- The ECO revision's bank (r110) is signed off (S13). Its top on r113
+  passes the slack and electrical checks, reads the same drop as the frozen
+  top and has had no whole run.

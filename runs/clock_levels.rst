@@ -299,6 +299,21 @@ bank2 12 ps later than estimated, where on r108 both came earlier. r111 moved th
 pin buffers to 3 um outside their pins, so bank2's stands in the channel, and the channel's wires
 are now the crossings' trunks; that this lengthens bank2's branch is likely but not traced.
 
+r113
+----
+
+The check on r113 (the top on r112's translation partition) reads nearly what r111 did:
+
+.. code-block:: text
+
+   u_bank1 (tmb_bank) fast: clock pin at 165.3 ps, registers at 325.9 / 340.1 / 360.3 ps, mean -15.3 ps after the top's own
+   u_bank2 (tmb_bank) fast: clock pin at 210.9 ps, registers at 371.6 / 385.8 / 405.9 ps, mean 30.4 ps after the top's own
+   FAIL slow: mean arrivals from 535.9 (u_bank1) to 600.3 ps (u_bank2), 64.4 ps apart (limit 25.0 ps)
+   FAIL fast: mean arrivals from 340.1 (u_bank1) to 385.8 ps (u_bank2), 45.7 ps apart (limit 25.0 ps)
+
+Bank2's clock pin still sees the clock 45.6 ps after bank1's at the fast corner. Flat timing passes
+on r113 (F6), so the spread costs no slack there, but the item stays open against our own limit.
+
 What was not checked
 --------------------
 

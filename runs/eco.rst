@@ -397,10 +397,23 @@ frozen top's misses, all in the top's own logic:
            u_ingress.u_pins.u_main_gate.u_icg/ENA; 3 of 56899 endpoints miss, by 0.05152 ns in all
            fail hold/shift/FF: -0.004257 ns (at least 0), rst_pcie_n to u_pcie_reset_sync.stage1$_DFF_P_/D
 
+On r113, the frozen top built on the mended translation partition and closed by its last fixes,
+the ECO revision's top was built again (its GDS with r110's bank, its timing models with r110's bank
+views) and passes the slack and electrical checks. Its ir check reads the frozen top's drop, now
+taken with the ECO bank's 55.3 mW a bank (S13):
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 707 s
+   PASS  slack        36 of 36 items passed, 710 s
+   OPEN  ir           0 of 2 items passed, 1291 s
+           fail drop/VDD: 3.1329 % (at most 2), 21.9 mV at u_bank1 (322.92, 128.52)
+           fail drop/VSS: 3.402 % (at most 2), 23.8 mV at u_bank0 (106.912, 126.36)
+
 Not run on r110:
 
-- A whole sign-off run of the top's ECO revision, its GDS and timing models on r111, and flat timing
-  across its levels. The frozen top (r111) is itself open.
+- A whole sign-off run of the top's ECO revision and flat timing across its levels. The frozen top
+  (r113) is itself open on its static drop.
 - ``make handoff``.
 
 First build (r103)

@@ -352,10 +352,27 @@ no crossing misses. Hold misses by 11.8 ps at the fast corner on the top's chain
 (``u_buffer0.g_entry[1].stored[28]`` to ``scan_out[53]``; the top's own run +5.3 ps), and by 6.7 ps
 in shift at the slow corner from ``rst_pcie_n`` into its synchronizer (own run -4.3 ps at FF).
 
+Sixth flat run
+--------------
+
+Run F6 read r113's top after its last fixes from the sign-off command's run of slack and electrical
+on it, the bank from S15 and the translation partition of r112 from a run of the parasitics check
+alone (S14's folder had been reused). Every session passes:
+
+.. code-block:: text
+
+   flat slow/func: setup_wns 9.2 setup_tns 0.0 hold_wns 4.3 hold_tns 0.0
+   flat slow/shift: setup_wns 5925.9 setup_tns 0.0 hold_wns 4.3 hold_tns 0.0
+   flat fast/func: setup_wns 201.7 setup_tns 0.0 hold_wns 4.9 hold_tns 0.0
+   flat fast/shift: setup_wns 6589.1 setup_tns 0.0 hold_wns 4.9 hold_tns 0.0
+   FLAT TIMING PASS
+
+The top's own paths and its crossings read +9.2 ps of setup flat against +6.1 ps in its own run, and
+hold +4.3 ps against +6.4 ps at the slow corner. The translation partition's run had no slack
+figures to compare (``none`` in ``compare.txt``).
+
 Open
 ----
 
-- On r111 (F5), flat setup misses by 28.3 ps on the top's ingress clock-gate enable, and hold by
-  11.8 ps on the top's chain outputs and by 6.7 ps in shift from ``rst_pcie_n``. F4's crossing into
-  bank0 passes.
-- F4 and F5 read the top from the sign-off command's run of three checks, not from a whole run.
+- F6 reads the top from runs of two checks and the translation partition from a run of one, not
+  from whole runs.

@@ -212,9 +212,13 @@ reset began). The second form fails the case's check (tag 0 still held 662 ns af
 ended).
 
 Both forms also fail the reset_pcie run of the bench before the case, on the cycle model after
-the earlier case had passed (clk_pcie edges 4811 and 3326). Neither scratch
-form therefore shows why the check kept the mutant, and the top's mutant check has not been run
-again on the new bench, so whether it now catches 109 is still open.
+the earlier case had passed (clk_pcie edges 4811 and 3326). Neither scratch form therefore shows
+why the check kept the mutant. The top's mutant check, run again with the case in place (on six
+cores, 1330 s), passes its bars but still keeps 109, as well as 8 (``pcie_cleared`` held at 1 in
+the link) and 19 (a bank reset mux's ``scan_mode`` pin at 0). The check names the logic of
+``state`` without a tag. If its mutant sits in one tag's copy of the loop, as the bank's and the
+partition's earlier survivors did, a case must take every tag through a ``clk_pcie`` reset late in
+its lifetime; that case is not written, and 109 stays open.
 
 All twelve runs pass on the RTL with the case in place (60.3 s wall for the list, reset_pcie
 6.7 s and 29 us simulated).

@@ -89,21 +89,28 @@ r100,tmb_xlat,eco,31.4,0.0,9.8,,0,7738,input port buffers put back after global 
 r100,tmb_bank,eco,10.8,0.0,6.1,,0,10693,as r81 with rst_core_n buffered again and 782 input buffers kept; loop +34.8; electrical check passes (13 of 13); 5698 hold buffers; 59831 cells
 r101,tmb_top,cts,,,,,,,r84's top on r100's partitions; the tree step's hold repair stopped at its cap (21176 buffers; worst -124.7 ps on the egress buffers fed by the banks' out_ pins); also with the cap at 45% and with the clock trunk of repeaters; failed
 r102,tmb_top,route,,,,0,22077,,r101 with the partitions' views written with their wires (commit 4ff5d6d): the tree step found 5157 hold endpoints and added 8852 hold buffers (setup -45.8 ps at SS); detailed route 73421 59312 22077 violations (18577 M7 shorts) in iterations 0 to 2; stopped
-r103,tmb_bank,functional-eco,-290.6,-75.555,9.2,,383,10646,ECO revision (whole-request credits) on r81: 450 gates added and 174 removed; none moved; loop -220.0 ps slow (r81 +35.7); 383 router violations after two calls; views not written (extraction refuses the shorts); equivalence with the patched RTL refuted by the checker (ECO revision record, r87)
+r103,tmb_bank,functional-eco,-290.6,-75.555,9.2,,383,10646,"ECO revision (whole-request credits) on r81: 450 gates added and 174 removed; none moved; loop -220.0 ps slow (r81 +35.7); 383 router violations after two calls; views not written (extraction refuses the shorts); equivalence with the patched RTL refuted by the checker (ECO revision record, r87)"
 r90,tmb_top,cts,8.5,0.0,6.0,,,15446,partition branches repeated every 40 um with sized pin buffers (partitions rebuilt byte for byte as r81 and r82); 12 root delay buffers; clock levels 17.9 ps slow and 8.8 ps fast at the tree stage (r84 tree 34.8 and 23.4); 14476 hold buffers (r84 13673); 81477 cells
 r91,tmb_top,route,-78.8,-4.797,-88.6,0,17378,15446,r90 routed; global route 0 edges short (unrepaired long wires); detailed route 35986 17875 17378 violations in iterations 0 to 2 (16916 M7 shorts between 146 signal net pairs over the lower banks; no trunk net); stopped
 r92,tmb_top,cts,6.7,0.0,6.0,,,15430,r90 with repeaters every 50 um; branches by 8 4 5 1 3 delay buffers with 12 at the root; clock levels 15.6 ps slow and 7.6 ps fast at the tree stage; 14375 hold buffers; not routed
 r104,tmb_bank,eco,10.8,0.0,6.1,,0,10693,clean make ci of commit b906adb: as r100 (the scan enable tree left alone by setup repair changes nothing in the bank); 59831 cells; 5698 hold buffers
 r104,tmb_xlat,eco,42.1,0.0,6.8,,0,7670,clean make ci of commit b906adb: r100 with the scan enable tree left alone by setup repair (r100 had 65 loads on one of its nets); 50365 cells; 1058 hold buffers
-r104,tmb_top,eco,-150.7,-1.016,6.1,0,0,15708,clean make ci of commit b906adb: models with wires; chain inputs at 100 ps; chain ports of the east chains on the east edge; paired M8/M9 mesh; tree step 9748 hold buffers and 1788 tree cells (83419 cells); detailed route 66980 46150 21232 20134 19923 then 865 at the end of the first pass; the pair repair took 80 nets off their tracks and closed at 0; route -152.7 ps setup and -20.3 ps hold at SS; the ECO ended at -150.7 ps setup and +6.4/+6.1 ps hold (slow/fast) with 0 router violations, 85047 cells and 10189 hold buffers; the whole make ci passed in 98 minutes
+r104,tmb_top,eco,-150.7,-1.016,6.1,0,0,15708,"clean make ci of commit b906adb: models with wires; chain inputs at 100 ps; chain ports of the east chains on the east edge; paired M8/M9 mesh; tree step 9748 hold buffers and 1788 tree cells (83419 cells); detailed route 66980 46150 21232 20134 19923 then 865 at the end of the first pass; the pair repair took 80 nets off their tracks and closed at 0; route -152.7 ps setup and -20.3 ps hold at SS; the ECO ended at -150.7 ps setup and +6.4/+6.1 ps hold (slow/fast) with 0 router violations, 85047 cells and 10189 hold buffers; the whole make ci passed in 98 minutes"
 r105,tmb_bank,eco,-3.1,-0.003,6.3,,0,10766,bank master with the age matrix masked by its own waiting flops (commit a3155c4); 61137 cells; 5865 hold buffers; loop +26.3 ps slow; one output (out_hdr[49]) at -3.1 ps in the stage's report where the ECO's own extraction read +2.8 ps
 r105,tmb_xlat,eco,42.1,0.0,6.8,,0,7670,as r104 (the translation partition's inputs are unchanged by r105)
 r105,tmb_top,cts,-96.6,-2.794,6.1,,,,repair buffers moved into the band of rows nearest their driver and loads (commit 7443399); placement -15.6 ps with ideal clocks (r104 -463.5); global route -194.1 ps unrepaired (r104 -280.3); detailed routing stopped in its first pass at iteration 3 with about 25800 violations once r108 held the next fixes
 r106,tmb_bank,functional-eco,0.4,0.0,6.4,,0,10783,ECO revision (whole-request credits) on r105's frozen bank (r105: -3.1 ps setup and loop +26.3 ps slow): 143 gates added (one a repair buffer) and 1 rewired; 46 replaced; 4 beat-count flops upsized and 2 of them moved; loop +5.2 ps slow; routed clean; equivalent to the patched RTL in 58 s; GDS and views (ECO revision record; commit 2466e55)
-r107,tmb_bank,eco,9.5,0.0,8.3,,0,10751,r105 with in_ready at 20% inside the bank, port buffer nets named apart from their buffers and an ECO setup margin of 10 ps (commit b0f15ab); 60383 cells; 6033 hold buffers; loop +26.9 ps slow; whole sign-off S9 on this layout
+r107,tmb_bank,eco,9.5,0.0,8.3,,0,10751,"r105 with in_ready at 20% inside the bank, port buffer nets named apart from their buffers and an ECO setup margin of 10 ps (commit b0f15ab); 60383 cells; 6033 hold buffers; loop +26.9 ps slow; whole sign-off S9 on this layout"
 r107,tmb_xlat,eco,42.1,0.0,6.8,,0,7670,as r105 with port buffer nets renamed; 50365 cells; 1058 hold buffers
 r107,tmb_top,place,-1315.5,-82.524,12.1,,,14591,the router's repair settings for cheap area and ends within reach: repair closed every end on its estimate but the scan drivers' sizing then moved 420406 um of cells in legalization (HPWL +9%); global route overflowed (8797 gcell edges short); settings reverted
-r108,tmb_top,eco,-40.6,-0.173,5.8,0,0,15495,top on r107's partitions with repair buffers in the nearest band of rows, bank2's and bank3's chain ports by their scan pins and in_ready at 20% in the bank (files of commit b0f15ab); placement -244.3 ps (ideal clocks); tree stage -332.8 ps with 4663 hold buffers and 77799 cells; global route -198.2 ps unrepaired; first detailed route stopped at the 90-minute limit; second call held at about 16600 violations (72 M7 pairs) through ten iterations and closed after one round of the pair repair (67 pairs); routed -82.5 ps setup and -7.0 ps hold at SS; the ECO ended at -40.6 ps setup and +6.3/+5.8 ps hold (slow/fast) with 0 router violations, 81642 cells and 4985 hold buffers after about 50 rounds
-r109,tmb_top,eco,-140.0,-4.284,2.0,0,0,15825,top on r107's partitions with repair buffers banded by repeater tree after each placement repair and the channel rows ended at the translation partition (files of commit 0cbd463); placement -84.4 ps; tree stage -249.2 ps with 7500 hold buffers after the default legalizer moved 900043 um of cells; global route -178.5 ps unrepaired; detailed route clean in 11 minutes at -73.6 ps; the ECO repaired the scan enable tree alone (955 nets) and its first round traded setup for limits (8304 to 673 pins), ending after 3 rounds at -140.0 ps with 85583 cells; the sign-off command's electrical check passes on it
+r108,tmb_top,eco,-40.6,-0.173,5.8,0,0,15495,"top on r107's partitions with repair buffers in the nearest band of rows, bank2's and bank3's chain ports by their scan pins and in_ready at 20% in the bank (files of commit b0f15ab); placement -244.3 ps (ideal clocks); tree stage -332.8 ps with 4663 hold buffers and 77799 cells; global route -198.2 ps unrepaired; first detailed route stopped at the 90-minute limit; second call held at about 16600 violations (72 M7 pairs) through ten iterations and closed after one round of the pair repair (67 pairs); routed -82.5 ps setup and -7.0 ps hold at SS; the ECO ended at -40.6 ps setup and +6.3/+5.8 ps hold (slow/fast) with 0 router violations, 81642 cells and 4985 hold buffers after about 50 rounds"
+r109,tmb_top,eco,-140.0,-4.284,2.0,0,0,15825,"top on r107's partitions with repair buffers banded by repeater tree after each placement repair and the channel rows ended at the translation partition (files of commit 0cbd463); placement -84.4 ps; tree stage -249.2 ps with 7500 hold buffers after the default legalizer moved 900043 um of cells; global route -178.5 ps unrepaired; detailed route clean in 11 minutes at -73.6 ps; the ECO repaired the scan enable tree alone (955 nets) and its first round traded setup for limits (8304 to 673 pins), ending after 3 rounds at -140.0 ps with 85583 cells; the sign-off command's electrical check passes on it"
 r110,tmb_bank,functional-eco,2.5,0.0,8.4,,0,10768,ECO revision (whole-request credits) on r107's frozen bank (r107: +9.5 ps setup and loop +26.9 ps slow): 145 gates added and 46 replaced; 3 beat-count flops upsized (148 of 150 as counted); credit gates placed again from a trial build; loop +18.7 ps slow and +26.5 ps on the sign-off run's parasitics; routed clean; equivalent to the patched RTL in 51 s; scan shift passes; GDS and views; sign-off slack +6.6 ps setup and +8.5 ps hold (ECO revision record)
 r111,tmb_top,eco,-6.1,-0.006,4.3,0,0,15375,top on r107's partitions with the wires from the partitions repeated along the bands of rows (1653 trees; 8936 buffers out and 4546 in) and near-site legalizing (files of commit a350253); placement +19.1 ps; tree stage -87.2 ps with 7804 hold buffers; global route -994.5 ps unrepaired (one strip net led round); detailed route clean in 16 minutes at -146.5 ps and -13.0/-7.6 ps hold; the ECO repaired the scan enable tree alone (942 nets) and ended after 51 rounds at -6.1 ps on the ingress clock gate enable with +4.3/+6.1 ps hold and 82354 cells
+r112,tmb_xlat,eco,46.2,0.0,6.5,,0,7671,translation partition with the tag timer stopped while a completion of the tag waits in the clk_pcie input stage and the core's tags held two phases at a clk_pcie reset (RTL of commit 4741bc8; flow unchanged from r107); placement +84.1 ps; 50613 cells; 1122 hold buffers; routed clean; the sign-off command's timing and layout checks pass (+46.7 ps setup and +7.4 ps hold); the floorplan check fails it on a scan enable net of 65 loads
+r113,tmb_top,eco,10.8,0.0,6.1,0,0,15321,"top on the rebuilt r107 bank and r112's translation partition with r111's flow unchanged; placement +67.0 ps; tree stage +31.1 ps with 5746 hold buffers and 73054 cells; global route -263.4 ps unrepaired; detailed route clean in 14 minutes at -103.7 ps and -17.9/-4.9 ps hold; the ECO repaired the scan enable tree alone (942 nets) and ended after 43 rounds (52 minutes) at +10.8 ps with +6.5/+6.1 ps hold and 81088 cells; the flow's report lists 9 pins over the slew limit (worst 489.8 ps on a buffer entry's scan input); the last fixes then repaired the 25 nets over 290 ps and buffered the pcie reset synchronizer's input, ending at +9.7 ps with +6.0/+5.8 ps hold and no pin over the limit; the sign-off command's slack (+6.1/+4.9 ps) and electrical checks pass on it and its ir check fails (3.13% VDD and 3.40% VSS with the partitions' power), partial runs"
+r114,tmb_xlat,eco,43.0,0.0,10.8,,0,7715,"as r112 with a scan enable net over 64 loads split at placement (r112 had one leaf of 64 flops and a tree buffer); placement +76.8 ps; 50979 cells; 1563 hold buffers; routed clean; floorplan and scan check passes; the split buffer and its net had one name, which the sign-off command's netlist reader refused (S16 failed on it)"
+r115,tmb_top,route,,,,,,,"top on r114's translation partition with the last fixes in the flow, in the top's used build folder; placement +87.6 ps; tree stage +18.1 ps; global route -110.8 ps unrepaired; stopped in detailed routing once S16 showed that r114's netlist could not be read"
+r116,tmb_xlat,eco,43.0,0.0,10.8,,0,7715,as r114 with the split net named apart from its buffer; the same layout figures; floorplan and scan check passes
+r117,tmb_top,route,,,,,,,"top on r116's translation partition in the top's used build folder; placement +87.6 ps and tree stage +18.1 ps as r115; global route -110.8 ps unrepaired; the first detailed-routing pass held about 10,700 violations (10,055 M7 shorts) after 28 minutes; stopped"
+r118,tmb_top,eco,9.7,0.0,5.8,0,0,15325,"top on r112's rebuilt translation partition: in the used build folder placement gave +87.6 ps as r115 (stopped in routing); from an emptied folder +67.0 ps as r113, so files left in the folder had changed the placement; built on from the empty folder with the committed files it matched r113 at every stage: tree stage +31.1 ps, global route -263.4 ps, the routed ECO round for round (+10.8 ps), the same 25 nets over 290 ps, and after the last fixes +9.7 ps with +6.0/+5.8 ps hold, 81125 cells and 0 router violations"

@@ -1,15 +1,18 @@
 name,figure,value
 tmb_bank,bench_completion_latency_cycles,15
 tmb_bank,bench_egress_gbps,601.2
-tmb_bank,cell_area_um2,10767.3
+tmb_bank,cell_area_um2,10750.9
 tmb_bank,core_area_um2,24559.7
 tmb_bank,die_area_um2,25264.2
-tmb_bank,hold_slack_ns,0.007181
+tmb_bank,excepted_endpoints,0
+tmb_bank,exceptions,4
+tmb_bank,hold_slack_ns,0.008504
 tmb_bank,period_ns,0.851
-tmb_bank,power_mw,55.5131
-tmb_bank,setup_slack_ns,0.004267
-tmb_bank,synth_cells,45155
-tmb_bank,wire_length_um,617160
+tmb_bank,power_mw,55.2684
+tmb_bank,setup_slack_ns,0.006668
+tmb_bank,synth_cells,45987
+tmb_bank,timed_endpoints,69238
+tmb_bank,wire_length_um,656847
 tmb_bank_eco,bench_completion_latency_cycles,15
 tmb_bank_eco,bench_egress_gbps,601.06
 tmb_bank_eco,cell_area_um2,10768.4
@@ -41,16 +44,16 @@ tmb_top,timed_endpoints,115356
 tmb_top,wire_length_um,1.84015e+06
 tmb_xlat,bench_completion_latency_cycles,15
 tmb_xlat,bench_egress_gbps,601.2
-tmb_xlat,cell_area_um2,7670.16
+tmb_xlat,cell_area_um2,7670.65
 tmb_xlat,core_area_um2,12111.9
 tmb_xlat,die_area_um2,12769.7
 tmb_xlat,excepted_endpoints,2092
 tmb_xlat,exceptions,8
-tmb_xlat,hold_slack_ns,0.006689
+tmb_xlat,hold_slack_ns,0.007411
 tmb_xlat,max_delays_ns,10.851
 tmb_xlat,period_ns,0.851
-tmb_xlat,power_mw,14.9264
-tmb_xlat,setup_slack_ns,0.04439
-tmb_xlat,synth_cells,45256
+tmb_xlat,power_mw,15.1366
+tmb_xlat,setup_slack_ns,0.04668
+tmb_xlat,synth_cells,45345
 tmb_xlat,timed_endpoints,40904
-tmb_xlat,wire_length_um,343552
+tmb_xlat,wire_length_um,347677

@@ -322,11 +322,98 @@ beside the top's flow, in 55 minutes. Every check passed, and its 14 figures are
 
 The ECO revision's bank is signed off. Its top (``signoff/tmb_top_eco.toml``) has had no run.
 
+S14: tmb_xlat (r112)
+--------------------
+
+S14 judged the translation partition of r112, the RTL with the mended tag timers (tag timers
+record), with ``--record``, on eight cores, in about 30 minutes. Every check passed:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 1678 s
+   figures: bench_egress_gbps=601.2 bench_completion_latency_cycles=15 synth_cells=45345 ...
+            power_mw=15.137 period_ns=0.851 setup_slack_ns=0.04668 hold_slack_ns=0.007411
+   SIGNOFF PASS tmb_xlat: 25 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels,
+   goals, faults, record
+
+The project's floorplan check fails r112 on one scan enable net of 65 loads. A placement step that
+split such nets was tried on r114 and r116 (S16, S17) and taken back, so r112 and S14 stand (tag
+timers record). The lock check had nothing to compare, since the working copy that the run used had no
+locked files beside it; ``signoff lock`` in one that had them passed.
+
+S15: tmb_bank (r107 rebuilt)
+----------------------------
+
+The bank's layout was rebuilt from the committed files (the same RTL and flow as r107), and S15 judged
+it whole with ``--record``, on eight cores, in about 40 minutes, with the testbench that holds the
+two new cases of the translation partition. Its figures equal S10's:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 2190 s
+   figures: bench_egress_gbps=601.2 bench_completion_latency_cycles=15 synth_cells=45987 ...
+            power_mw=55.268 period_ns=0.851 setup_slack_ns=0.006668 hold_slack_ns=0.008504
+   SIGNOFF PASS tmb_bank: 26 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals,
+   faults, record
+
+The lock check had nothing to compare there either, for the same reason as in S14.
+
+S16: tmb_xlat (r114)
+--------------------
+
+S16 judged r114, whose placement had split the scan enable net of 65 loads, with ``--record`` on
+eight cores. The new buffer and its net had one name, which the netlist reader refuses, so every
+check that reads the netlist stopped:
+
+.. code-block:: text
+
+   ERROR equiv        0 of 1 items passed, 24 s
+           error run: yosys exited with 1: .../layout/final.v:220572: ERROR: Cannot add cell
+           `\scan_enable_split0' because a signal with the same name was already created at
+           .../layout/final.v:50829.7-50829.25!
+   FAIL  parasitics   0 of 3 items passed, 273 s
+           fail SS: 1 of 51495 loaded nets have no or partial parasitics (unrouted or open?): scan_enable_split0
+   SIGNOFF FAIL tmb_xlat (not signed off): 18 passed; failed: gatesim, equiv, rtl, structure,
+   crossings, power, ir, parasitics
+
+Slack (+43.2 ps setup, +10.4 ps hold), electrical, drc, lvs, coverage, mutants and the timing checks
+passed. S16 had written r114's figures into ``runs/signoff.csv``; the partition's rows there were set
+back to S14's, from S14's log.
+
+S17 judged r116, whose split net had a name of its own, and was stopped after about 25 minutes (the
+design, crossings, lvs, slack, corners and rtl checks had passed) when the step was taken back.
+
+
+Partial runs of the top (r113)
+------------------------------
+
+The top of r113 (record of r113) had the slack, electrical and ir checks before and after its last
+fixes, and the ECO revision's top (r113's layout with r110's bank) had the same three after them:
+
+.. code-block:: text
+
+   tmb_top, after the routed ECO
+   OPEN  slack        35 of 36 items passed
+           fail hold/shift/FF: -0.003477 ns (at least 0), rst_pcie_n to u_pcie_reset_sync.stage1$_DFF_P_/D
+   OPEN  electrical   7 of 13 items passed
+           fail slew/func/SS: 3 pins over; worst u_buffer2.g_entry[0].stored[419]$_DFF_P_/SI 0.4501 ns
+   FAIL  ir           0 of 2 items passed
+           fail drop/VDD: 3.1329 % (at most 2), 21.9 mV at u_bank1 (322.92, 128.52)
+           fail drop/VSS: 3.402 % (at most 2), 23.8 mV at u_bank0 (106.912, 126.36)
+
+   tmb_top, after the last fixes (setup +6.1 ps, hold +4.9 ps)
+   slack        36 of 36 items passed; electrical 13 of 13 items passed
+   (the run failed only on the pending rows for both, which were then removed)
+
+   tmb_top_eco, after the last fixes
+   PASS  electrical   13 of 13 items passed
+   PASS  slack        36 of 36 items passed
+   OPEN  ir           0 of 2 items passed (3.1329 % VDD, 3.402 % VSS)
+
 Open
 ----
 
-- The top: no whole run since S7 (r84). On r111 the command's own slack, electrical and ir checks
-  read -24.2 ps of setup, -4.3 ps of shift hold and 8 pins over the slew limit; the drop (1.05%) and
-  the chain inputs' budget (the early run's sdc check) pass (top crossings record).
-- The ECO revision's top (``signoff/tmb_top_eco.toml``).
+- The top: no whole run since S7 (r84). Its static drop fails with the partitions' power
+  (``tmb_top:ir``).
+- The ECO revision's top: no whole run; the same drop (``tmb_top_eco:ir``).
 - The partitions' runs with the release bars.

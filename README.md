@@ -9,30 +9,35 @@ in place of the virtual one. The design is built on ASAP7 at 1.175 GHz as
 three hardened levels: `tmb_bank` (used four times), `tmb_xlat` and
 `tmb_top`.
 
-![Placed top of r111: four banks, the translation partition in the east column and the stream strip along the south edge](doc/images/tmb_top_place.png)
+![Placed top of r113: four banks, the translation partition in the east column and the stream strip along the south edge](doc/images/tmb_top_place.png)
 
 ## State
 
-Two levels are signed off: `tmb_bank` and `tmb_xlat` passed their whole
-sign-off runs S10 and S11 (SIGNOFF PASS, figures recorded) on r107, built
-from commit b0f15ab's flow, the bank with the RTL of commit a3155c4. The
-top is open, but its layout has closed most of the way: the wires from the
-partitions now have repeaters of their own along the bands of rows, and
-the top legalizes its own edits to the nearest free sites (commit a350253,
-`runs/tmb_top_crossings.rst`). On r111 the routed ECO ends at -6.1 ps of
-setup at SS on one ingress clock-gate enable in the flow's extraction
-(r108: -40.6 ps, with crossings leading), detailed routing takes 16
-minutes instead of 90, and no crossing is among the worst paths. The
-sign-off command's own checks on r111 (slack, electrical and ir, not a
-whole run) read -24.2 ps of setup on three ends of that enable, -4.3 ps of
-shift hold from `rst_pcie_n`, 8 pins over the slew limit on strip wires
-and a static drop of 1.05% (r108: -91.3 ps, 837 pins over, mostly on the
-scan enable tree). The top has had no whole run on r111. The ECO revision
-is built on the current frozen bank as r110 (on r107), meets its targets
-and is signed off at the bank (S13, SIGNOFF PASS, figures recorded). Its
-top has had only the slack and electrical checks, which read the frozen
-top's misses. Release 1.0 has not been made (`make signoff` has not been
-run whole, and `make handoff` has not been run since r110).
+Two levels are signed off: `tmb_bank` passed its whole sign-off run S15
+on its layout rebuilt from the committed files (r107's layout, with S10's
+figures), and `tmb_xlat` passed S14 on r112, the translation partition
+with mended tag timers (SIGNOFF PASS, figures recorded). The mend stops a
+tag's timer while a completion of it waits in the `clk_pcie` side's input
+stage, so a completion taken within three tick lengths is always used, and
+holds the tags that the core still holds for two phases after a `clk_pcie`
+reset, so no tag is reused while the host may still answer
+(`runs/tmb_xlat_tags.rst`). The testbench has a case for each that fails on
+the frozen RTL. The project's floorplan check misses one target on r112, a
+scan enable net of 65 loads against 64 (listed as pending).
+
+The top, r113, is built on those partitions with r111's flow and a last
+stage after the routed ECO, which buffers the reset pin into its
+synchronizer and repairs the nets over a 290 ps slew target
+(`runs/tmb_top_r113.rst`). The flow ends at +9.7 ps of setup and
++6.0 / +5.8 ps of hold with a clean route, and the sign-off command's
+slack and electrical checks pass on it (+6.1 ps setup, +4.9 ps hold, no
+pin over a limit). Flat timing across the levels passes on it (F6). Its
+static drop, now judged with each partition's power
+from its own sign-off run, fails: 3.13% on VDD and 3.40% on VSS against
+the top's 2.0% (open). The top has had no whole run. The ECO revision's
+bank is signed off (S13, r110 on r107's frozen bank); its top, r113's
+layout with the ECO bank, passes the slack and electrical checks and fails
+the same drop. Release 1.0 has not been made.
 
 The table gives the requirements' targets against what has been measured,
 with the run that measured it (run ids are rows of `runs/runs.csv`; sign-off
@@ -40,69 +45,72 @@ runs are in `runs/signoff.rst`, flat runs in `runs/flat_timing.rst`).
 
 | target | required | measured | run |
 |---|---|---|---|
-| clk_core, bank | 0.851 ns at SS with 5% OCV | sign-off +6.7 ps setup, +8.5 ps hold, SIGNOFF PASS; flow extraction +9.5 ps (r107) | S10, r107 |
-| clk_core and clk_pcie, translation partition | 0.851 ns, 1.0 ns | sign-off +44.4 ps setup, +6.7 ps hold, SIGNOFF PASS; flow extraction +42.1 ps (r107) | S11, r107 |
-| clk_core and clk_pcie, top | 0.851 ns, 1.0 ns | sign-off slack check -24.2 ps setup at SS on 3 endpoints (an ingress clock-gate enable) and -4.3 ps of shift hold at FF on `rst_pcie_n` (open); flow extraction after the routed ECO -6.1 ps (r108 -40.6 ps), +4.3 / +6.1 ps hold, 0 router violations; electrical: 8 pins over the slew limit on strip wires (r108: 837, mostly scan enable) (open) | r111 |
-| flat timing across the levels | met | setup -28.3 ps slow on the top's ingress clock-gate enable, hold -11.8 ps fast on the top's chain outputs and -6.7 ps in shift from `rst_pcie_n`; no crossing misses (r108: -90.9 ps into bank0); the partitions pass inside (open) | F5 on r111 |
-| egress throughput | 601 Gb/s | 601.2 Gb/s in Verilator, which runs clk_core at 0.852 ns for 0.851; the four-state simulator gives 600.73 to 600.84 Gb/s; traffic of 32 queues over the 256, each sending from one page for about sixteen requests, one to four beats and then one beat a request, host answering in 80 to 88 clk_pcie cycles, `egr_ready` always high (specification, Payload port and bandwidth, for the bound on other traffic) | S9 bench, +test=workload |
-| completion to first egress beat | 16 clk_core cycles | 15 | S9 bench, +test=latency |
-| coverage | 90% of lines and branches | both partitions pass the sign-off coverage check (S10, S11); the top passed it in r104 | S10, S11, r104 |
-| mutants | 26 of 30, 14 of 20 | both partitions' draws pass (S10, S11); top 28 of 30, 19 of 20 in r104 | S10, S11, r104 |
-| SLVT share | at most 28% of cells | 0% at every level (LVT only) | flow settings; own check on r81, r82, r84 |
-| starting utilization | 62% bank, 60% xlat | 61.3%, 59.2% | r75, r76 |
-| top channels | at most 12 um | 10.8 um between partitions, 2.16 um to the strip | own check, r84 (floorplan unchanged) |
-| clock arrival across levels | 25 ps (own limit) | 66.5 ps slow, 47.4 ps fast on r111 (open; r108 50.6 and 16.2 ps) | own check on r111 |
-| scan chains | one domain, at most 2,500 flops | 61 chains, at most 2,220 flops | floorplan check, r104 (partitions) and r111 (top) |
-| static IR drop | 0.5% per partition, 2.0% top | bank 0.49% VDD, 0.36% VSS (S9); translation partition passes (S11); top 1.05% at most with the paired M8/M9 mesh (sign-off ir check on r111, not a whole run; r108 0.80% and 0.93%) | S9, S11, r111 |
+| clk_core, bank | 0.851 ns at SS with 5% OCV | sign-off +6.7 ps setup, +8.5 ps hold, SIGNOFF PASS; flow extraction +9.5 ps | S15 (as S10), r107 rebuilt |
+| clk_core and clk_pcie, translation partition | 0.851 ns, 1.0 ns | sign-off +46.7 ps setup, +7.4 ps hold, SIGNOFF PASS; flow extraction +46.2 ps | S14, r112 |
+| clk_core and clk_pcie, top | 0.851 ns, 1.0 ns | sign-off slack check +6.1 ps setup, +4.9 ps hold in both modes, electrical check passes (partial runs); flow extraction +9.7 ps, +6.0 / +5.8 ps hold, 0 router violations | r113 |
+| flat timing across the levels | met | setup +9.2 ps slow, hold +4.3 ps slow and +4.9 ps fast, both modes, FLAT TIMING PASS (r111: -28.3 ps) | F6 on r113 |
+| egress throughput | 601 Gb/s | 601.2 Gb/s in Verilator, which runs clk_core at 0.852 ns for 0.851; the four-state simulator gives 600.73 to 600.84 Gb/s; traffic of 32 queues over the 256, each sending from one page for about sixteen requests, one to four beats and then one beat a request, host answering in 80 to 88 clk_pcie cycles, `egr_ready` always high (specification, Payload port and bandwidth, for the bound on other traffic) | S14, S15 bench, +test=workload |
+| completion to first egress beat | 16 clk_core cycles | 15 | S14, S15 bench, +test=latency |
+| coverage | 90% of lines and branches | both partitions pass the sign-off coverage check (S14, S15); the top passed it in r104 | S14, S15, r104 |
+| mutants | 26 of 30, 14 of 20 | both partitions' draws pass (S14, S15); the top's draw over all modules passes (survivors listed in `runs/mutant_cases.rst`) | S14, S15, own run of the check |
+| SLVT share | at most 28% of cells | 0% at every level (LVT only) | own check on r113 |
+| starting utilization | 62% bank, 60% xlat | 61.5%, 59.5% | r107 rebuilt, r112 |
+| top channels | at most 12 um | 15 channels and edges within the limit | own check on r113 |
+| clock arrival across levels | 25 ps (own limit) | 64.4 ps slow, 45.7 ps fast on r113 (open; r111 66.5 and 47.4 ps) | own check on r113 |
+| scan chains | one domain, at most 2,500 flops | 61 chains, at most 2,220 flops; the translation partition misses the scan enable fanout of 64 by one load (open) | floorplan check, r107, r112, r113 |
+| static IR drop | 0.5% per partition, 2.0% top | bank 0.49% VDD, 0.36% VSS; translation partition 0.29% VDD, 0.22% VSS; top 3.13% VDD, 3.40% VSS with the banks at 55.3 mW and the translation partition at 15.1 mW from their own runs (open) | S15, S14, r113 (ir check alone) |
 | proposed outline | 159,900 to 159,950 um2 | 490.32 x 326.16 um, 159,923 um2 | specification, Proposed outline |
-| ECO revision | 150 gates, loop met, equivalent | on r107's bank: 148 gates as counted, loop +18.7 ps (+26.5 ps on sign-off parasitics), setup +2.5 ps, sign-off +6.6 ps setup and +8.5 ps hold, equivalent, SIGNOFF PASS at the bank (S13); its top on r111 reads the frozen top's -24.2 ps and 8 slew pins in the slack and electrical checks, no whole run (open) | r110, S13, r111 |
+| ECO revision | 150 gates, loop met, equivalent | on r107's bank: 148 gates as counted, loop +18.7 ps (+26.5 ps on sign-off parasitics), setup +2.5 ps, sign-off +6.6 ps setup and +8.5 ps hold, equivalent, SIGNOFF PASS at the bank (S13); its top on r113 passes the slack and electrical checks and fails the same drop as the frozen top, no whole run (open) | r110, S13, r113 |
 
-![Routed top of r111](doc/images/tmb_top_final.png)
+![Routed top of r113](doc/images/tmb_top_final.png)
 
-What else this work changed:
+What this work changed:
 
-- The top's repair buffers take the band of rows that suits their whole
-  repeater tree, after each placement repair; the channel's rows end at the
-  translation partition. The wires from the partitions are then built anew:
-  a trunk of repeaters along the band nearest the driver, a branch at each
-  load, and one drop at the driver's x into the other band.
-- The router's default legalizer moved about 900,000 um of the top's cells
-  whenever one came over a held cell, which undid the bands; the top now
-  legalizes its own edits to the nearest free sites. The partitions' clock
-  pin buffers start outside their pins.
-- The top's routed ECO repairs the scan enable tree for slew alone, with
-  every other net held. The sign-off command's electrical check passed on
-  r109, where r108 had 837 pins over the limit.
-- The ECO patch takes slot 12 through the inverter that repair put before
-  its pick, and places each credit gate from a trial build (`runs/eco.rst`).
-  The ECO revision's design file runs every bench test with `+eco`.
-- Flat timing (F4, F5) and the clock level check ran on r108 and r111.
-  Both stay open: flat setup now misses only on the top's own ingress
-  logic, and r111's clock levels are worse than r108's.
-- Tried and dropped, with figures in the crossings record: bands chosen
-  again after the tree stage's repair, the repeater trees with held cells,
-  and trunks led along the channel to loads in the strip.
+- The translation partition's tag timers (above), with a bench case for
+  each fault and the documents' tag rules (interface, Completion timeout;
+  specification, tag record).
+- The top's ECO stage ends with the last fixes: nets over the slew target
+  are listed from the extracted database in one session and repaired in
+  another, with every other net held, and the reset pin gets one more
+  buffer into its synchronizer. On r113 the sign-off command's slack and
+  electrical checks then pass, where they had read -3.5 ps of shift hold
+  and three pins over the slew limit.
+- The top's sign-off configurations state each partition's power from its
+  own sign-off run, so the drop at the top is judged with the banks'
+  current.
+- CI's slack gate reads each of the flow's setup and hold figures against
+  a row of its own (`scripts/slack_gate.sh`), and the top's global-route
+  floor is -400 ps. Misses of the floorplan check pass only where a
+  `floorplan_check` row names them (`scripts/listed_floorplan.sh`).
+- The floorplan stage empties the stock flow's folder first: the top
+  placed again in a used folder came out different (r118).
+- A placement step that split scan enable nets over 64 loads passed the
+  floorplan check on the translation partition (r114, r116). It was taken
+  back when the tops built after it would not route, which turned out to
+  come from the used build folder; it is to be tried again.
 
 Every open item stands in `signoff/pending` with its reason. Known
-weaknesses: the ECO revision's testbench checks live in the shared testbench
-under `+eco`, not as a patch in `eco/`; the ECO script's wire costs were
-set from trial builds on r107's bank, and its setup margin is +2.5 ps; the
-bank's VDD drop (0.49%, 0.497% in the ECO revision) is close to its 0.5%
-limit; two mutants of the top's draw and one control mutant survive
-(`runs/mutant_cases.rst`); the throughput figure rests on the simulator's
-rounding of the clock period; the flow's extraction has read the top's
-long wires up to 50 ps faster than the sign-off command's (r108); the
-partitions' GDS files carry the date they were written, so a rebuilt GDS
-is not the one that their whole runs judged, and the top's levels check
-cannot pass on a rebuild. Layout figures come from the runs
-named in the table: r107 for the partitions (files of commit b0f15ab;
-rebuilt from the files of commit 8674f0b, both give byte-identical routed
-DEFs) and r111 for the top (files of commit a350253; later commits changed
-only documents, records, the ECO revision's scripts and the stage script's
-dry run); records are from the commit that carries this README. On r111
-the top passes the floorplan check, equivalence of its routed netlist, the
-early run and the sign-off command's placement, macros and grid checks,
-which CI runs.
+weaknesses: with egress stalls longer than seven tick lengths (a short
+timeout scale), invalidations waiting for their clear hold `ats_rx_ready`
+low for longer than the host's answer time, so a tag can be released and
+reused before its old answer is taken, which is then used for the new
+request (`+test=faults +seed=3`, not among the listed runs; the interface
+bounds the host without counting the time in which the block refuses
+`ats_rx_`); the ECO revision's testbench checks live in the shared
+testbench under `+eco`, not as a patch in `eco/`; the ECO script's setup
+margin is +2.5 ps; the bank's VDD drop (0.49%, 0.497% in the ECO revision)
+is close to its 0.5% limit; survivors of the mutant draws are listed in
+`runs/mutant_cases.rst`; the throughput figure rests on the simulator's
+rounding of the clock period; the partitions' GDS files carry the date they
+were written, so a rebuilt GDS is not the one that their whole runs
+judged. Layout figures come from the runs named in the table: r107 for the
+bank (rebuilt from the committed files with the same figures), r112 for the
+translation partition and r113 for the top, which r118 rebuilt from an
+empty build folder with this commit's files and matched stage for stage
+(the same routed ECO, the same 25 nets over the slew target, +9.7 ps and
+81,125 cells after the last fixes); sign-off figures
+come from S14 and S15 and from the partial runs of r113 named in
+`runs/signoff.rst`; records are from the commit that carries this README.
 
 ## Documents
 
@@ -162,16 +170,15 @@ command's lock, design, bench and coverage checks at every level, its
 mutant check on the top, its constraint checks on each final DEF (the early
 run reads no pending list, so a check that it fails passes only where
 `signoff/pending` names it for the level: `scripts/listed_failures.sh`), and its
-placement, macro and grid checks on each level. Router opens and violations,
-and negative slack in the flow's extracted report, fail unless
-`signoff/pending` lists them.
+placement, macro and grid checks on each level. Router opens and violations
+fail unless `signoff/pending` lists the level's routing. Each setup and
+hold figure of the flow's extracted report at either corner fails when it
+is negative with no slack row for its item, or more than 3 ps worse than
+the flow figure that its row gives (`scripts/slack_gate.sh`). A miss of the
+floorplan check passes only where a `floorplan_check` row names it.
 
 The parts run side by side (`CI_JOBS` recipes at once, each at a pinned
-core count). The clean run of r104 took 98 minutes: the RTL checks and both
-partitions had ended within 30 minutes and the mutant check took 27
-minutes beside them, and the rest is the top's flow, whose first routing
-pass stalls for about 45 minutes before the pair repair, and its routed
-ECO. The top of r108 took longer beside the sign-off runs: its first
-routing pass about 70 minutes, and its routed ECO over 40 minutes of
-rounds, since the top's pins over their limits keep the repair going. The
-30-minute aim is not met, and a step may now take three hours.
+core count). CI on the landing of r111's flow passed in 108 minutes. On
+this machine the top of r113 took about 17 minutes to route and an hour
+for its routed ECO and last fixes, so we expect CI to take close to two
+hours. The 30-minute aim is not met.
