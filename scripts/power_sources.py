@@ -7,13 +7,14 @@ import sys
 PITCH = 50.0        # um between bumps of one rail
 PAD = 16.0          # um, square pad
 RAILS = ("VSS", "VDD")
-STRAP_PITCH = 25.0  # um between strap pairs on M8 and on M9
+M8_PITCH = 6.25     # um between strap pairs on M8 (level)
+M9_PITCH = 6.25     # um between strap pairs on M9 (upright)
 SPLIT = 3.0         # um from a VSS strap to the VDD strap of its pair
-BUNDLE = 7.0        # um from a bump row's middle M8 pair to the pairs beside it
+ROW_STEP = 25.0     # um from a VSS bump to the next VDD bump of its row
 
 # Both rails share the bump rows, and along a row VSS and VDD alternate every 25 um. A VDD bump stands
-# on the pair after the VSS bump's.
-VDD_STEP = (STRAP_PITCH + SPLIT, SPLIT)
+# on the VDD strap of the pair 25 um after the VSS bump's.
+VDD_STEP = (ROW_STEP + SPLIT, SPLIT)
 
 
 def read_def(path):
@@ -41,17 +42,16 @@ def read_def(path):
 
 
 def planned_stripes(width, height, first):
-    """The stripes of the plan: VSS and VDD straps in pairs every 25 um on M8 and M9, the first VSS pair
-    at the first VSS bump, and two more M8 pairs beside each bump row."""
+    """The stripes of the plan: VSS and VDD straps in pairs every 6.25 um on M8 and on M9, a VSS pair
+    crossing at the first VSS bump."""
     stripes = {}
     for index, rail in enumerate(RAILS):
-        column = first[0] + index * SPLIT
-        row = first[1] + index * SPLIT
-        columns = [column + STRAP_PITCH * step for step in range(int((width - 0.8 - column) // STRAP_PITCH) + 1)]
-        rows = [row + STRAP_PITCH * step for step in range(int((height - 0.8 - row) // STRAP_PITCH) + 1)]
-        rows += [y + side * BUNDLE for y in rows[::2] for side in (-1, 1)]
+        column = first[0] % M9_PITCH + index * SPLIT
+        row = first[1] % M8_PITCH + index * SPLIT
+        columns = [column + M9_PITCH * step for step in range(int((width - 1.0 - column) // M9_PITCH) + 1)]
+        rows = [row + M8_PITCH * step for step in range(int((height - 1.0 - row) // M8_PITCH) + 1)]
         stripes[rail] = {"M9": [(x, 0.0, height) for x in columns],
-                         "M8": [(y, 0.0, width) for y in sorted(rows) if 0.8 <= y <= height - 0.8]}
+                         "M8": [(y, 0.0, width) for y in rows]}
     return stripes
 
 
@@ -82,7 +82,7 @@ def main():
     parser.add_argument("--def", dest="layout", help="the top's DEF, whose M8 and M9 stripes place the bumps")
     parser.add_argument("--die", nargs=2, type=float, metavar=("WIDTH", "HEIGHT"), default=(490.32, 326.16),
                         help="die size in um where no DEF is given")
-    parser.add_argument("--offset", nargs=2, type=float, metavar=("X", "Y"), default=(18.16, 11.08),
+    parser.add_argument("--offset", nargs=2, type=float, metavar=("X", "Y"), default=(11.92, 11.08),
                         help="centre of the first VSS bump in um from the die's corner, which the first VSS M9 and M8 "
                              "stripes cross")
     parser.add_argument("--out", default="-")

@@ -19,9 +19,15 @@ export TOP_SCAN_PIN_START = 20.0
 export TOP_ATS_PIN_START = 4.0
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/tmb_top/macros.tcl
 export PDN_TCL = $(FLOW_DIR)/tmb_top/pdn.tcl
-# Core corner (1.08 um in) to the first VSS strap pair: the first VSS bump stands at (18.16, 11.08) um
-export BUMP_COLUMN_OFFSET = 17.08
+# Core corner (1.08 um in) to a VSS strap pair of the first VSS bump, at (11.92, 11.08) um. The bump
+# columns stand so that the banks' middle lines (106.92 and 322.92 um) lie 17 um from the nearest VDD
+# column and 5 or 11 um from the nearest VSS column: no line is more than 17 um from a column of
+# either rail, where the columns from 18.16 um left bank 1's line 23.2 um from a VDD column.
+export BUMP_COLUMN_OFFSET = 10.84
 export BUMP_ROW_OFFSET = 10.0
+# Core corner to the first VSS M7 strap: VSS at 106.17 um and VDD at 107.67 um flank bank 0's middle
+# line (106.92 um), and the same holds 20 pitches on at bank 1's
+export M7_PAIR_OFFSET = 7.89
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 

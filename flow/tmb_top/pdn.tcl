@@ -13,18 +13,28 @@ add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -pitch 4.32 -offset 1.08
 add_pdn_stripe -grid top -layer M6 -width 0.288 -pitch 4.32 -offset 2.16
-add_pdn_stripe -grid top -layer M7 -width 0.544 -pitch 10.8 -offset 2.7 -extend_to_core_ring
+# The M7 straps come in VSS and VDD pairs 1.5 um apart (centre to centre) every 10.8 um, one pair on
+# each side of every bank's middle line, since each of a partition's M6 supply pins feeds its current
+# into the top's grid at its middle: the pins then spend under 1 um of M6 on the way to an M7 strap of
+# their own rail, where the VSS pins of r113 spent 4.9 um. The banks' middles stand 216 um apart, 20
+# pitches.
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.956 -pitch 10.8 -offset $::env(M7_PAIR_OFFSET) -extend_to_core_ring
 
 # BUMP MESH
-# M8 and M9 straps come in VSS and VDD pairs 3 um apart every 25 um, so both rails reach every edge of
-# the die alike. The bumps of both rails share rows 50 um apart, VSS on every other pair and VDD on the
-# pairs between. The rows take two more M8 pairs 7 um to each side, under the pads, because the drop
-# between two bumps of a row is mostly spent along the M8 straps.
+# M8 and M9 carry only power. Their straps are 2.0 um wide, the most that M8 allows, in VSS and VDD
+# pairs 1.0 um apart (the spacing of wide metal), so a VDD strap stands 3 um after its VSS strap. The
+# pairs repeat every 6.25 um on both layers (1.25 um between pairs), so each rail's bumps, 50 um apart
+# in rows and columns, stand on crossings of their own straps. A bank's current crosses M8 from its
+# middle line to the nearest bump columns of its rail and then runs along M9 to the bump, which on
+# r113's paired mesh of 1.6 um straps every 25 um was most of the drop.
 set bump_row $::env(BUMP_ROW_OFFSET)
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.4 -pitch 25.0 -offset $bump_row -extend_to_boundary
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.4 -pitch 50.0 -offset [expr {$bump_row - 7.0}] -extend_to_boundary
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.4 -pitch 50.0 -offset [expr {$bump_row + 7.0}] -extend_to_boundary
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.4 -pitch 25.0 -offset $::env(BUMP_COLUMN_OFFSET) -extend_to_boundary
+set bump_column $::env(BUMP_COLUMN_OFFSET)
+set m8_pitch 6.25
+set m9_pitch 6.25
+add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 1.0 -pitch $m8_pitch \
+  -offset [expr {fmod($bump_row, $m8_pitch)}] -extend_to_boundary
+add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing 1.0 -pitch $m9_pitch \
+  -offset [expr {fmod($bump_column, $m9_pitch)}] -extend_to_boundary
 
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
