@@ -31,57 +31,6 @@ puts "port buffers: $kept input buffers kept"
 # tree that already had 64 loads (the translation partition after its inputs were buffered again).
 # The tree's nets are left alone here; the routed ECO repairs them for slew with scan enable free.
 source $::env(FLOW_DIR)/common/scan_enable.tcl
-
-# SCAN ENABLE FANOUT
-# The tree that placement's repair builds can leave a net one load over SCAN_ENABLE_FANOUT (65 on
-# the translation partition of r112: 64 flops and a buffer of the tree). The surplus loads, the
-# tree's own cells first and then the flops nearest to them, move behind one more buffer. The new
-# net's name differs from the buffer's, since a netlist cannot hold a cell and a wire of one name.
-set block [ord::get_db_block]
-set split_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
-set splits 0
-foreach net [scan_enable_nets] {
-  set tree {}
-  set flops {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    if {[regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
-      lappend tree $iterm
-    } else {
-      lappend flops $iterm
-    }
-  }
-  set surplus [expr {[llength $tree] + [llength $flops] - $::env(SCAN_ENABLE_FANOUT)}]
-  if {$surplus <= 0} {
-    continue
-  }
-  lassign [[[lindex [concat $tree $flops] 0] getInst] getLocation] x y
-  set ranked {}
-  foreach iterm $flops {
-    lassign [[$iterm getInst] getLocation] fx fy
-    lappend ranked [list [expr {abs($fx - $x) + abs($fy - $y)}] $iterm]
-  }
-  set moved [lrange [concat $tree [lmap pair [lsort -integer -index 0 $ranked] {lindex $pair 1}]] 0 $surplus]
-  set buffer [odb::dbInst_create $block $split_master scan_enable_split$splits]
-  set split_net [odb::dbNet_create $block scan_enable_split_net$splits]
-  $split_net setSigType SIGNAL
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $split_net
-  foreach iterm $moved {
-    $iterm disconnect
-    $iterm connect $split_net
-  }
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  incr splits
-}
-if {$splits > 0} {
-  global_connect
-}
-puts "scan enable: $splits nets over $::env(SCAN_ENABLE_FANOUT) loads split"
-
 set scan_enable_nets [scan_enable_nets]
 foreach net $scan_enable_nets {
   $net setDoNotTouch 1
