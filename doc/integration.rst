@@ -372,9 +372,10 @@ The block routes signals up to M7 and carries power on M8 and M9, so the
 chip routes no signals over it. It is fed at 16 um bump pads on a 50 um
 pitch for each rail. Both rails share the bump rows, and along a row VSS and
 VDD alternate every 25 um. From the die's south-west corner there are 70 VSS
-sites at (18.16 + 50 i, 11.08 + 50 j) um, i from 0 to 9, and 63 VDD sites at
-(46.16 + 50 i, 14.08 + 50 j) um, i from 0 to 8, with j from 0 to 6 for both.
-Each pad lies over a crossing of its own rail's M8 and M9 straps.
+sites at (11.92 + 50 i, 11.08 + 50 j) um, i from 0 to 9, and 63 VDD sites at
+(39.92 + 50 i, 14.08 + 50 j) um, i from 0 to 8, with j from 0 to 6 for both.
+Each pad lies over a crossing of its own rail's M8 and M9 straps, which are
+2.0 um wide and come in VSS and VDD pairs every 6.25 um on both layers.
 
 Of the 2.5% static drop per rail, 2.0% is spent in the top's grid and 0.5% in
 each partition's, since a partition's drop adds to the top's at its pins.

@@ -114,3 +114,8 @@ r115,tmb_top,route,,,,,,,"top on r114's translation partition with the last fixe
 r116,tmb_xlat,eco,43.0,0.0,10.8,,0,7715,as r114 with the split net named apart from its buffer; the same layout figures; floorplan and scan check passes
 r117,tmb_top,route,,,,,,,"top on r116's translation partition in the top's used build folder; placement +87.6 ps and tree stage +18.1 ps as r115; global route -110.8 ps unrepaired; the first detailed-routing pass held about 10,700 violations (10,055 M7 shorts) after 28 minutes; stopped"
 r118,tmb_top,eco,9.7,0.0,5.8,0,0,15325,"top on r112's rebuilt translation partition: in the used build folder placement gave +87.6 ps as r115 (stopped in routing); from an emptied folder +67.0 ps as r113, so files left in the folder had changed the placement; built on from the empty folder with the committed files it matched r113 at every stage: tree stage +31.1 ps, global route -263.4 ps, the routed ECO round for round (+10.8 ps), the same 25 nets over 290 ps, and after the last fixes +9.7 ps with +6.0/+5.8 ps hold, 81125 cells and 0 router violations"
+r119,tmb_xlat,eco,43.0,0.0,10.8,,0,7715,"r116's split of scan enable nets over 64 loads again (commit f30ee83), built from an empty folder: one net split, the same figures as r116 (+43.0 ps setup, +26.5/+10.8 ps hold, 50979 cells); floorplan and scan check passes; not adopted, since tops on it stalled in routing (r120, r121)"
+r120,tmb_top,route,,,,,,,"top on r119 with the grid of commit c1b45d0 (M7 pairs astride the banks' middle lines, 2.0 um M8/M9 pairs every 6.25 um); placement +66.3 ps; tree stage +17.9 ps; global route -218.4 ps unrepaired; detailed routing held 13068 violations after the sixth iteration, 12767 of them M7 shorts of about 52 net pairs over the lower banks; stopped after 45 minutes"
+r121,tmb_top,route,,,,,,,"top on r119 with r113's grid, from an empty build folder: placement +87.6 ps and tree stage +18.1 ps as r115 and r117; global route -110.8 ps unrepaired; 11471 violations after the third detailed-routing iteration, 10082 of them M7 shorts; stopped"
+r122,tmb_top,grt,-146.0,,,,,,"top on r119 with the new M8/M9 mesh and r113's M7 straps: placement +77.2 ps; tree stage +51.2 ps; global route -146.0 ps unrepaired; stopped at detailed routing once r121 had shown the same stall on r113's grid"
+r123,tmb_top,eco,0.3,0.0,4.2,0,0,15329,"top on the rebuilt r107 bank and r112's translation partition with the grid of commit c1b45d0 (run I7) and r113's flow otherwise, from an empty build folder; placement +59.9 ps; tree stage +18.1 ps with 6040 hold buffers; global route -191.3 ps unrepaired; detailed route clean in 21 minutes at -94.5 ps; the routed ECO held at about -48 ps on the egress main clock gate enable until rounds 56 and 57 closed it (+10.9 ps, 57 rounds); the last fixes repaired 63 nets (52 over 290 ps); flow +0.3 ps setup, +6.4/+4.2 ps hold, 81167 cells, 0 router violations"

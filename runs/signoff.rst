@@ -384,6 +384,46 @@ S17 judged r116, whose split net had a name of its own, and was stopped after ab
 design, crossings, lvs, slack, corners and rtl checks had passed) when the step was taken back.
 
 
+S18: tmb_bank (r107 rebuilt)
+----------------------------
+
+S18 judged the bank again, in a working copy with the locked files beside it, so that the top's run
+finds a whole bank run of this session's checks on the same GDS. The layout is S15's (the bank's
+views and DEF from the committed files equal S15's byte for byte). It ran on five cores without
+``--record``, and its figures equal S15's:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  electrical   13 of 13 items passed, 2016 s
+   PASS  slack        36 of 36 items passed, 2020 s
+   PASS  ir           2 of 2 items passed, 3216 s
+   PASS  drc          3 of 3 items passed, 3547 s
+   PASS  mutants      2 of 2 items passed, 4217 s
+   figures: ... power_mw=55.268 period_ns=0.851 setup_slack_ns=0.006668 hold_slack_ns=0.008504
+   SIGNOFF PASS tmb_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+S19: tmb_xlat (r112)
+--------------------
+
+S19 judged the translation partition of r112 again with ``--record``, on eight cores, in about 37
+minutes, with the locked files beside the working copy, for the same reason as S18. r119, the same
+RTL with the scan enable split, was not judged, since the tops built on it did not route (r120 and
+r121 in ``runs/runs.csv``). Every check passed, and the figures it wrote to
+``runs/signoff.csv`` equal S14's:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  electrical   13 of 13 items passed, 341 s
+   PASS  slack        30 of 30 items passed, 344 s
+   PASS  ir           2 of 2 items passed, 1305 s
+   PASS  drc          3 of 3 items passed, 1490 s
+   PASS  mutants      2 of 2 items passed, 1832 s
+   figures: ... power_mw=15.137 period_ns=0.851 setup_slack_ns=0.04668 hold_slack_ns=0.007411
+   SIGNOFF PASS tmb_xlat: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals,
+   faults, record
+
 Partial runs of the top (r113)
 ------------------------------
 

@@ -172,3 +172,66 @@ With mesh B and the banks' power, a bank's pins sit 2.36% (VDD) and 2.57% (VSS) 
 the two levels add up to about 2.7% and 2.9% against the 2.5% that the requirements allow per rail.
 The translation partition's pins sit 0.6% (VDD, 4.0 mV) and 0.4% (VSS, 2.8 mV) down in I2, about 0.9%
 with its own drop.
+
+Drop with the partitions' power (r113 to r123)
+----------------------------------------------
+
+With each partition's power from its own sign-off run in the top's configuration (55.3 mW a bank,
+15.1 mW for the translation partition), the ir check on r113 read 3.13% on VDD at ``u_bank1`` and
+3.40% on VSS at ``u_bank0`` (record of r113). A bank's 79 mA enter the top's grid along its middle
+line, from the middle of each of its 29 M6 pins of a rail. Three places took the drop on mesh B:
+
+- M6: the nearest VSS M7 strap stood 4.9 um from the middle line (VDD 0.5 um), and the pins are
+  0.288 um wide.
+- M8: the current crossed up to 25 um of M8 to the nearest bump column of its rail. Mesh B has four
+  1.6 um straps of a rail in 50 um of height (the bump row's pair, the two beside it and the pair
+  between rows); mesh C's pairs every 10 um had five, which is why C gained little.
+- M9 and the bump: from the M8 straps, the current runs along the bump column's M9 strap to the
+  feed points.
+
+Candidates, each r118's routed top (the same layout as r113) with its supply grid rebuilt by a
+candidate ``pdn.tcl``. The rebuild removed the supply wires and pins, ran the script, and put the
+routed signal nets back into the DEF; the same steps with the committed script gave r118's grid
+byte for byte. Each ran ``signoff run signoff/tmb_top.toml --only ir`` alone, with the partitions'
+power above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - grid
+     - VDD worst
+     - VSS worst
+   * - r113 (record of r113)
+     - mesh B: 1.6 um M8/M9 pairs every 25 um, two more M8 pairs beside each bump row, M7 straps
+       alternating every 5.4 um
+     - 3.13%, 21.9 mV at ``u_bank1``
+     - 3.40%, 23.8 mV at ``u_bank0``
+   * - I6
+     - M7 in VSS/VDD pairs 1.5 um apart astride each bank's middle line; 2.0 um M8 pairs every
+       6.25 um; 2.0 um M9 pairs every 12.5 um; bump columns of mesh B
+     - 2.00%, 14.0 mV at ``u_bank3``
+     - 1.73%, 12.1 mV at ``u_bank0``
+   * - I7
+     - as I6, with M9 pairs every 6.25 um and the bump columns moved 6.24 um west
+     - 1.84%, 12.9 mV at ``u_bank2``
+     - 1.62%, 11.3 mV at ``u_bank1``
+
+.. code-block:: text
+
+   I6  pass drop/VDD: 1.9969 % (at most 2), 14 mV at u_bank3 (322.92, 262.44)
+       pass drop/VSS: 1.7317 % (at most 2), 12.1 mV at u_bank0 (106.912, 126.36)
+   I7  pass drop/VDD: 1.8437 % (at most 2), 12.9 mV at u_bank2 (106.92, 262.44)
+       pass drop/VSS: 1.621 % (at most 2), 11.3 mV at u_bank1 (322.912, 126.36)
+
+The I7 bump columns put each bank's middle line 17 um from the nearest VDD column and 5 or 11 um
+from the nearest VSS column; with mesh B's columns bank 1's line stood 23.2 um from a VDD column.
+Following the largest currents from ``u_bank3``'s worst VDD pin to its feed point in I7 spends
+2.1 mV in 0.75 um of the bank's M6 pin, 1.3 mV on M7, 7.6 mV over 19.1 um of M8 and the rest in
+vias, so M8 between the bank's line and the bump column still takes most of the drop. M8 straps
+cannot be wider than 2.0 um, and a pitch of 6.25 um leaves 1.25 um between pairs.
+
+I7's grid is the committed one (``flow/tmb_top/pdn.tcl``, ``M7_PAIR_OFFSET``,
+``BUMP_COLUMN_OFFSET``), and ``scripts/power_sources.py`` writes the power table for its bumps;
+on I7's DEF it gives the same table. The top was built again on it (r123), and the ir figure that
+stands is that of the top's whole run (below).

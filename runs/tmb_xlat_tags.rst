@@ -102,8 +102,14 @@ record). r116 named them apart. The top built after them did not route: r115 and
 detailed-routing pass, where r113 had routed clean in 14 minutes. Both were stopped and the step was
 taken back. The top then placed on r112's rebuilt partition exactly as r115 had (+87.6 ps) while its
 build folder still held the earlier runs' files, and as r113 (+67.0 ps) once the folder was emptied
-(r118). The routing trouble therefore came from files left in the top's folder, not from the split,
-which is to be tried again with the top built from an empty folder. r112 stands, with the 65 loads
+(r118), which was first read as the cause. The split was therefore tried again (r119, the same
+figures as r116), and tops built on it from an empty folder stalled the same way: r121 (r113's grid)
+held 10,082 M7 shorts after the third iteration, and r120 (the new grid) 12,767 after the sixth, from
+about 52 pairs of nets on one M7 track over the lower banks. r123, the same new grid on r112's
+partition, also held 5,431 M7 shorts after the third iteration, but 483 violations after the fourth,
+and routed clean in 21 minutes. The split was taken back a second time. It changes only the
+partition's netlist and timing views, which the top's placement reads; how that keeps the top's
+pairs is not traced. r112 stands, with the 65 loads
 listed as an open miss (``floorplan_check``). The bank and the top have no such net.
 
 =============================== ================== ================== ==================
