@@ -10,7 +10,7 @@ the structure and budgets behind them in the Reinosa-TMB design
 specification.
 
 In the frozen revision the two partitions are signed off (``tmb_bank`` in
-S15 on r107's layout, ``tmb_xlat`` in S14 on r112, whose tag timers differ
+S18 on r107's layout, ``tmb_xlat`` in S19 on r112, whose tag timers differ
 from r107's); the top and the ECO revision are not.
 Layout figures below come from r104, the clean build of commit b906adb,
 unless another run is named; r107 and r108 changed the partitions' port
@@ -18,7 +18,8 @@ buffer names, the bank's ``in_ready`` budget, the bank master and the top's
 chain ports of bank2 and bank3 (bank2 on the west edge at its scan pins,
 bank3 on the north edge), r111 the top's repeaters between the
 partitions, with the pins of r108, and r113 the top's last fixes after its
-routed ECO, on r112's translation partition. Run ids are rows of the run table in
+routed ECO, on r112's translation partition, and r123 the top's supply grid
+and bump sites. Run ids are rows of the run table in
 ``runs/``.
 
 Revisions
@@ -399,16 +400,16 @@ models.
      - 0.5%
      - 0.29% / 0.22% (S14, r112)
    * - ``tmb_top``, with each partition at its own power
-     - not measured on r113
+     - not judged alone
      - 2.0%
-     - 3.13% / 3.40% (ir check on r113)
+     - 1.84% / 1.62% (S20, r123)
 
 The top's sign-off configuration states each partition's power from its own
-sign-off run. With it, the paired M8 and M9 mesh drops 3.13% on VDD at bank1
-and 3.40% on VSS at bank0 (r113), so a bank's cells see about 3.6% and 3.8%
-in all, over the 2.5% per rail. This is open (record of r113). The ECO bank
-draws 55.3 mW on the workload and drops 0.497% on VDD and 0.364% on VSS
-(S13); the ECO top reads the same 3.13% and 3.40%.
+sign-off run. With it, the top's grid drops 1.84% on VDD at bank2 and 1.62%
+on VSS at bank1 (r123), so a bank's cells see about 2.3% and 2.0% in all,
+within the 2.5% per rail. The ECO bank draws 55.3 mW on the workload and
+drops 0.497% on VDD and 0.364% on VSS (S13); the ECO top reads the same
+1.84% and 1.62%.
 
 Outline
 -------
@@ -441,15 +442,13 @@ Open items
 
 The full list with figures is ``signoff/pending``. For integration:
 
-- The top (r113) passes the sign-off command's slack and electrical checks
-  (+6.1 ps setup, +4.9 ps hold), each in a run of its own, but its static
-  drop with the partitions' power is 3.13% on VDD and 3.40% on VSS against
-  the top's 2.0%.
-- The top has had no whole sign-off run, so the levels are not judged
-  together.
-- Flat timing across the levels passes on r113 (F6: +9.2 ps setup, +4.3 ps
-  hold). Clock arrival across the levels spreads 64.4 ps at SS and 45.7 ps
-  at FF against our own 25 ps.
+- The top (r123) passes its whole sign-off run (S20) but for one pin over
+  the slew limit at SS, 335.3 ps against 320 ps; its drop with the
+  partitions' power is 1.84% on VDD and 1.62% on VSS.
+- Flat timing across the levels (F7, r123) misses hold on the top's ports:
+  ``egr_data`` by up to 15.6 ps at FF and ``ing_data`` by 7.5 ps at SS,
+  against the banks' register clock. Clock arrival across the
+  levels spreads 76.7 ps at SS and 50.8 ps at FF against our own 25 ps.
 - The translation partition's scan enable tree has one net of 65 loads,
   over the project's 64 (floorplan check).
 - With a short timeout scale, egress stalls longer than seven tick lengths
@@ -457,6 +456,6 @@ The full list with figures is ``signoff/pending``. For integration:
   a tag can then be reused before its old answer is taken (tag timers
   record). At the reset scale (a tick of 65.5 us) this needs a stall of
   about 0.46 ms.
-- The ECO revision's bank (r110) is signed off (S13). Its top on r113
-  passes the slack and electrical checks, reads the same drop as the frozen
-  top and has had no whole run.
+- The ECO revision's bank (r110) is signed off (S13). Its top on r123
+  passes the slack and ir checks, has the frozen top's one slew pin and has
+  had no whole run.

@@ -371,8 +371,33 @@ The top's own paths and its crossings read +9.2 ps of setup flat against +6.1 ps
 hold +4.3 ps against +6.4 ps at the slow corner. The translation partition's run had no slack
 figures to compare (``none`` in ``compare.txt``).
 
+Seventh flat run
+----------------
+
+Run F7 read the three levels from their whole runs: r123's top from S20, the bank from S18 and the
+translation partition of r112 from S19. Setup passes; hold fails in every session:
+
+.. code-block:: text
+
+   flat slow/func: setup_wns 11.7 setup_tns 0.0 hold_wns -7.5 hold_tns -12.8
+   flat slow/shift: setup_wns 5882.7 setup_tns 0.0 hold_wns -7.5 hold_tns -12.8
+   flat fast/func: setup_wns 206.6 setup_tns 0.0 hold_wns -15.6 hold_tns -2433.5
+   flat fast/shift: setup_wns 6567.4 setup_tns 0.0 hold_wns -15.6 hold_tns -2433.5
+   FLAT TIMING FAIL: negative slack at slow/func hold -7.5 ps; slow/shift hold -7.5 ps; fast/func
+   hold -15.6 ps; fast/shift hold -15.6 ps
+
+The twenty worst hold paths of each session that the run lists are all ports of the top; the
+others behind the fast corner's total were not read. At the fast corner the egress outputs miss (``egr_data[297]`` from
+``u_egress_stage.main_data[297]``, -15.6 ps), and at the slow corner an ingress input
+(``ing_data[0]`` into ``u_ingress.u_pins.spare_data[0]``, -7.5 ps). Their budgets are held against a
+register clock inside the banks; flat, that is ``u_bank0/u_slots.g_slot[21].page[15]`` at 393.3 ps
+at the fast corner, where the launching register's clock comes at 330.9 ps. The top's own run, which
+times the banks by their views, reads +1.3 ps of hold at the fast corner. The crossings and the
+paths inside each partition pass (hold at least +4.2 ps at the fast corner). The misses follow the
+spread of clock arrival across the levels, which grew on r123 (76.7 ps at the slow corner and
+50.8 ps at the fast one, against 64.4 and 45.7 ps on r113); F6 on r113 passed with +4.9 ps.
+
 Open
 ----
 
-- F6 reads the top from runs of two checks and the translation partition from a run of one, not
-  from whole runs.
+- F7 fails on the top's port hold (row ``flat_timing``).

@@ -388,7 +388,7 @@ S18: tmb_bank (r107 rebuilt)
 ----------------------------
 
 S18 judged the bank again, in a working copy with the locked files beside it, so that the top's run
-finds a whole bank run of this session's checks on the same GDS. The layout is S15's (the bank's
+finds a whole bank run on the same GDS beside its own. The layout is S15's (the bank's
 views and DEF from the committed files equal S15's byte for byte). It ran on five cores without
 ``--record``, and its figures equal S15's:
 
@@ -450,10 +450,62 @@ fixes, and the ECO revision's top (r113's layout with r110's bank) had the same 
    PASS  slack        36 of 36 items passed
    OPEN  ir           0 of 2 items passed (3.1329 % VDD, 3.402 % VSS)
 
+S20: tmb_top (r123)
+-------------------
+
+S20 is the top's first whole run since S7: r123 with the partitions' views, S18 and S19 beside it,
+``--record``, eleven cores, 1 hour 44 minutes. Its pending list still held the rows for the top's
+drop and levels, and none for the slew pin:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 1050 s
+   FAIL  electrical   11 of 13 items passed, 1026 s
+           fail slew/func/SS: 1 pins over; worst _056914_/A1 0.3353 ns (at most 0.32)
+           fail slew/shift/SS: 1 pins over; worst _056914_/A1 0.3353 ns (at most 0.32)
+   FAIL  ir           2 of 3 items passed, 2748 s
+           fail pending/*: nothing fails under the pending row tmb_top:ir: remove the row
+   PASS  mutants      2 of 2 items passed, 4463 s
+   PASS  drc          3 of 3 items passed, 6250 s
+           note: the deck ran on 330 of the die's 1650 windows; --seed draws others
+   FAIL  levels       2 of 3 items passed, 0 s
+           fail pending/*: nothing fails under the pending row tmb_top:levels: remove the row
+   figures: bench_egress_gbps=601.2 bench_completion_latency_cycles=15 synth_cells=47018 ...
+            power_mw=283.87 period_ns=0.851 setup_slack_ns=0.009889 hold_slack_ns=0.001301
+   SIGNOFF FAIL tmb_top (not signed off): 26 passed; failed: ir, electrical, levels; not applicable:
+   frozen, antenna, rebuilt, faults, record
+
+The drop (1.84% VDD at ``u_bank2``, 1.62% VSS at ``u_bank1``, record of the static drop) and the
+levels pass; their rows were removed. The slew pin is listed (``tmb_top:electrical``, record of
+r123). With this pending list the same run would end OPEN on electrical alone; it was not run again.
+Every other check passed: lock, size, placement, structure, design, crossings, grid, equiv, bench,
+rtl, corners, macros, coverage, gatesim, power, lvs, exceptions, clocks, constrained, sdc, routing
+and goals.
+
+Partial run of the ECO revision's top (r123)
+--------------------------------------------
+
+The ECO revision's top (r123's layout with r110's bank GDS and views) had the slack, electrical and
+ir checks in a run of their own on three cores, with the row ``tmb_top_eco:ir`` still in the
+pending list (the drop items' texts are from its ``report.json``):
+
+.. code-block:: text
+
+   FAIL  electrical   11 of 13 items passed, 1628 s
+           fail slew/func/SS: 1 pins over; worst _056914_/A1 0.3353 ns (at most 0.32)
+           fail slew/shift/SS: 1 pins over; worst _056914_/A1 0.3353 ns (at most 0.32)
+   PASS  slack        36 of 36 items passed, 1632 s
+   FAIL  ir           2 of 3 items passed, 2859 s
+           fail pending/*: nothing fails under the pending row tmb_top_eco:ir: remove the row
+           pass drop/VDD: 1.8439 % (at most 2), 12.9 mV at u_bank2 (106.92, 262.44)
+           pass drop/VSS: 1.6213 % (at most 2), 11.3 mV at u_bank1 (322.912, 126.36)
+   figures: period_ns=0.851 setup_slack_ns=0.009742 hold_slack_ns=0.001301
+
+The ir row was removed and the slew pin listed (``tmb_top_eco:electrical``).
+
 Open
 ----
 
-- The top: no whole run since S7 (r84). Its static drop fails with the partitions' power
-  (``tmb_top:ir``).
-- The ECO revision's top: no whole run; the same drop (``tmb_top_eco:ir``).
+- The top: one pin over the slew limit (``tmb_top:electrical``); S20 otherwise passes.
+- The ECO revision's top: no whole run; the same pin (``tmb_top_eco:electrical``).
 - The partitions' runs with the release bars.

@@ -51,3 +51,24 @@ Own checks on r123
 - SLVT share and the top's channels: pass (0% SLVT; 15 channels and edges within 12 um).
 - Clock arrival across the levels fails: 76.7 ps at the slow corner and 50.8 ps at the fast one
   (r113: 64.4 and 45.7 ps), from the translation partition (earliest) to bank2 (latest).
+
+Sign-off
+--------
+
+S20 is the top's whole run on r123 (sign-off record), with the partitions' whole runs S18 and S19
+beside it. Its slack check passes in both modes (+9.9 ps setup at SS, +1.3 ps hold at FF), and so
+does its ir check (1.84% on VDD at ``u_bank2``, 1.62% on VSS at ``u_bank1``, with each partition's
+power from its own run). Its electrical check reads one pin over the slew limit:
+
+.. code-block:: text
+
+   FAIL  electrical   11 of 13 items passed, 1026 s
+           fail slew/func/SS: 1 pins over; worst _056914_/A1 0.3353 ns (at most 0.32)
+           fail slew/shift/SS: 1 pins over; worst _056914_/A1 0.3353 ns (at most 0.32)
+
+The pin's net, ``net8777``, runs 84 um from the repair buffer ``rebuffer8777`` (BUFx2). It was under
+the last fixes' 290 ps target on the routed ECO's database, so they did not list it, and over it after
+their repair (366.9 ps in the flow's report, which also shows one scan input at 330.5 ps). The last
+fixes list their nets once, before repairing; listing again after the repair would have caught it.
+The flow's extraction reads setup 9.6 ps worse than sign-off here (+0.3 against +9.9 ps); on r113 it
+read 3.6 ps better.

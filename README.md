@@ -9,35 +9,45 @@ in place of the virtual one. The design is built on ASAP7 at 1.175 GHz as
 three hardened levels: `tmb_bank` (used four times), `tmb_xlat` and
 `tmb_top`.
 
-![Placed top of r113: four banks, the translation partition in the east column and the stream strip along the south edge](doc/images/tmb_top_place.png)
+![Placed top of r123: four banks, the translation partition in the east column and the stream strip along the south edge](doc/images/tmb_top_place.png)
 
 ## State
 
-Two levels are signed off: `tmb_bank` passed its whole sign-off run S15
+Two levels are signed off: `tmb_bank` passed its whole sign-off run S18
 on its layout rebuilt from the committed files (r107's layout, with S10's
-figures), and `tmb_xlat` passed S14 on r112, the translation partition
-with mended tag timers (SIGNOFF PASS, figures recorded). The mend stops a
-tag's timer while a completion of it waits in the `clk_pcie` side's input
-stage, so a completion taken within three tick lengths is always used, and
-holds the tags that the core still holds for two phases after a `clk_pcie`
-reset, so no tag is reused while the host may still answer
-(`runs/tmb_xlat_tags.rst`). The testbench has a case for each that fails on
-the frozen RTL. The project's floorplan check misses one target on r112, a
-scan enable net of 65 loads against 64 (listed as pending).
+and S15's figures), and `tmb_xlat` passed S19 on r112, the translation
+partition with mended tag timers (SIGNOFF PASS, figures recorded). The
+mend stops a tag's timer while a completion of it waits in the `clk_pcie`
+side's input stage, so a completion taken within three tick lengths is
+always used, and holds the tags that the core still holds for two phases
+after a `clk_pcie` reset, so no tag is reused while the host may still
+answer (`runs/tmb_xlat_tags.rst`). The testbench has a case for each that
+fails on the frozen RTL. The project's floorplan check misses one target
+on r112, a scan enable net of 65 loads against 64 (listed as pending): a
+placement step that splits such nets passes the check, but every top built
+on the split partition stalled in detailed routing (r120, r121), so it is
+not in the flow.
 
-The top, r113, is built on those partitions with r111's flow and a last
-stage after the routed ECO, which buffers the reset pin into its
-synchronizer and repairs the nets over a 290 ps slew target
-(`runs/tmb_top_r113.rst`). The flow ends at +9.7 ps of setup and
-+6.0 / +5.8 ps of hold with a clean route, and the sign-off command's
-slack and electrical checks pass on it (+6.1 ps setup, +4.9 ps hold, no
-pin over a limit). Flat timing across the levels passes on it (F6). Its
-static drop, now judged with each partition's power
-from its own sign-off run, fails: 3.13% on VDD and 3.40% on VSS against
-the top's 2.0% (open). The top has had no whole run. The ECO revision's
-bank is signed off (S13, r110 on r107's frozen bank); its top, r113's
-layout with the ECO bank, passes the slack and electrical checks and fails
-the same drop. Release 1.0 has not been made.
+The top, r123, is built on those partitions with a new supply grid
+(`runs/tmb_top_ir.rst`): M7 straps in VSS and VDD pairs astride each
+bank's middle line, 2.0 um M8 and M9 pairs every 6.25 um, and the bump
+columns moved so that no bank's middle line is more than 17 um from a bump
+column of either rail. With each partition's power from its own sign-off
+run, the grid's static drop is 1.84% on VDD and 1.62% on VSS against the
+top's 2.0% (r113's grid: 3.13% and 3.40%). The flow ends at +0.3 ps of setup and
++6.4 / +4.2 ps of hold with a clean route (`runs/tmb_top_r123.rst`).
+The top's whole sign-off run S20 passes 26 checks, slack among them
+(+9.9 ps setup, +1.3 ps hold at the fast corner), drc, lvs and the
+mutant draw; it failed its drop and levels checks only on their pending
+rows, which are now removed, and reads one pin over the slew limit
+(335.3 ps against 320 ps), which is listed. So the top is not signed off.
+Flat timing across the levels (F7) misses hold on the top's ports by up to
+15.6 ps at the fast corner, where the top's own run reads +1.3 ps; the
+clock arrival across the levels spreads 76.7 ps (open, as on r113).
+The ECO revision's bank is signed off (S13, r110 on r107's frozen bank);
+its top, r123's
+layout with the ECO bank, passes the slack and ir checks and has the frozen
+top's one slew pin; it has had no whole run. Release 1.0 has not been made.
 
 The table gives the requirements' targets against what has been measured,
 with the run that measured it (run ids are rows of `runs/runs.csv`; sign-off
@@ -45,49 +55,37 @@ runs are in `runs/signoff.rst`, flat runs in `runs/flat_timing.rst`).
 
 | target | required | measured | run |
 |---|---|---|---|
-| clk_core, bank | 0.851 ns at SS with 5% OCV | sign-off +6.7 ps setup, +8.5 ps hold, SIGNOFF PASS; flow extraction +9.5 ps | S15 (as S10), r107 rebuilt |
-| clk_core and clk_pcie, translation partition | 0.851 ns, 1.0 ns | sign-off +46.7 ps setup, +7.4 ps hold, SIGNOFF PASS; flow extraction +46.2 ps | S14, r112 |
-| clk_core and clk_pcie, top | 0.851 ns, 1.0 ns | sign-off slack check +6.1 ps setup, +4.9 ps hold in both modes, electrical check passes (partial runs); flow extraction +9.7 ps, +6.0 / +5.8 ps hold, 0 router violations | r113 |
-| flat timing across the levels | met | setup +9.2 ps slow, hold +4.3 ps slow and +4.9 ps fast, both modes, FLAT TIMING PASS (r111: -28.3 ps) | F6 on r113 |
-| egress throughput | 601 Gb/s | 601.2 Gb/s in Verilator, which runs clk_core at 0.852 ns for 0.851; the four-state simulator gives 600.73 to 600.84 Gb/s; traffic of 32 queues over the 256, each sending from one page for about sixteen requests, one to four beats and then one beat a request, host answering in 80 to 88 clk_pcie cycles, `egr_ready` always high (specification, Payload port and bandwidth, for the bound on other traffic) | S14, S15 bench, +test=workload |
-| completion to first egress beat | 16 clk_core cycles | 15 | S14, S15 bench, +test=latency |
-| coverage | 90% of lines and branches | both partitions pass the sign-off coverage check (S14, S15); the top passed it in r104 | S14, S15, r104 |
-| mutants | 26 of 30, 14 of 20 | both partitions' draws pass (S14, S15); the top's draw over all modules passes (survivors listed in `runs/mutant_cases.rst`) | S14, S15, own run of the check |
-| SLVT share | at most 28% of cells | 0% at every level (LVT only) | own check on r113 |
+| clk_core, bank | 0.851 ns at SS with 5% OCV | sign-off +6.7 ps setup, +8.5 ps hold, SIGNOFF PASS; flow extraction +9.5 ps | S18 (as S10 and S15), r107 rebuilt |
+| clk_core and clk_pcie, translation partition | 0.851 ns, 1.0 ns | sign-off +46.7 ps setup, +7.4 ps hold, SIGNOFF PASS; flow extraction +46.2 ps | S19 (as S14), r112 |
+| clk_core and clk_pcie, top | 0.851 ns, 1.0 ns | sign-off +9.9 ps setup, +1.3 ps hold (FF), both modes; one pin over the slew limit (335.3 ps against 320 ps, open); flow extraction +0.3 ps, +6.4 / +4.2 ps hold, 0 router violations | S20, r123 |
+| flat timing across the levels | met | setup +11.7 ps; hold misses on the top's ports, -7.5 ps slow and -15.6 ps fast, where the top's own run reads +1.3 ps (open; F6 on r113 passed) | F7 on r123 |
+| egress throughput | 601 Gb/s | 601.2 Gb/s in Verilator, which runs clk_core at 0.852 ns for 0.851; the four-state simulator gives 600.73 to 600.84 Gb/s; traffic of 32 queues over the 256, each sending from one page for about sixteen requests, one to four beats and then one beat a request, host answering in 80 to 88 clk_pcie cycles, `egr_ready` always high (specification, Payload port and bandwidth, for the bound on other traffic) | S18, S19, S20 bench, +test=workload |
+| completion to first egress beat | 16 clk_core cycles | 15 | S18, S19, S20 bench, +test=latency |
+| coverage | 90% of lines and branches | every level passes the sign-off coverage check | S18, S19, S20 |
+| mutants | 26 of 30, 14 of 20 | every level's draw passes (survivors listed in `runs/mutant_cases.rst`) | S18, S19, S20 |
+| SLVT share | at most 28% of cells | 0% at every level (LVT only) | own check on r123 |
 | starting utilization | 62% bank, 60% xlat | 61.5%, 59.5% | r107 rebuilt, r112 |
-| top channels | at most 12 um | 15 channels and edges within the limit | own check on r113 |
-| clock arrival across levels | 25 ps (own limit) | 64.4 ps slow, 45.7 ps fast on r113 (open; r111 66.5 and 47.4 ps) | own check on r113 |
-| scan chains | one domain, at most 2,500 flops | 61 chains, at most 2,220 flops; the translation partition misses the scan enable fanout of 64 by one load (open) | floorplan check, r107, r112, r113 |
-| static IR drop | 0.5% per partition, 2.0% top | bank 0.49% VDD, 0.36% VSS; translation partition 0.29% VDD, 0.22% VSS; top 3.13% VDD, 3.40% VSS with the banks at 55.3 mW and the translation partition at 15.1 mW from their own runs (open) | S15, S14, r113 (ir check alone) |
+| top channels | at most 12 um | 15 channels and edges within the limit | own check on r123 |
+| clock arrival across levels | 25 ps (own limit) | 76.7 ps slow, 50.8 ps fast on r123 (open; r113 64.4 and 45.7 ps) | own check on r123 |
+| scan chains | one domain, at most 2,500 flops | 61 chains, at most 2,220 flops; the translation partition misses the scan enable fanout of 64 by one load (open) | floorplan check, r107, r112, r123 |
+| static IR drop | 0.5% per partition, 2.0% top | bank 0.49% VDD, 0.36% VSS; translation partition 0.29% VDD, 0.22% VSS; top 1.84% VDD, 1.62% VSS with the banks at 55.3 mW and the translation partition at 15.1 mW from their own runs | S18, S19, S20 |
 | proposed outline | 159,900 to 159,950 um2 | 490.32 x 326.16 um, 159,923 um2 | specification, Proposed outline |
-| ECO revision | 150 gates, loop met, equivalent | on r107's bank: 148 gates as counted, loop +18.7 ps (+26.5 ps on sign-off parasitics), setup +2.5 ps, sign-off +6.6 ps setup and +8.5 ps hold, equivalent, SIGNOFF PASS at the bank (S13); its top on r113 passes the slack and electrical checks and fails the same drop as the frozen top, no whole run (open) | r110, S13, r113 |
+| ECO revision | 150 gates, loop met, equivalent | on r107's bank: 148 gates as counted, loop +18.7 ps (+26.5 ps on sign-off parasitics), setup +2.5 ps, sign-off +6.6 ps setup and +8.5 ps hold, equivalent, SIGNOFF PASS at the bank (S13); its top on r123 passes the slack and ir checks (1.84% VDD, 1.62% VSS) and has the frozen top's one slew pin, no whole run (open) | r110, S13, r123 (partial run) |
 
-![Routed top of r113](doc/images/tmb_top_final.png)
+![Routed top of r123](doc/images/tmb_top_final.png)
 
 What this work changed:
 
-- The translation partition's tag timers (above), with a bench case for
-  each fault and the documents' tag rules (interface, Completion timeout;
-  specification, tag record).
-- The top's ECO stage ends with the last fixes: nets over the slew target
-  are listed from the extracted database in one session and repaired in
-  another, with every other net held, and the reset pin gets one more
-  buffer into its synchronizer. On r113 the sign-off command's slack and
-  electrical checks then pass, where they had read -3.5 ps of shift hold
-  and three pins over the slew limit.
-- The top's sign-off configurations state each partition's power from its
-  own sign-off run, so the drop at the top is judged with the banks'
-  current.
-- CI's slack gate reads each of the flow's setup and hold figures against
-  a row of its own (`scripts/slack_gate.sh`), and the top's global-route
-  floor is -400 ps. Misses of the floorplan check pass only where a
-  `floorplan_check` row names them (`scripts/listed_floorplan.sh`).
-- The floorplan stage empties the stock flow's folder first: the top
-  placed again in a used folder came out different (r118).
-- A placement step that split scan enable nets over 64 loads passed the
-  floorplan check on the translation partition (r114, r116). It was taken
-  back when the tops built after it would not route, which turned out to
-  come from the used build folder; it is to be tried again.
+- The top's supply grid (above and `runs/tmb_top_ir.rst`). On r113's grid
+  the drop with the partitions' power was 3.13% on VDD and 3.40% on VSS.
+  `scripts/power_sources.py` follows the new pitches and bump sites.
+- The scan enable split was tried again with the top built from an empty
+  folder and taken back again: the last records had put the routing stall
+  of the tops on the split partition down to a used build folder, but it
+  came back from an empty one (r121).
+- The bank and the translation partition were judged whole again (S18,
+  S19) in a working copy with the locked files beside it, so that the
+  top's run finds their runs on the same GDS.
 
 Every open item stands in `signoff/pending` with its reason. Known
 weaknesses: with egress stalls longer than seven tick lengths (a short
@@ -103,14 +101,18 @@ is close to its 0.5% limit; survivors of the mutant draws are listed in
 `runs/mutant_cases.rst`; the throughput figure rests on the simulator's
 rounding of the clock period; the partitions' GDS files carry the date they
 were written, so a rebuilt GDS is not the one that their whole runs
-judged. Layout figures come from the runs named in the table: r107 for the
-bank (rebuilt from the committed files with the same figures), r112 for the
-translation partition and r113 for the top, which r118 rebuilt from an
-empty build folder with this commit's files and matched stage for stage
-(the same routed ECO, the same 25 nets over the slew target, +9.7 ps and
-81,125 cells after the last fixes); sign-off figures
-come from S14 and S15 and from the partial runs of r113 named in
-`runs/signoff.rst`; records are from the commit that carries this README.
+judged; the top's routing depends on small changes upstream (pairs of nets
+on one M7 track over the lower banks, which stalled every top on the split
+translation partition); the top's last fixes list the nets over their slew
+target once, before repairing, so a net that the repair makes slower stays
+over it (the one slew pin of r123); the top's hold margin at the fast
+corner is +1.3 ps at sign-off. Layout figures come from the runs named in
+the table: r107 for the bank (rebuilt from the committed files with the
+same figures), r112 for the translation partition and r123 for the top,
+built from an empty build folder with this commit's layout files; sign-off
+figures come from S18, S19 and S20 and from the partial run of the ECO
+revision's top named in `runs/signoff.rst`; records are from the commit
+that carries this README.
 
 ## Documents
 
@@ -178,7 +180,7 @@ the flow figure that its row gives (`scripts/slack_gate.sh`). A miss of the
 floorplan check passes only where a `floorplan_check` row names it.
 
 The parts run side by side (`CI_JOBS` recipes at once, each at a pinned
-core count). CI on the landing of r111's flow passed in 108 minutes. On
-this machine the top of r113 took about 17 minutes to route and an hour
-for its routed ECO and last fixes, so we expect CI to take close to two
+core count). CI on the landing of r113's flow passed in 107 minutes. On
+this machine the top of r123 took 21 minutes to route and about 90 minutes for
+its routed ECO and last fixes, so we expect CI to take about two and a half
 hours. The 30-minute aim is not met.
