@@ -59,7 +59,7 @@ runs are in `runs/signoff.rst`, flat runs in `runs/flat_timing.rst`).
 | clk_core and clk_pcie, translation partition | 0.851 ns, 1.0 ns | sign-off +46.7 ps setup, +7.4 ps hold, SIGNOFF PASS; flow extraction +46.2 ps | S19 (as S14), r112 |
 | clk_core and clk_pcie, top | 0.851 ns, 1.0 ns | sign-off +9.9 ps setup, +1.3 ps hold (FF), both modes; one pin over the slew limit (335.3 ps against 320 ps, open); flow extraction +0.3 ps, +6.4 / +4.2 ps hold, 0 router violations | S20, r123 |
 | flat timing across the levels | met | setup +11.7 ps; hold misses on the top's ports, -7.5 ps slow and -15.6 ps fast, where the top's own run reads +1.3 ps (open; F6 on r113 passed) | F7 on r123 |
-| egress throughput | 601 Gb/s | 601.2 Gb/s in Verilator, which runs clk_core at 0.852 ns for 0.851; the four-state simulator gives 600.73 to 600.84 Gb/s; traffic of 32 queues over the 256, each sending from one page for about sixteen requests, one to four beats and then one beat a request, host answering in 80 to 88 clk_pcie cycles, `egr_ready` always high (specification, Payload port and bandwidth, for the bound on other traffic) | S18, S19, S20 bench, +test=workload |
+| egress throughput | 601 Gb/s | 601.2 Gb/s in Verilator, which runs clk_core at 0.852 ns for 0.851; the four-state simulator gives 600.73 to 600.84 Gb/s; traffic of 32 queues over the 256, each sending from one page for about sixteen requests, one to four beats and then one beat a request, host answering in 80 to 88 clk_pcie cycles, `egr_ready` always high; banks 0 to 3 carry 27.8%, 21.6%, 31.4% and 19.1% of the beats, so no bank is near the slots' bound of about a third (specification, Payload port and bandwidth, for the bounds on other traffic) | S18, S19, S20 bench, +test=workload |
 | completion to first egress beat | 16 clk_core cycles | 15 | S18, S19, S20 bench, +test=latency |
 | coverage | 90% of lines and branches | every level passes the sign-off coverage check | S18, S19, S20 |
 | mutants | 26 of 30, 14 of 20 | every level's draw passes (survivors listed in `runs/mutant_cases.rst`) | S18, S19, S20 |
