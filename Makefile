@@ -228,6 +228,17 @@ define last_fixes_run
 	FIX_SLEW_MARGIN=$(LAST_SLEW_MARGIN) DONT_USE_CELLS="$(TMB_DONT_USE)" LEGALIZE_NEAR=1 \
 	MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=$(route_top_layer.$(1)) MIN_CLK_ROUTING_LAYER=M4 FILL_CELLS="$(ECO_FILL_CELLS)" \
 	$(call pnr_script,$(1),$(call last_fixes,$(1)),build/$(1)/eco/last_fixes.log)
+	SLOW_LIBS="$(call corner_libs,$(1),SS)" SLEW_ODB=build/$(1)/eco.odb \
+	SLEW_TARGET_PS=$(LAST_SLEW_TARGET_PS) SLEW_REPORT=build/$(1)/eco/slew_target_second.rpt SLEW_NETS=build/$(1)/eco/slew_nets_second.txt \
+	$(call pnr_script,$(1),flow/common/slew_nets.tcl,build/$(1)/eco/slew_nets_second.log)
+	if [ -s build/$(1)/eco/slew_nets_second.txt ]; then \
+	  mv build/$(1)/eco.odb build/$(1)/eco/first_fixes.odb && \
+	  CORNERS="slow fast" SLOW_LIBS="$(call corner_libs,$(1),SS)" FAST_LIBS="$(call corner_libs,$(1),FF)" \
+	  FIX_IN_ODB=build/$(1)/eco/first_fixes.odb FIX_OUT_ODB=build/$(1)/eco.odb SLEW_NETS=build/$(1)/eco/slew_nets_second.txt \
+	  FIX_SLEW_MARGIN=$(LAST_SLEW_MARGIN) DONT_USE_CELLS="$(TMB_DONT_USE)" LEGALIZE_NEAR=1 \
+	  MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=$(route_top_layer.$(1)) MIN_CLK_ROUTING_LAYER=M4 FILL_CELLS="$(ECO_FILL_CELLS)" \
+	  $(call pnr_script,$(1),$(call last_fixes,$(1)),build/$(1)/eco/last_fixes_second.log); \
+	fi
 	FAULTS_ODB=build/$(1)/eco.odb ECO_REPORT_DIR=build/$(1)/eco \
 	$(call pnr_script,$(1),tools/routing_faults.tcl,build/$(1)/eco/faults.log)
 endef
@@ -304,7 +315,8 @@ run-route-$(1):
 # The last misses are repaired on extracted wires, and the nets of changed cells are routed again.
 # A level with flow/LEVEL/last_fixes.tcl then mends what that repair leaves: the nets over the slew
 # target are listed from the extracted database in one session and repaired in another, since
-# extraction drops the router's patches, and the routing faults are counted again.
+# extraction drops the router's patches. A second listing catches the nets that the repair left or
+# built over the target, which a second pass repairs, and the routing faults are counted again.
 eco-$(1): route-$(1)
 	@STAGE_SETTINGS="$(TMB_DONT_USE) $(VT_FLAVORS) $(PNR_THREADS) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_SLEW_MARGIN) $(call eco_design_repair,$(1))" \
 	  $(STAGE) $(call stamp,$(1),eco) build/$(1)/final.def \

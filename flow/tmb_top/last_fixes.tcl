@@ -18,16 +18,20 @@ global_route -start_incremental
 # RESET PIN INTO ITS SYNCHRONIZER
 # Shift mode times rst_pcie_n as the tester drives it, and no step of the flow reads that mode.
 # Sign-off read -3.5 ps of hold at the fast corner into the synchronizer's first stage on r113,
-# behind the two buffers that placement gives the pin, so that stage alone gets one more.
-set stage [get_pins {u_pcie_reset_sync.stage1$_DFF_P_/D}]
-set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $stage \
-  -buffer_name rst_pcie_n_sync_hold -net_name rst_pcie_n_sync_hold]
-set_dont_touch $buffer
+# behind the two buffers that placement gives the pin, so that stage alone gets one more. A second
+# pass finds the buffer in place.
+if {[get_cells -quiet rst_pcie_n_sync_hold] eq ""} {
+  set stage [get_pins {u_pcie_reset_sync.stage1$_DFF_P_/D}]
+  set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $stage \
+    -buffer_name rst_pcie_n_sync_hold -net_name rst_pcie_n_sync_hold]
+  set_dont_touch $buffer
+}
 
 # SLEW ON THE LISTED NETS
 # The routed ECO repairs limits only where timing leads it, and sign-off read a few long wires over
 # 320 ps that it left, mostly into scan inputs. The nets that the extracted report lists over the
-# target are repaired with every other net held.
+# target are repaired with every other net held. A net that the repair leaves or builds over the
+# target is listed by a second extraction and repaired in a second pass.
 read_sdc $::env(LEVEL_SDC)
 set_propagated_clock [all_clocks]
 set listed [dict create]
