@@ -388,19 +388,26 @@ completion left before that beat was taken.
 Completion timeout
 ------------------
 
-With timeout scale ``s``, a tick lasts ``2^(s+4)`` ``clk_pcie`` cycles. A
-translation whose completion has not arrived within four ticks of its
-request leaving ``ats_tx_`` is completed as a fault: its waiters leave with
-status 3. Its tag stays reserved for four more ticks, or until its late
-completion arrives and is dropped, and only then can be reused.
+With timeout scale ``s``, a tick lasts ``2^(s+4)`` ``clk_pcie`` cycles in
+which ``ats_rx_ready`` is high. Cycles in which ``ats_rx_ready`` is low count
+toward none of the times below, for the block and the host alike, since the
+host cannot transfer in them. A translation whose completion has not been
+taken within four ticks of its request leaving ``ats_tx_`` is completed as a
+fault: its waiters leave with status 3. Its tag stays reserved for four more
+ticks, or until its late completion is taken and dropped, and only then can
+be reused.
 
 Ticks come from one counter shared by all tags, so the timeout falls between
 three and four tick lengths after the request left, and the release four tick
-lengths after the timeout. A completion that arrives within three tick
-lengths is always used, and one that arrives after four is always dropped.
-The host must answer a translation request within seven tick lengths, the
-earliest release, or its answer may be taken for a later request with the
-same tag.
+lengths after the timeout. A completion's outcome is fixed in the cycle in
+which it is taken on ``ats_rx_``, however long it then waits inside: one taken
+within three tick lengths is always used, and one taken after four is always
+dropped. The host must answer a translation request within seven tick
+lengths, the earliest release, or its answer may be taken for a later request
+with the same tag. A completion that the host offers within seven tick
+lengths of its request is therefore in time however long ``ats_rx_ready``
+stays low; of the time that it waits behind the host's earlier messages, only
+the cycles in which those are taken count.
 
 A reset changes which tags stay reserved:
 

@@ -54,6 +54,7 @@ module tmb_xlat_pcie
   localparam logic [1:0] RX_RELEASE = 2'd3;
   localparam logic [2:0] TAG_OUTSTANDING = 3'd1;
   localparam logic [2:0] TAG_EXPIRED = 3'd3;
+  localparam int RXF_KIND = 0;
   localparam int HELD_BITS = 102;                     // received fields end with the span
   localparam int ITAG_BITS = 5;
   localparam int REQUESTER_BITS = 16;
@@ -82,20 +83,27 @@ module tmb_xlat_pcie
 
   logic [HELD_BITS-1:0]      head;
   logic [HELD_BITS-1:0]      spare;
+  logic                      head_use;            // completion used: passed on, or dropped with a release
+  logic                      head_late;           // used as a release
+  logic                      spare_use;
+  logic                      spare_late;
+  logic                      taken_completion;
+  logic [ENTRY_BITS-1:0]     taken_tag;
+  logic [2:0]                taken_tag_state;
+  logic                      taken_use;
+  logic                      taken_late;
   logic [1:0]                held;
   logic [1:0]                held_next;
   logic                      accept;
   logic                      pop;
 
   logic [ENTRIES-1:0]        tags_busy;
-  logic [ENTRIES-1:0]        tags_waiting;
   logic [ENTRIES-1:0]        tags_queued;
 
   logic                      head_valid;
   logic                      head_completion;
   logic                      head_invalidate;
   logic [ENTRY_BITS-1:0]     head_tag;
-  logic [2:0]                head_tag_state;
   logic                      head_forward;
   logic                      head_release;
   logic                      head_write;
@@ -157,33 +165,37 @@ module tmb_xlat_pcie
     end
   end
 
+  // COMPLETION DECISION
+  // A completion's outcome is fixed by its tag's state in the cycle in which
+  // it is taken, and travels with it through the two places. An outstanding
+  // tag's completion is passed on. An expired tag's completion is dropped
+  // and releases the tag. A completion after the timeout is dropped while
+  // the timeout notice still waits, since the notice may wait behind held
+  // messages for longer than the tag's lifetime, and so is one of an idle
+  // tag or one whose release is due.
+  assign taken_completion = accept && ats_rx_data[RXF_KIND +: 2] == ATS_RX_COMPLETION;
+  assign taken_tag = ats_rx_data[RXF_TAG +: ENTRY_BITS];
+  assign taken_use = taken_tag_state == TAG_OUTSTANDING || taken_tag_state == TAG_EXPIRED;
+  assign taken_late = taken_tag_state == TAG_EXPIRED;
+
   always_ff @(posedge clk_pcie) begin
     if (accept && (held == 2'd0 || (held == 2'd1 && pop))) begin
       head <= ats_rx_data[HELD_BITS-1:0];
+      head_use <= taken_use;
+      head_late <= taken_late;
     end else if (pop && held == 2'd2) begin
       head <= spare;
+      head_use <= spare_use;
+      head_late <= spare_late;
     end
     if (accept && ((held == 2'd1 && !pop) || held == 2'd2)) begin
       spare <= ats_rx_data[HELD_BITS-1:0];
-    end
-  end
-
-  // COMPLETIONS HELD
-  always_comb begin
-    tags_waiting = '0;
-    if (held != 2'd0 && head[1:0] == ATS_RX_COMPLETION) begin
-      tags_waiting[head[RXF_TAG +: ENTRY_BITS]] = 1'b1;
-    end
-    if (held == 2'd2 && spare[1:0] == ATS_RX_COMPLETION) begin
-      tags_waiting[spare[RXF_TAG +: ENTRY_BITS]] = 1'b1;
+      spare_use <= taken_use;
+      spare_late <= taken_late;
     end
   end
 
   // HEAD DECISION
-  // An expired tag's completion is dropped and releases the tag at once. A
-  // completion after the timeout is dropped too while the timeout notice
-  // still waits, since the notice may wait behind held messages for longer
-  // than the tag's lifetime.
   // Completions wait while the core is in reset, so the tags handed over
   // in the reset handshake stay as they were. Invalidations are answered
   // here during a core reset.
@@ -192,8 +204,8 @@ module tmb_xlat_pcie
   assign head_invalidate = head[1:0] == ATS_RX_INVALIDATE;
   assign head_tag = head[RXF_TAG +: ENTRY_BITS];
 
-  assign head_forward = head_completion && head_tag_state == TAG_OUTSTANDING;
-  assign head_release = head_completion && head_tag_state == TAG_EXPIRED;
+  assign head_forward = head_completion && head_use && !head_late;
+  assign head_release = head_completion && head_use && head_late;
   assign head_write = head_forward || head_release || (head_invalidate && !core_reset);
 
   assign notice_go = notice && !hold && !rx_full && (notice_turn || !(head_valid && head_write));
@@ -239,12 +251,14 @@ module tmb_xlat_pcie
     .cfg_scale      (cfg_scale),
     .core_reset     (core_reset),
     .core_mask      (core_mask),
-    .waiting        (tags_waiting),
+    .open           (ats_rx_ready),
     .send           (sent),
     .send_tag       (sent_tag),
-    .complete       (head_go && head_completion),
-    .complete_tag   (head_tag),
-    .complete_state (head_tag_state),
+    .complete       (taken_completion),
+    .complete_tag   (taken_tag),
+    .complete_state (taken_tag_state),
+    .passed         (head_go && head_completion && head_use),
+    .passed_tag     (head_tag),
     .notice_sent    (notice_go),
     .notice         (notice),
     .notice_tag     (notice_tag),

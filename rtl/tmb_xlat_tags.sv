@@ -8,14 +8,16 @@ module tmb_xlat_tags
   input  logic [3:0]            cfg_scale,          // level from the clk_core register
   input  logic                  core_reset,         // core reset seen in clk_pcie
   input  logic [ENTRIES-1:0]    core_mask,          // entries in use at clk_core, synchronized
-  input  logic [ENTRIES-1:0]    waiting,            // a completion of the tag is held in the input stage
+  input  logic                  open,               // ats_rx_ready: the cycle counts toward ticks
 
   // EVENTS
   input  logic                  send,               // request left on ats_tx_
   input  logic [ENTRY_BITS-1:0] send_tag,
-  input  logic                  complete,           // completion taken from ats_rx_
+  input  logic                  complete,           // completion taken on ats_rx_
   input  logic [ENTRY_BITS-1:0] complete_tag,
-  output logic [2:0]            complete_state,
+  output logic [2:0]            complete_state,     // the tag's state at the transfer
+  input  logic                  passed,             // a used completion left the input stage
+  input  logic [ENTRY_BITS-1:0] passed_tag,
   input  logic                  notice_sent,        // the notice below was written
 
   // NOTICES TO CLK_CORE
@@ -30,6 +32,7 @@ module tmb_xlat_tags
   localparam logic [2:0] TAG_TIMEOUT_DUE = 3'd2;      // timed out, notice not yet written
   localparam logic [2:0] TAG_EXPIRED = 3'd3;
   localparam logic [2:0] TAG_RELEASE_DUE = 3'd4;      // lifetime over, notice not yet written
+  localparam logic [2:0] TAG_ANSWERED = 3'd5;         // completion taken, waits in the input stage
   localparam logic [1:0] LAST_TICK = 2'd3;            // the fourth tick ends a phase
   localparam int TICK_STAGES = 19;                    // 2^(15+4) cycles at the largest scale
 
@@ -75,8 +78,9 @@ module tmb_xlat_tags
 
   // TICK
   // A chain of halving stages, each with a registered pulse, keeps every
-  // path short. Pulse k comes once every 2^k cycles.
-  assign pulse[0] = 1'b1;
+  // path short. Pulse k comes once every 2^k cycles in which ats_rx_ready
+  // is high: while the block refuses the host's messages, no lifetime runs.
+  assign pulse[0] = open;
 
   always_ff @(posedge clk_pcie) begin
     if (!rst_pcie_n) begin
@@ -93,17 +97,18 @@ module tmb_xlat_tags
   end
 
   // TAG STATES
-  // A completion frees an outstanding or an expired tag. One that meets a due
-  // notice is dropped and leaves the tag to its notice, which may be written
-  // in the same cycle.
+  // A completion is judged by its tag's state in the cycle in which it is
+  // taken on ats_rx_. One that finds the tag outstanding or expired is used
+  // (passed on, or dropped with a release): the tag waits, without ticks,
+  // until the completion leaves the input stage. One that meets a due
+  // notice or an idle tag is dropped, and a due notice may be written in the
+  // same cycle.
   // A reset of clk_pcie loses what was sent before, and a core reset the
   // waiters of every outstanding tag. Either may come just after a request
   // left, so a tag that the core still holds at a clk_pcie reset, and an
   // outstanding one at a core reset, stays expired for two phases, which
   // covers the whole lifetime that its completion may still take. Other
   // tags start idle at a clk_pcie reset.
-  // A tag's ticks stop while a completion of it is held in the input
-  // stage, so the completion is judged by the state at its transfer.
   always_ff @(posedge clk_pcie) begin
     for (int i = 0; i < ENTRIES; i++) begin
       if (!rst_pcie_n) begin
@@ -116,6 +121,8 @@ module tmb_xlat_tags
         long_hold[i] <= 1'b0;
       end else if (complete && complete_tag == ENTRY_BITS'(i)
                    && (state[i] == TAG_OUTSTANDING || state[i] == TAG_EXPIRED)) begin
+        state[i] <= TAG_ANSWERED;
+      end else if (passed && passed_tag == ENTRY_BITS'(i) && state[i] == TAG_ANSWERED) begin
         state[i] <= TAG_IDLE;
       end else if (notice_sent && notice_tag == ENTRY_BITS'(i)) begin
         state[i] <= notice_release ? TAG_IDLE : TAG_EXPIRED;
@@ -124,13 +131,13 @@ module tmb_xlat_tags
         state[i] <= TAG_EXPIRED;
         age[i] <= '0;
         long_hold[i] <= 1'b1;
-      end else if (tick && !waiting[i] && state[i] == TAG_OUTSTANDING) begin
+      end else if (tick && state[i] == TAG_OUTSTANDING) begin
         if (age[i] != LAST_TICK) begin
           age[i] <= age[i] + 2'd1;
         end else begin
           state[i] <= TAG_TIMEOUT_DUE;
         end
-      end else if (tick && !waiting[i] && state[i] == TAG_EXPIRED) begin
+      end else if (tick && state[i] == TAG_EXPIRED) begin
         if (age[i] != LAST_TICK) begin
           age[i] <= age[i] + 2'd1;
         end else if (long_hold[i]) begin
