@@ -130,19 +130,20 @@ proc stitch_scan_chains {} {
   # FLOPS BY DOMAIN
   # A unit is one flop, or a synchronizer's first stage with its second stage behind it.
   # Register names carry the cell kind after a dollar sign (stage1[0]$_SDFF_PP0_); pairs match without it.
+  # The database keeps a bus bit's brackets escaped (stage1\[0\]).
   set by_name {}
   foreach inst [scan_flops] {
     dict set by_name [regsub {\$.*$} [$inst getName] ""] $inst
   }
   set domains {}
   dict for {name inst} $by_name {
-    if {[regexp {(.*)stage2(\[\d+\])?$} $name -> prefix bit]} {
+    if {[regexp {(.*)stage2((?:\\?\[\d+\\?\])?)$} $name -> prefix bit]} {
       if {[dict exists $by_name ${prefix}stage1$bit]} {
         continue
       }
     }
     set unit [list $inst]
-    if {[regexp {(.*)stage1(\[\d+\])?$} $name -> prefix bit]} {
+    if {[regexp {(.*)stage1((?:\\?\[\d+\\?\])?)$} $name -> prefix bit]} {
       if {![dict exists $by_name ${prefix}stage2$bit]} {
         utl::error FLW 914 "Synchronizer stage $name has no second stage."
       }
