@@ -172,10 +172,12 @@ module tmb_xlat_pcie
   // and releases the tag. A completion after the timeout is dropped while
   // the timeout notice still waits, since the notice may wait behind held
   // messages for longer than the tag's lifetime, and so is one of an idle
-  // tag or one whose release is due.
+  // tag or one whose release is due. A completion taken in the cycle in
+  // which its request's send reaches the tag record is passed on.
   assign taken_completion = accept && ats_rx_data[RXF_KIND +: 2] == ATS_RX_COMPLETION;
   assign taken_tag = ats_rx_data[RXF_TAG +: ENTRY_BITS];
-  assign taken_use = taken_tag_state == TAG_OUTSTANDING || taken_tag_state == TAG_EXPIRED;
+  assign taken_use = taken_tag_state == TAG_OUTSTANDING || taken_tag_state == TAG_EXPIRED
+                  || (sent && sent_tag == taken_tag);
   assign taken_late = taken_tag_state == TAG_EXPIRED;
 
   always_ff @(posedge clk_pcie) begin

@@ -42,6 +42,7 @@ module tmb_xlat_tags
   logic [TICK_STAGES-1:0] half;
   logic [TICK_STAGES:0]   pulse;
   logic                   tick;
+  logic                   tick_taken;
   logic [2:0]             state [ENTRIES];
   logic [1:0]             age [ENTRIES];
   logic [ENTRIES-1:0]     long_hold;                  // expired by a core reset: two phases
@@ -78,16 +79,20 @@ module tmb_xlat_tags
 
   // TICK
   // A chain of halving stages, each with a registered pulse, keeps every
-  // path short. Pulse k comes once every 2^k cycles in which ats_rx_ready
-  // is high: while the block refuses the host's messages, no lifetime runs.
-  assign pulse[0] = open;
+  // path short. Pulse k comes once every 2^k cycles.
+  // The chain and the tags' use of its tick move only in cycles in which
+  // ats_rx_ready is high, so no lifetime runs while the block refuses the
+  // host's messages, and the chain's latency stays a fixed count of those
+  // cycles.
+  assign pulse[0] = 1'b1;
+  assign tick_taken = tick && open;
 
   always_ff @(posedge clk_pcie) begin
     if (!rst_pcie_n) begin
       half <= '0;
       pulse[TICK_STAGES:1] <= '0;
       tick <= 1'b0;
-    end else begin
+    end else if (open) begin
       for (int k = 0; k < TICK_STAGES; k++) begin
         half[k] <= half[k] ^ pulse[k];
         pulse[k + 1] <= pulse[k] && half[k];
@@ -102,7 +107,8 @@ module tmb_xlat_tags
   // (passed on, or dropped with a release): the tag waits, without ticks,
   // until the completion leaves the input stage. One that meets a due
   // notice or an idle tag is dropped, and a due notice may be written in the
-  // same cycle.
+  // same cycle. The send reaches the record a cycle after the request's
+  // transfer, so a completion taken in that cycle is the request's own.
   // A reset of clk_pcie loses what was sent before, and a core reset the
   // waiters of every outstanding tag. Either may come just after a request
   // left, so a tag that the core still holds at a clk_pcie reset, and an
@@ -116,7 +122,7 @@ module tmb_xlat_tags
         age[i] <= '0;
         long_hold[i] <= core_mask[i];
       end else if (send && send_tag == ENTRY_BITS'(i)) begin
-        state[i] <= TAG_OUTSTANDING;
+        state[i] <= complete && complete_tag == ENTRY_BITS'(i) ? TAG_ANSWERED : TAG_OUTSTANDING;
         age[i] <= '0;
         long_hold[i] <= 1'b0;
       end else if (complete && complete_tag == ENTRY_BITS'(i)
@@ -131,13 +137,13 @@ module tmb_xlat_tags
         state[i] <= TAG_EXPIRED;
         age[i] <= '0;
         long_hold[i] <= 1'b1;
-      end else if (tick && state[i] == TAG_OUTSTANDING) begin
+      end else if (tick_taken && state[i] == TAG_OUTSTANDING) begin
         if (age[i] != LAST_TICK) begin
           age[i] <= age[i] + 2'd1;
         end else begin
           state[i] <= TAG_TIMEOUT_DUE;
         end
-      end else if (tick && state[i] == TAG_EXPIRED) begin
+      end else if (tick_taken && state[i] == TAG_EXPIRED) begin
         if (age[i] != LAST_TICK) begin
           age[i] <= age[i] + 2'd1;
         end else if (long_hold[i]) begin
