@@ -52,8 +52,6 @@ module tmb_xlat_pcie
   localparam logic [1:0] RX_INVALIDATE = 2'd1;
   localparam logic [1:0] RX_TIMEOUT = 2'd2;
   localparam logic [1:0] RX_RELEASE = 2'd3;
-  localparam logic [2:0] TAG_OUTSTANDING = 3'd1;
-  localparam logic [2:0] TAG_EXPIRED = 3'd3;
   localparam int RXF_KIND = 0;
   localparam int HELD_BITS = 102;                     // received fields end with the span
   localparam int ITAG_BITS = 5;
@@ -85,13 +83,24 @@ module tmb_xlat_pcie
   logic [HELD_BITS-1:0]      spare;
   logic                      head_use;            // completion used: passed on, or dropped with a release
   logic                      head_late;           // used as a release
+  logic                      head_fresh;          // taken a cycle ago, judged now
+  logic                      head_use_now;
+  logic                      head_late_now;
   logic                      spare_use;
   logic                      spare_late;
-  logic                      taken_completion;
-  logic [ENTRY_BITS-1:0]     taken_tag;
-  logic [2:0]                taken_tag_state;
-  logic                      taken_use;
-  logic                      taken_late;
+  logic                      spare_fresh;
+  logic                      spare_use_now;
+  logic                      spare_late_now;
+  logic [ENTRY_BITS-1:0]     fresh_tag;
+  logic                      fresh_use;
+  logic                      fresh_late;
+  logic                      judged;
+  logic [ENTRIES-1:0]        tags_usable;
+  logic [ENTRIES-1:0]        tags_expired;
+  logic [ENTRIES-1:0]        usable_seen;         // tag states of the cycle before
+  logic [ENTRIES-1:0]        expired_seen;
+  logic                      sent_seen;
+  logic [ENTRY_BITS-1:0]     sent_tag_seen;
   logic [1:0]                held;
   logic [1:0]                held_next;
   logic                      accept;
@@ -172,28 +181,54 @@ module tmb_xlat_pcie
   // and releases the tag. A completion after the timeout is dropped while
   // the timeout notice still waits, since the notice may wait behind held
   // messages for longer than the tag's lifetime, and so is one of an idle
-  // tag or one whose release is due. A completion taken in the cycle in
-  // which its request's send reaches the tag record is passed on.
-  assign taken_completion = accept && ats_rx_data[RXF_KIND +: 2] == ATS_RX_COMPLETION;
-  assign taken_tag = ats_rx_data[RXF_TAG +: ENTRY_BITS];
-  assign taken_use = taken_tag_state == TAG_OUTSTANDING || taken_tag_state == TAG_EXPIRED
-                  || (sent && sent_tag == taken_tag);
-  assign taken_late = taken_tag_state == TAG_EXPIRED;
+  // tag or one whose release is due. The record takes a send a cycle after
+  // the request's transfer, so a completion taken in that cycle is used.
+  // The states of the transfer's cycle are kept for one cycle and the
+  // completion is judged from them in the next, which keeps the pins off the
+  // tag record.
+  always_ff @(posedge clk_pcie) begin
+    usable_seen <= tags_usable;
+    expired_seen <= tags_expired;
+    sent_seen <= sent;
+    sent_tag_seen <= sent_tag;
+    fresh_tag <= ats_rx_data[RXF_TAG +: ENTRY_BITS];
+  end
+
+  assign fresh_use = usable_seen[fresh_tag] || (sent_seen && sent_tag_seen == fresh_tag);
+  assign fresh_late = expired_seen[fresh_tag];
+  assign head_use_now = head_fresh ? fresh_use : head_use;
+  assign head_late_now = head_fresh ? fresh_late : head_late;
+  assign spare_use_now = spare_fresh ? fresh_use : spare_use;
+  assign spare_late_now = spare_fresh ? fresh_late : spare_late;
+  assign judged = fresh_use && ((head_fresh && head[RXF_KIND +: 2] == ATS_RX_COMPLETION)
+                             || (spare_fresh && spare[RXF_KIND +: 2] == ATS_RX_COMPLETION));
+
+  always_ff @(posedge clk_pcie) begin
+    if (!rst_pcie_n) begin
+      head_fresh <= 1'b0;
+      spare_fresh <= 1'b0;
+    end else begin
+      head_fresh <= accept && (held == 2'd0 || (held == 2'd1 && pop));
+      spare_fresh <= accept && ((held == 2'd1 && !pop) || held == 2'd2);
+    end
+  end
 
   always_ff @(posedge clk_pcie) begin
     if (accept && (held == 2'd0 || (held == 2'd1 && pop))) begin
       head <= ats_rx_data[HELD_BITS-1:0];
-      head_use <= taken_use;
-      head_late <= taken_late;
     end else if (pop && held == 2'd2) begin
       head <= spare;
-      head_use <= spare_use;
-      head_late <= spare_late;
+      head_use <= spare_use_now;
+      head_late <= spare_late_now;
+    end else begin
+      head_use <= head_use_now;
+      head_late <= head_late_now;
     end
     if (accept && ((held == 2'd1 && !pop) || held == 2'd2)) begin
       spare <= ats_rx_data[HELD_BITS-1:0];
-      spare_use <= taken_use;
-      spare_late <= taken_late;
+    end else begin
+      spare_use <= spare_use_now;
+      spare_late <= spare_late_now;
     end
   end
 
@@ -206,8 +241,8 @@ module tmb_xlat_pcie
   assign head_invalidate = head[1:0] == ATS_RX_INVALIDATE;
   assign head_tag = head[RXF_TAG +: ENTRY_BITS];
 
-  assign head_forward = head_completion && head_use && !head_late;
-  assign head_release = head_completion && head_use && head_late;
+  assign head_forward = head_completion && head_use_now && !head_late_now;
+  assign head_release = head_completion && head_use_now && head_late_now;
   assign head_write = head_forward || head_release || (head_invalidate && !core_reset);
 
   assign notice_go = notice && !hold && !rx_full && (notice_turn || !(head_valid && head_write));
@@ -256,10 +291,11 @@ module tmb_xlat_pcie
     .open           (ats_rx_ready),
     .send           (sent),
     .send_tag       (sent_tag),
-    .complete       (taken_completion),
-    .complete_tag   (taken_tag),
-    .complete_state (taken_tag_state),
-    .passed         (head_go && head_completion && head_use),
+    .usable         (tags_usable),
+    .expired        (tags_expired),
+    .judged         (judged),
+    .judged_tag     (fresh_tag),
+    .passed         (head_go && head_completion && head_use_now),
     .passed_tag     (head_tag),
     .notice_sent    (notice_go),
     .notice         (notice),

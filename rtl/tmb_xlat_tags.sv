@@ -13,9 +13,10 @@ module tmb_xlat_tags
   // EVENTS
   input  logic                  send,               // request left on ats_tx_
   input  logic [ENTRY_BITS-1:0] send_tag,
-  input  logic                  complete,           // completion taken on ats_rx_
-  input  logic [ENTRY_BITS-1:0] complete_tag,
-  output logic [2:0]            complete_state,     // the tag's state at the transfer
+  output logic [ENTRIES-1:0]    usable,             // a completion taken now is used
+  output logic [ENTRIES-1:0]    expired,            // used as a release
+  input  logic                  judged,             // a completion taken a cycle ago is used
+  input  logic [ENTRY_BITS-1:0] judged_tag,
   input  logic                  passed,             // a used completion left the input stage
   input  logic [ENTRY_BITS-1:0] passed_tag,
   input  logic                  notice_sent,        // the notice below was written
@@ -107,8 +108,10 @@ module tmb_xlat_tags
   // (passed on, or dropped with a release): the tag waits, without ticks,
   // until the completion leaves the input stage. One that meets a due
   // notice or an idle tag is dropped, and a due notice may be written in the
-  // same cycle. The send reaches the record a cycle after the request's
-  // transfer, so a completion taken in that cycle is the request's own.
+  // same cycle. The input stage judges a completion in the cycle after its
+  // transfer from the states of the transfer's cycle, which keeps the
+  // ats_rx_ pins off the record, and no notice of that tag can be written
+  // in between.
   // A reset of clk_pcie loses what was sent before, and a core reset the
   // waiters of every outstanding tag. Either may come just after a request
   // left, so a tag that the core still holds at a clk_pcie reset, and an
@@ -122,12 +125,11 @@ module tmb_xlat_tags
         age[i] <= '0;
         long_hold[i] <= core_mask[i];
       end else if (send && send_tag == ENTRY_BITS'(i)) begin
-        state[i] <= complete && complete_tag == ENTRY_BITS'(i) ? TAG_ANSWERED : TAG_OUTSTANDING;
+        state[i] <= TAG_OUTSTANDING;
         age[i] <= '0;
         long_hold[i] <= 1'b0;
-      end else if (complete && complete_tag == ENTRY_BITS'(i)
-                   && (state[i] == TAG_OUTSTANDING || state[i] == TAG_EXPIRED)) begin
-        state[i] <= TAG_ANSWERED;
+      end else if (judged && judged_tag == ENTRY_BITS'(i)) begin
+        state[i] <= passed && passed_tag == ENTRY_BITS'(i) ? TAG_IDLE : TAG_ANSWERED;
       end else if (passed && passed_tag == ENTRY_BITS'(i) && state[i] == TAG_ANSWERED) begin
         state[i] <= TAG_IDLE;
       end else if (notice_sent && notice_tag == ENTRY_BITS'(i)) begin
@@ -156,7 +158,6 @@ module tmb_xlat_tags
     end
   end
 
-  assign complete_state = state[complete_tag];
 
   // NOTICE PICK
   // Timeout and release picks are registered to keep the priority encoders
@@ -167,6 +168,8 @@ module tmb_xlat_tags
       timeout_due[i] = state[i] == TAG_TIMEOUT_DUE && !(timeout_pick && timeout_tag == ENTRY_BITS'(i));
       release_due[i] = state[i] == TAG_RELEASE_DUE && !(release_pick && release_tag == ENTRY_BITS'(i));
       busy[i] = state[i] != TAG_IDLE;
+      usable[i] = state[i] == TAG_OUTSTANDING || state[i] == TAG_EXPIRED;
+      expired[i] = state[i] == TAG_EXPIRED;
     end
   end
 
