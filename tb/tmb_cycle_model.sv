@@ -65,6 +65,7 @@ module tmb_cycle_model
   localparam bit [2:0] TAG_TIMEOUT_DUE = 3'd2;
   localparam bit [2:0] TAG_EXPIRED = 3'd3;
   localparam bit [2:0] TAG_RELEASE_DUE = 3'd4;
+  localparam bit [2:0] TAG_ANSWERED = 3'd5;
 
   typedef struct packed {
     bit [PASID_BITS-1:0]  pasid;
@@ -341,6 +342,10 @@ module tmb_cycle_model
   bit                      rx_ready;
   bit [101:0]              rx_head;
   bit [101:0]              rx_spare;
+  bit                      head_use;                  // completion passed on, or dropped with a release
+  bit                      head_late;                 // used as a release
+  bit                      spare_use;
+  bit                      spare_late;
   bit                      notice_turn;
   bit [4:0]                record_itag [RECORDS];
   bit [15:0]               record_requester [RECORDS];
@@ -1571,7 +1576,12 @@ module tmb_cycle_model
     bit                    head_completion;
     bit                    head_invalidate;
     bit [ENTRY_BITS-1:0]   head_tag;
-    bit [2:0]              head_tag_state;
+    bit                    taken_completion;
+    bit [ENTRY_BITS-1:0]   taken_tag;
+    bit [2:0]              taken_tag_state;
+    bit                    taken_use;
+    bit                    taken_late;
+    bit                    passed;
     bit                    head_forward;
     bit                    head_release;
     bit                    head_write;
@@ -1602,7 +1612,6 @@ module tmb_cycle_model
     set_t                  release_due;
     set_t                  busy;
     set_t                  queued;
-    set_t                  held_tags;
     bit                    all_idle;
 
     pcie_edge_count++;
@@ -1670,9 +1679,8 @@ module tmb_cycle_model
     head_completion = rx_head[1:0] == ATS_RX_COMPLETION;
     head_invalidate = rx_head[1:0] == ATS_RX_INVALIDATE;
     head_tag = rx_head[2 +: ENTRY_BITS];
-    head_tag_state = tag_state[head_tag];
-    head_forward = head_completion && head_tag_state == TAG_OUTSTANDING;
-    head_release = head_completion && head_tag_state == TAG_EXPIRED;
+    head_forward = head_completion && head_use && !head_late;
+    head_release = head_completion && head_use && head_late;
     head_write = head_forward || head_release || (head_invalidate && !sees_core_reset);
     rx_full = rx_write_gray == {~rx_read_gray_sync[1][3:2], rx_read_gray_sync[1][1:0]};
     notice_go = notice && !pcie_hold && !rx_full && (notice_turn || !(head_valid_p && head_write));
@@ -1692,13 +1700,27 @@ module tmb_cycle_model
       if (notice && head_valid_p && head_write && !pcie_hold && !rx_full) notice_turn <= !notice_turn;
     end
 
-    // completions in the input stage stop their tags' ticks
-    held_tags = '0;
-    if (rx_held != 0 && rx_head[1:0] == ATS_RX_COMPLETION) held_tags[rx_head[2 +: ENTRY_BITS]] = 1;
-    if (rx_held == 2 && rx_spare[1:0] == ATS_RX_COMPLETION) held_tags[rx_spare[2 +: ENTRY_BITS]] = 1;
-    if (accept && (rx_held == 0 || (rx_held == 1 && head_go))) rx_head <= ats_rx_data[101:0];
-    else if (head_go && rx_held == 2) rx_head <= rx_spare;
-    if (accept && ((rx_held == 1 && !head_go) || rx_held == 2)) rx_spare <= ats_rx_data[101:0];
+    // a completion is judged by its tag's state when it is taken
+    taken_completion = accept && ats_rx_data[1:0] == ATS_RX_COMPLETION;
+    taken_tag = ats_rx_data[2 +: ENTRY_BITS];
+    taken_tag_state = tag_state[taken_tag];
+    taken_use = taken_tag_state == TAG_OUTSTANDING || taken_tag_state == TAG_EXPIRED;
+    taken_late = taken_tag_state == TAG_EXPIRED;
+    passed = head_go && head_completion && head_use;
+    if (accept && (rx_held == 0 || (rx_held == 1 && head_go))) begin
+      rx_head <= ats_rx_data[101:0];
+      head_use <= taken_use;
+      head_late <= taken_late;
+    end else if (head_go && rx_held == 2) begin
+      rx_head <= rx_spare;
+      head_use <= spare_use;
+      head_late <= spare_late;
+    end
+    if (accept && ((rx_held == 1 && !head_go) || rx_held == 2)) begin
+      rx_spare <= ats_rx_data[101:0];
+      spare_use <= taken_use;
+      spare_late <= taken_late;
+    end
 
     // messages to clk_core
     rx_write = notice_go || (head_go && head_write);
@@ -1741,7 +1763,7 @@ module tmb_cycle_model
     end else begin
       bit [TICK_STAGES:0] pulse;
       pulse = tick_pulse;
-      pulse[0] = 1;
+      pulse[0] = rx_ready;
       for (int k = 0; k < TICK_STAGES; k++) begin
         tick_half[k] <= tick_half[k] ^ pulse[k];
         tick_pulse[k + 1] <= pulse[k] && tick_half[k];
@@ -1758,8 +1780,9 @@ module tmb_cycle_model
         tag_state[i] <= TAG_OUTSTANDING;
         tag_age[i] <= 0;
         long_hold[i] <= 0;
-      end else if (head_go && head_completion && head_tag == i
-                   && (tag_state[i] == TAG_OUTSTANDING || tag_state[i] == TAG_EXPIRED)) begin
+      end else if (taken_completion && taken_tag == i && taken_use) begin
+        tag_state[i] <= TAG_ANSWERED;
+      end else if (passed && head_tag == i && tag_state[i] == TAG_ANSWERED) begin
         tag_state[i] <= TAG_IDLE;
       end else if (notice_go && notice_tag == i) begin
         tag_state[i] <= notice_release ? TAG_IDLE : TAG_EXPIRED;
@@ -1768,10 +1791,10 @@ module tmb_cycle_model
         tag_state[i] <= TAG_EXPIRED;
         tag_age[i] <= 0;
         long_hold[i] <= 1;
-      end else if (tick && !held_tags[i] && tag_state[i] == TAG_OUTSTANDING) begin
+      end else if (tick && tag_state[i] == TAG_OUTSTANDING) begin
         if (tag_age[i] != 2'd3) tag_age[i] <= tag_age[i] + 1;
         else tag_state[i] <= TAG_TIMEOUT_DUE;
-      end else if (tick && !held_tags[i] && tag_state[i] == TAG_EXPIRED) begin
+      end else if (tick && tag_state[i] == TAG_EXPIRED) begin
         if (tag_age[i] != 2'd3) tag_age[i] <= tag_age[i] + 1;
         else if (long_hold[i]) begin
           tag_age[i] <= 0;

@@ -74,12 +74,17 @@ module tmb_model
   int pcie_low_edges;
   int pcie_live_edges;
   real t_pcie_assert;
-  real pcie_block_until;
   bit both_in_reset;
   bit pcie_started;
-  real pcie_releases[$];
+  real pcie_releases[$];                  // open cycle at the end of each clk_pcie reset
   real pcie_release_tick[$];
-  real pcie_held_until;                   // tags held by the core at a clk_pcie reset may be busy until then
+  real pcie_block_open;
+  real pcie_held_open;                    // tags held by the core at a clk_pcie reset may be busy until then
+
+  // OPEN CYCLES
+  // Every tick length counts only clk_pcie cycles in which ats_rx_ready is
+  // high, for the block and the host alike.
+  real open_edge_ns[$];                   // edge that ends each open cycle
 
   // EGRESS
   Request egress_request;
@@ -119,8 +124,8 @@ module tmb_model
     pcie_low_edges = 0;
     pcie_live_edges = 0;
     t_pcie_assert = -1.0e9;
-    pcie_block_until = -1.0e9;
-    pcie_held_until = -1.0e9;
+    pcie_block_open = -1.0e9;
+    pcie_held_open = -1.0e9;
     both_in_reset = 0;
     pcie_started = 0;
     egress_request = null;
@@ -143,6 +148,42 @@ module tmb_model
     return real'(longint'(1) << (scale + 4));
   endfunction
 
+  // The tick passes through one flop per halving stage, so it reaches the
+  // tags up to scale + 5 cycles after the count that made it. While
+  // ats_rx_ready is low in those cycles, a tick lands that many open cycles
+  // early or late.
+  function automatic real tick_lag(real tick);
+    return real'($clog2(longint'(tick)) + 1);
+  endfunction
+
+  function automatic real open_now();
+    return real'(open_edge_ns.size());
+  endfunction
+
+  function automatic real open_at(real t);
+    int low;
+    int high;
+    low = 0;
+    high = open_edge_ns.size();
+    while (low < high) begin
+      int middle;
+      middle = (low + high) / 2;
+      if (open_edge_ns[middle] <= t) low = middle + 1;
+      else high = middle;
+    end
+    return real'(low);
+  endfunction
+
+  // Time of the edge at which the open count reaches a value, or far in the
+  // future while it has not
+  function automatic real open_time(real count);
+    longint index;
+    if (count <= 0.0) return 0.0;
+    index = longint'($ceil(count)) - 1;
+    if (index >= longint'(open_edge_ns.size())) return 1.0e12;
+    return open_edge_ns[index];
+  endfunction
+
   // TIMEOUT SCALE
   // The clk_pcie side takes a written scale only while no tag is in use, so
   // every translation keeps the scale it was sent with. The model follows
@@ -150,20 +191,22 @@ module tmb_model
   // no tag is surely in use, and replaces it once no tag may be in use.
   function automatic bit tag_surely_idle(Translation t, real now);
     real answered_by;
+    real lag;
     if (t == null) return 1;
-    if (t.orphan) return t.t_reuse >= 0.0 && now >= t.t_reuse + t.tick_high + SCALE_TAKE_NS;
+    lag = tick_lag(t.tick_high);
+    if (t.orphan) return t.open_reuse >= 0.0 && open_now() >= t.open_reuse + t.tick_high + lag + SCALE_TAKE_NS;
     if (t.answered) begin
       answered_by = served_time(t.t_answer);
       if (answered_by < 1.0e11 && now >= answered_by + SCALE_TAKE_NS) return 1;
     end
-    if (t.core_epoch < core_epoch) return now >= t_core_assert + 8.0 * t.tick_high + SCALE_TAKE_NS;
-    return now >= t.t_sent + 8.0 * t.tick_high + SCALE_TAKE_NS;
+    if (t.core_epoch < core_epoch) return open_now() >= open_at(t_core_assert) + 8.0 * t.tick_high + lag + SCALE_TAKE_NS;
+    return open_now() >= t.open_sent + 8.0 * t.tick_high + lag + SCALE_TAKE_NS;
   endfunction
 
   function automatic bit tag_surely_busy(Translation t, real now);
     if (t == null || t.answered) return 0;
-    if (t.orphan) return t.t_reuse < 0.0 || now < t.t_reuse;
-    return now < t.t_sent + 7.0 * t.tick_low;
+    if (t.orphan) return t.open_reuse < 0.0 || open_now() < t.open_reuse;
+    return open_now() < t.open_sent + 7.0 * t.tick_low - tick_lag(t.tick_low);
   endfunction
 
   task automatic follow_scale(real now);
@@ -175,7 +218,7 @@ module tmb_model
     if (any_busy) return;
     if (scale_written < scale_low) scale_low = scale_written;
     if (scale_written > scale_high) scale_high = scale_written;
-    if (now < scale_written_ns + SCALE_TAKE_NS || now < pcie_held_until) return;
+    if (now < scale_written_ns + SCALE_TAKE_NS || open_now() < pcie_held_open) return;
     all_idle = 1;
     for (int i = 0; i < tag_count && all_idle; i++) all_idle = tag_surely_idle(by_tag[i], now);
     if (all_idle) begin
@@ -204,14 +247,15 @@ module tmb_model
   endfunction
 
   // TAG LIFETIME
-  // A completion may arrive until seven tick lengths after its request
-  // left. The block loses its send times in a clk_pcie reset, so for a tag
-  // that was in use then the seven tick lengths count from the reset.
+  // A completion may arrive until seven tick lengths of open cycles after
+  // its request left, however long the block refuses it meanwhile. The
+  // block loses its send times in a clk_pcie reset, so for a tag that was
+  // in use then the seven tick lengths count from the reset.
   function automatic bit released(Translation t, real now);
     if (t == null) return 1;
-    if (t.orphan) return (t.t_reuse >= 0.0 && now >= t.t_lifetime_end) || (t.answered && t.t_answer > t.t_orphan);
+    if (t.orphan) return (t.open_reuse >= 0.0 && open_now() >= t.open_lifetime_end) || (t.answered && t.t_answer > t.t_orphan);
     if (t.answered) return 1;
-    return now >= t.t_sent + 7.0 * t.tick_low;
+    return open_now() >= t.open_sent + 7.0 * t.tick_low - tick_lag(t.tick_low);
   endfunction
 
   function automatic bit uncertain_between(real from, real upto);
@@ -248,22 +292,29 @@ module tmb_model
   // tags after a clk_pcie reset, say) delays a message by one cycle each.
   function automatic int internal_messages(real from, real upto);
     int count;
+    real open_from;
+    real open_upto;
     count = 0;
+    open_from = open_at(from);
+    open_upto = open_at(upto);
     for (int i = 0; i < ENTRIES; i++) begin
       Translation t;
+      real lag;
       t = by_tag[i];
       if (t == null) continue;
+      lag = tick_lag(t.tick_high);
       if (t.orphan) begin
-        if (t.t_reuse >= 0.0 && t.t_reuse + t.tick_high >= from && t.t_reuse <= upto) count++;
+        if (t.open_reuse >= 0.0 && t.open_reuse + t.tick_high + lag >= open_from && t.open_reuse - lag <= open_upto) count++;
         continue;
       end
-      if (!(t.answered && t.t_answer < t.t_sent + 3.0 * t.tick_low)) begin
-        if (t.t_sent + 4.0 * t.tick_high >= from && t.t_sent + 3.0 * t.tick_low <= upto) count++;
-        if (t.t_sent + 8.0 * t.tick_high >= from && t.t_sent + 7.0 * t.tick_low <= upto) count++;
+      if (!(t.answered && t.open_answer < t.open_sent + 3.0 * t.tick_low - lag)) begin
+        if (t.open_sent + 4.0 * t.tick_high + lag >= open_from && t.open_sent + 3.0 * t.tick_low - lag <= open_upto) count++;
+        if (t.open_sent + 8.0 * t.tick_high + lag >= open_from && t.open_sent + 7.0 * t.tick_low - lag <= open_upto) count++;
       end
     end
     foreach (pcie_releases[i]) begin
-      if (pcie_releases[i] + 8.0 * pcie_release_tick[i] >= from && pcie_releases[i] + 7.0 * pcie_release_tick[i] <= upto) count += ENTRIES;
+      if (pcie_releases[i] + 8.0 * pcie_release_tick[i] + tick_lag(pcie_release_tick[i]) >= open_from
+          && pcie_releases[i] + 7.0 * pcie_release_tick[i] <= open_upto) count += ENTRIES;
     end
     return count;
   endfunction
@@ -336,6 +387,18 @@ module tmb_model
     end
   endfunction
 
+  // Every physical page that the host has given a page, one per version
+  function automatic bit host_mapping(key_t key, bit [PPAGE_BITS-1:0] ppage);
+    page_key_t page_key;
+    int last;
+    page_key = key[ACCESS_BITS +: PASID_BITS+VPAGE_BITS];
+    last = page_version.exists(page_key) ? page_version[page_key] : 0;
+    for (int version = 0; version <= last; version++) begin
+      if (ppage_of(page_key, version) == ppage) return 1;
+    end
+    return 0;
+  endfunction
+
   function automatic bit fault_legal(Request r);
     key_t key;
     key = r.key();
@@ -398,17 +461,22 @@ module tmb_model
   // after it was due, at most one between two notices, so it may follow as
   // many later messages as there are timeouts due around it, plus one.
   function automatic real timeout_served(Translation t);
+    real open_due;
     real due;
     int ahead;
     int first;
-    due = t.t_sent + 4.0 * t.tick_high;
+    open_due = t.open_sent + 4.0 * t.tick_high + tick_lag(t.tick_high);
+    due = open_time(open_due) + tick_lag(t.tick_high);
+    if (due >= 1.0e11) return 1.0e12;
     ahead = 1;
     foreach (sent_all[i]) begin
       Translation other;
+      real lag;
       other = sent_all[i];
-      if (other == t || other.t_sent > due + 8.0 * other.tick_high) continue;
-      if (other.answered && other.t_answer < other.t_sent + 3.0 * other.tick_low) continue;
-      if (other.t_sent + 4.0 * other.tick_high < due - 8.0 * t.tick_high) continue;
+      lag = tick_lag(other.tick_high);
+      if (other == t || other.open_sent > open_due + 8.0 * other.tick_high) continue;
+      if (other.answered && other.open_answer < other.open_sent + 3.0 * other.tick_low - lag) continue;
+      if (other.open_sent + 4.0 * other.tick_high + lag < open_due - 8.0 * t.tick_high) continue;
       ahead++;
     end
     first = rx_arrivals.size();
@@ -423,22 +491,26 @@ module tmb_model
     if (!by_key.exists(key)) return 0;
     for (int i = 0; i < by_key[key].size(); i++) begin
       Translation t;
+      real lag;
+      real due;
       t = by_key[key][i];
       if (t.core_epoch != r.core_epoch) continue;
-      if (t.orphan && t.t_orphan < t.t_sent + 3.0 * t.tick_low) continue;
-      if (t.answered && t.t_answer < t.t_sent + 3.0 * t.tick_low) continue;
-      if (now < t.t_sent + 3.0 * t.tick_low) continue;
-      if (r.t_last > served_time(t.t_sent + 4.0 * t.tick_high) + RACE_NS && r.t_last > timeout_served(t) + RACE_NS) continue;
+      lag = tick_lag(t.tick_high);
+      if (t.orphan && t.open_orphan < t.open_sent + 3.0 * t.tick_low - lag) continue;
+      if (t.answered && t.open_answer < t.open_sent + 3.0 * t.tick_low - lag) continue;
+      if (open_now() < t.open_sent + 3.0 * t.tick_low - lag) continue;
+      due = open_time(t.open_sent + 4.0 * t.tick_high + lag) + lag;
+      if (due < 1.0e11 && r.t_last > served_time(due) + RACE_NS && r.t_last > timeout_served(t) + RACE_NS) continue;
       return 1;
     end
     return 0;
   endfunction
 
-  // A completion taken within three tick lengths of its request must be
-  // used. The request is held to it when that translation is the only one
-  // of its key that could have served it, the completion is not one that
-  // the block must drop, and no invalidation or reset could have sent the
-  // request back.
+  // A completion taken within three tick lengths of open cycles after its
+  // request must be used, however long it then waits inside. The request
+  // is held to it when that translation is the only one of its key that
+  // could have served it, the completion is not one that the block must
+  // drop, and no invalidation or reset could have sent the request back.
   function automatic Completion bound_completion(Request r, real now);
     key_t key;
     Translation only;
@@ -459,7 +531,7 @@ module tmb_model
       Completion c;
       c = completions_by_key[key][i];
       if (c.translation != only || c.t_arrival != only.t_answer) continue;
-      if (c.must_drop || c.t_arrival >= only.t_sent + 3.0 * only.tick_low) return null;
+      if (c.must_drop || c.open_arrival >= only.open_sent + 3.0 * only.tick_low - tick_lag(only.tick_low)) return null;
       return c;
     end
     return null;
@@ -485,18 +557,18 @@ module tmb_model
     scale_low = scale_written;
     scale_high = scale_written;
     tick = tick_of(scale_written);
-    pcie_releases.push_back($realtime);
+    pcie_releases.push_back(open_now());
     pcie_release_tick.push_back(tick);
-    pcie_block_until = both_in_reset ? $realtime : $realtime + 8.0 * tick;
-    pcie_held_until = both_in_reset ? $realtime : $realtime + 8.0 * tick + SCALE_TAKE_NS;
+    pcie_block_open = both_in_reset ? open_now() : open_now() + 8.0 * tick + tick_lag(tick);
+    pcie_held_open = both_in_reset ? open_now() : open_now() + 8.0 * tick + tick_lag(tick) + SCALE_TAKE_NS;
     for (int t = 0; t < ENTRIES; t++) begin
       Translation orphan;
       orphan = by_tag[t];
-      if (orphan != null && orphan.orphan && orphan.t_reuse < 0.0) begin
-        orphan.t_reuse = both_in_reset ? $realtime : $realtime + 7.0 * tick;
-        orphan.t_lifetime_end = both_in_reset ? $realtime
-                                : (orphan.t_sent > orphan.t_orphan ? orphan.t_sent : orphan.t_orphan)
-                                  + 7.0 * (tick < orphan.tick_low ? tick : orphan.tick_low);
+      if (orphan != null && orphan.orphan && orphan.open_reuse < 0.0) begin
+        orphan.open_reuse = both_in_reset ? open_now() : open_now() + 7.0 * tick;
+        orphan.open_lifetime_end = both_in_reset ? open_now()
+                                   : (orphan.open_sent > orphan.open_orphan ? orphan.open_sent : orphan.open_orphan)
+                                     + 7.0 * (tick < orphan.tick_low ? tick : orphan.tick_low);
         orphan.tick_low = tick;
         orphan.tick_high = tick;
       end
@@ -560,14 +632,15 @@ module tmb_model
       if (!held.orphan && !released(held, $realtime)) begin
         held.orphan = 1;
         held.t_orphan = t_pcie_assert;
-        held.t_reuse = -1.0;
-      end else if (held.orphan && held.t_reuse >= 0.0 && !(held.answered && held.t_answer > held.t_orphan)
-                   && $realtime < held.t_reuse + held.tick_high) begin
+        held.open_orphan = open_at(t_pcie_assert);
+        held.open_reuse = -1.0;
+      end else if (held.orphan && held.open_reuse >= 0.0 && !(held.answered && held.t_answer > held.t_orphan)
+                   && open_now() < held.open_reuse + held.tick_high + tick_lag(held.tick_high)) begin
         // still held from an earlier reset, so the block holds it afresh
-        held.t_reuse = -1.0;
+        held.open_reuse = -1.0;
       end
     end
-    pcie_block_until = 1.0e12;
+    pcie_block_open = 1.0e12;
     note("clk_pcie reset applied");
   endtask
 
@@ -721,7 +794,7 @@ module tmb_model
       if (status != bound_status || (status == 0 && pa[PA_BITS-1:OFFSET_BITS] != bound.ppage)) begin
         bench_fail($sformatf("%s left with status %0d and page %h, but the completion of tag %0d taken %0.2f tick lengths after its request at %0.3f ns must be used (status %0d, page %h)",
                              r.name(), status, pa[PA_BITS-1:OFFSET_BITS], bound.translation.tag,
-                             (bound.t_arrival - bound.translation.t_sent) / bound.translation.tick_low,
+                             (bound.open_arrival - bound.translation.open_sent) / bound.translation.tick_low,
                              bound.translation.t_sent, bound_status, bound.ppage));
         bound_failed = 1;
       end
@@ -734,6 +807,10 @@ module tmb_model
       if (pa[OFFSET_BITS-1:0] != r.va[OFFSET_BITS-1:0]) begin
         bench_fail($sformatf("%s left with page offset %h, expected %h", r.name(), pa[OFFSET_BITS-1:0],
                              r.va[OFFSET_BITS-1:0]));
+      end
+      if (!host_mapping(r.key(), pa[PA_BITS-1:OFFSET_BITS])) begin
+        bench_fail($sformatf("%s left with physical page %h, which the host never gave its page",
+                             r.name(), pa[PA_BITS-1:OFFSET_BITS]));
       end
       find_candidates(r, pa[PA_BITS-1:OFFSET_BITS], now, egress_candidates, why);
       if (egress_candidates.size() == 0) begin
@@ -828,12 +905,13 @@ module tmb_model
       previous = by_tag[tag];
       if (previous != null && !released(previous, now)) begin
         if (previous.orphan) begin
-          bench_fail($sformatf("tag %0d reused for %s while its request of %0.3f ns for %s, lost in the clk_pcie reset of %0.3f ns, may still be answered until %0.3f ns",
+          bench_fail($sformatf("tag %0d reused for %s while its request of %0.3f ns for %s, lost in the clk_pcie reset of %0.3f ns, may still be answered for %0.0f more cycles with ats_rx_ready high",
                                tag, key_text(key), previous.t_sent, key_text(previous.key), previous.t_orphan,
-                               previous.t_lifetime_end));
+                               previous.open_lifetime_end - open_now()));
         end else begin
-          bench_fail($sformatf("tag %0d reused for %s while its request of %0.3f ns for %s may still be answered",
-                               tag, key_text(key), previous.t_sent, key_text(previous.key)));
+          bench_fail($sformatf("tag %0d reused for %s while its request of %0.3f ns for %s may still be answered: %0.2f tick lengths of cycles with ats_rx_ready high have passed (%0.2f in all)",
+                               tag, key_text(key), previous.t_sent, key_text(previous.key),
+                               (open_now() - previous.open_sent) / previous.tick_low, (now - previous.t_sent) / previous.tick_low));
         end
       end
       if (!in_grace) begin
@@ -845,7 +923,8 @@ module tmb_model
             Translation other;
             other = by_key[key][i];
             if (!other.answered && !other.orphan && other.core_epoch == epoch
-                && now < other.t_sent + 3.0 * other.tick_low && !possibly_stale(other)) begin
+                && open_now() < other.open_sent + 3.0 * other.tick_low - tick_lag(other.tick_low)
+                && !possibly_stale(other)) begin
               bench_fail($sformatf("second translation request (tag %0d) for %s while tag %0d asked at %0.3f ns is outstanding",
                                    tag, key_text(key), other.tag, other.t_sent));
             end
@@ -857,6 +936,7 @@ module tmb_model
       t.tag = tag;
       t.key = key;
       t.t_sent = now;
+      t.open_sent = open_now();
       t.tick_low = tick_of(scale_low);
       t.tick_high = tick_of(scale_high);
       t.core_epoch = epoch;
@@ -899,19 +979,22 @@ module tmb_model
       c.grant = data[10 +: 4];
       c.ppage = data[14 +: PPAGE_BITS];
       c.t_arrival = now;
+      c.open_arrival = open_now();
       if (t == null || t.answered || t.orphan) begin
         c.must_drop = 1;
         c.drop_reason = t == null || t.answered ? "its tag had no request outstanding" : "its request was lost in a clk_pcie reset";
         if (t != null) begin
           t.answered = 1;
           t.t_answer = now;
+          t.open_answer = open_now();
         end
       end else begin
         t.answered = 1;
         t.t_answer = now;
+        t.open_answer = open_now();
         c.must_drop = 1;
         if (t.core_epoch != core_epoch || !rst_core_n) c.drop_reason = "its request was sent before a clk_core reset";
-        else if (now > t.t_sent + 4.0 * t.tick_high) c.drop_reason = "it came after the timeout";
+        else if (open_now() > t.open_sent + 4.0 * t.tick_high + tick_lag(t.tick_high)) c.drop_reason = "it came after the timeout";
         else if (stale_between(t.key, t.t_sent, now)) c.drop_reason = "an invalidation of its page came between request and completion";
         else c.must_drop = 0;
       end
@@ -1044,6 +1127,7 @@ module tmb_model
     bit doubt;
     now = $realtime;
     pcie_cycle++;
+    if (ats_rx_ready === 1'b1) open_edge_ns.push_back(now);
 
     if (!rst_pcie_n) begin
       pcie_low_edges++;
@@ -1100,7 +1184,7 @@ module tmb_model
       end
     end
     doubt = in_use >= NEAR_FULL || old_tags || (ats_tx_valid === 1'b1 && ats_tx_ready !== 1'b1)
-            || !rst_core_n || !rst_pcie_n || now < pcie_block_until || now < t_core_assert + RESET_GRACE_NS;
+            || !rst_core_n || !rst_pcie_n || open_now() < pcie_block_open || now < t_core_assert + RESET_GRACE_NS;
     if (doubt) begin
       if (!uncertain_now) begin
         uncertain_begin.push_back(now);
@@ -1114,6 +1198,10 @@ module tmb_model
   endtask
 
   always @(posedge clk_pcie) pcie_edge();
+
+  // Counted at the falling edge, so that every process at the next rising
+  // edge sees the cycle that ends there.
+  always @(negedge clk_pcie) if (ats_rx_ready === 1'b1) rx_open_cycles++;
 
   // END OF RUN
   function automatic void report_leftovers();

@@ -32,21 +32,25 @@ package tmb_model_pkg;
     endfunction
   endclass
 
-  // A translation request seen on ats_tx_
+  // A translation request seen on ats_tx_. Lifetimes are kept in open
+  // cycles, the clk_pcie cycles with ats_rx_ready high counted from the start.
   class Translation;
     int tag;
     key_t key;
     real t_sent;
+    real open_sent;
     real tick_low;                        // tick lengths that may be in force for it
     real tick_high;
     int core_epoch;
     bit answered;
     real t_answer;
+    real open_answer;
     real alloc_lower;
     bit orphan;
     real t_orphan;
-    real t_reuse;                         // earliest release by the block after a clk_pcie reset
-    real t_lifetime_end;                  // no completion may arrive after this, once orphaned
+    real open_orphan;
+    real open_reuse;                      // earliest release by the block after a clk_pcie reset
+    real open_lifetime_end;               // no completion may arrive after this, once orphaned
   endclass
 
   // A translation completion seen on ats_rx_
@@ -56,6 +60,7 @@ package tmb_model_pkg;
     bit [3:0] grant;
     bit [PPAGE_BITS-1:0] ppage;
     real t_arrival;
+    real open_arrival;
     bit must_drop;
     string drop_reason;
   endclass

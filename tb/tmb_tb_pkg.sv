@@ -119,6 +119,7 @@ package tmb_tb_pkg;
   real core_period_ns = 0.851;
   longint core_cycle = 0;
   longint pcie_cycle = 0;
+  longint rx_open_cycles = 0;             // clk_pcie cycles with ats_rx_ready high
   int fail_count = 0;
 
   function automatic void bench_fail(string reason);
