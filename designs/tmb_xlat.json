@@ -73,7 +73,7 @@
       "+test=latency",
       "+test=drain",
       "+test=invalidate",
-      "+test=faults",
+      "+test=faults +seed=3",
       "+test=capacity",
       "+test=steer",
       "+test=stress +seed=1",

@@ -11,7 +11,7 @@ TB_EXTRA ?=
 TB_JOBS ?= 4
 
 # One entry per run; commas stand for the spaces between plusargs.
-TB_RUNS := +test=workload +test=latency +test=drain +test=invalidate +test=faults \
+TB_RUNS := +test=workload +test=latency +test=drain +test=invalidate +test=faults,+seed=3 \
            +test=capacity +test=steer +test=stress,+seed=1 +test=stress,+seed=2 \
            +test=reset_core +test=reset_pcie +test=reset_both
 
@@ -69,7 +69,7 @@ TB_DELAYED_RUN := +test=latency
 sim-delayed:
 	rm -rf $(TB_DELAYED_DIR)
 	mkdir -p $(TB_DELAYED_DIR)
-	cp -r rtl $(TB_DELAYED_DIR)/rtl
+	cp -r $(TB_RTL_DIR) $(TB_DELAYED_DIR)/rtl
 	patch -s -p0 -d $(TB_DELAYED_DIR) < tb/delayed_rtl.patch
 	$(MAKE) --no-print-directory TB_RTL_DIR=$(TB_DELAYED_DIR)/rtl TB_DIR=$(TB_DELAYED_DIR) sim-build
 	mkdir -p $(TB_DELAYED_DIR)/logs

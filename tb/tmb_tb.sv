@@ -258,6 +258,20 @@ module tmb_tb;
     end
   end
 
+  // Longest stretch of cycles with ats_rx_ready low outside a reset
+  int rx_low_run;
+  int rx_low_longest;
+
+  initial begin
+    rx_low_run = 0;
+    rx_low_longest = 0;
+  end
+
+  always @(posedge clk_pcie) begin
+    rx_low_run = (rst_pcie_n === 1'b1 && ats_rx_ready !== 1'b1) ? rx_low_run + 1 : 0;
+    if (rx_low_run > rx_low_longest) rx_low_longest = rx_low_run;
+  end
+
   // Pages of the translation requests on ats_tx_, in order, while a case asks for them
   bit log_requests;
   bit [VPAGE_BITS-1:0] requested_pages[$];
@@ -275,14 +289,17 @@ module tmb_tb;
   real tag_sent_ns[ENTRIES];
   bit [VPAGE_BITS-1:0] tag_page[ENTRIES];
   real tag_taken_ns[ENTRIES];               // first completion taken since the request
+  longint tag_taken_open[ENTRIES];          // the same in cycles with ats_rx_ready high
   int page_tag[bit [VPAGE_BITS-1:0]];
   real page_sent_ns[bit [VPAGE_BITS-1:0]];
+  longint page_sent_open[bit [VPAGE_BITS-1:0]];
 
   initial begin
     for (int t = 0; t < ENTRIES; t++) begin
       tag_sent_ns[t] = -1.0;
       tag_page[t] = '0;
       tag_taken_ns[t] = -1.0;
+      tag_taken_open[t] = -1;
     end
   end
 
@@ -295,14 +312,19 @@ module tmb_tb;
       tag_sent_ns[tag] = $realtime;
       tag_page[tag] = page;
       tag_taken_ns[tag] = -1.0;
+      tag_taken_open[tag] = -1;
       if (!page_tag.exists(page)) begin
         page_tag[page] = tag;
         page_sent_ns[page] = $realtime;
+        page_sent_open[page] = rx_open_cycles;
       end
     end
     if (ats_rx_valid === 1'b1 && ats_rx_ready === 1'b1 && ats_rx_data[1:0] == ATS_RX_COMPLETION) begin
       tag = int'(ats_rx_data[2 +: ENTRY_BITS]);
-      if (tag_taken_ns[tag] < 0.0) tag_taken_ns[tag] = $realtime;
+      if (tag_taken_ns[tag] < 0.0) begin
+        tag_taken_ns[tag] = $realtime;
+        tag_taken_open[tag] = rx_open_cycles;
+      end
     end
   end
 
@@ -1300,6 +1322,21 @@ module tmb_tb;
       end
       wait_host_total(requests_before + ENTRIES, 3000, what);
 
+      // EVERY TAG SENT
+      // The held requests keep their entries, so each takes one of its own.
+      // A tag that none of them took belongs to an entry held with nothing
+      // outstanding, which no completion or release will ever free.
+      begin
+        bit used[ENTRIES];
+        foreach (host_pending[i]) begin
+          if (round_pages.exists(host_pending[i].key[ACCESS_BITS +: PASID_BITS+VPAGE_BITS])) used[host_pending[i].tag] = 1;
+        end
+        for (int t = 0; t < ENTRIES; t++) begin
+          if (!used[t]) bench_fail($sformatf("%s: tag %0d went to none of %0d held translations, so its entry is held with nothing outstanding",
+                                             what, t, ENTRIES));
+        end
+      end
+
       // ANSWER OR LOSE BY TAG
       lost = 0;
       foreach (host_pending[i]) begin
@@ -1490,32 +1527,38 @@ module tmb_tb;
     wait_drain(4000, what);
   endtask
 
-  // COMPLETIONS HELD IN THE RECEIVE STAGE
+  // COMPLETIONS HELD BEHIND A LOW ATS_RX_READY
   // Egress is stopped once request S has reached the top's buffer. The
   // invalidation of S's page then waits for its clear, and a second one
   // holds every message behind it at clk_core. Four cycles after the second
   // was taken the host answers a batch of translations, one a cycle and a
-  // fraction of a tick after each request, until ats_rx_ready falls. Egress
-  // resumes eight tick lengths later. Every completion taken within three
-  // tick lengths must be used, the last of them after waiting in the
-  // clk_pcie side's input stage for most of that time. Those taken after
-  // egress resumed came after the timeout and must be dropped.
+  // fraction of a tick after each request, so ats_rx_ready falls and the
+  // last answers wait at the host until egress resumes eight tick lengths
+  // later. Those cycles count toward no lifetime, so every completion taken
+  // within three tick lengths of cycles with ats_rx_ready high must be used,
+  // the ones that the host held included, and one taken after four of them
+  // must be dropped.
   task automatic held_completions(int scale, int count);
     bit [VPAGE_BITS-1:0] page_s;
     bit [VPAGE_BITS-1:0] pages[$];
     int ids[$];
     int expected[$];
     real taken_ticks[$];
+    real waited_ticks[$];
     real tick;
+    real lag;
     real completion_ns;
     real stall_end_ns;
     int requests_before;
     int sent;
     int in_time;
+    int held_long;
     int late;
+    int waited;
     string what;
-    what = $sformatf("completions held in the receive stage, scale %0d", scale);
+    what = $sformatf("completions held behind a low ats_rx_ready, scale %0d", scale);
     tick = real'(1 << (scale + 4));
+    lag = real'(scale + 5);
     configure(CFG_TIMEOUT, 0, 0, 0, scale);
     wait_source(1000);
     cycles(int'(SETTLE_NS / core_period_ns));
@@ -1553,49 +1596,130 @@ module tmb_tb;
     // EGRESS HELD FOR EIGHT TICK LENGTHS
     stall_end_ns = $realtime + 8.0 * tick;
     while ($realtime < stall_end_ns) @(posedge clk_core);
+    sink_pattern.set(READY_ALWAYS);
+    waited = 0;
+    foreach (pages[i]) begin
+      if (!page_tag.exists(pages[i])) stop($sformatf("%s: no translation request for request %0d", what, ids[i]));
+      while (tag_sent_ns[page_tag[pages[i]]] == page_sent_ns[pages[i]] && tag_taken_ns[page_tag[pages[i]]] < 0.0) begin
+        @(posedge clk_pcie);
+        if (++waited > int'(8.0 * tick)) stop($sformatf("%s: the host's answers not taken %0d cycles after egress resumed", what, waited));
+      end
+    end
+
+    // OUTCOME BY CYCLES WITH ATS_RX_READY HIGH
+    // The tick can reach a tag scale + 5 cycles after the count that made
+    // it, so a completion within that many cycles of either bound may go
+    // either way.
     in_time = 0;
+    held_long = 0;
     late = 0;
     foreach (pages[i]) begin
       int tag;
-      real taken;
+      real open;
       expected.push_back(-1);
       taken_ticks.push_back(-1.0);
-      if (!page_tag.exists(pages[i])) stop($sformatf("%s: no translation request for request %0d", what, ids[i]));
+      waited_ticks.push_back(-1.0);
       tag = page_tag[pages[i]];
-      taken = tag_taken_ns[tag];
       if (tag_sent_ns[tag] != page_sent_ns[pages[i]]) continue;
-      if (taken >= 0.0 && taken < page_sent_ns[pages[i]] + 3.0 * tick) begin
+      if (tag_taken_open[tag] < 0) begin
+        expected[i] = 3;
+        late++;
+        continue;
+      end
+      open = real'(tag_taken_open[tag] - page_sent_open[pages[i]]);
+      if (open < 3.0 * tick - lag) begin
         expected[i] = 0;
-        taken_ticks[i] = (taken - page_sent_ns[pages[i]]) / tick;
+        taken_ticks[i] = open / tick;
+        waited_ticks[i] = (tag_taken_ns[tag] - page_sent_ns[pages[i]]) / tick;
         in_time++;
-      end else if (taken < 0.0 || taken >= page_sent_ns[pages[i]] + 4.0 * tick) begin
+        if (waited_ticks[i] > 4.0) held_long++;
+      end else if (open > 4.0 * tick + lag) begin
         expected[i] = 3;
         late++;
       end
     end
-    if (in_time < 8 || in_time == count) begin
-      bench_fail($sformatf("%s: %0d of %0d completions taken within three tick lengths, expected 8 or more but not all",
-                           what, in_time, count));
+    if (in_time < 8 || held_long == 0) begin
+      bench_fail($sformatf("%s: %0d of %0d completions taken within three tick lengths, %0d of them more than four tick lengths after their request; expected 8 or more and at least one",
+                           what, in_time, count, held_long));
     end
-    sink_pattern.set(READY_ALWAYS);
     wait_drain(8000, what);
 
     foreach (ids[i]) begin
       if (expected[i] < 0 || watch_egr_status[ids[i]] == expected[i]) continue;
       if (expected[i] == 0) begin
-        bench_fail($sformatf("%s: request %0d (tag %0d) left with status %0d, but its completion was taken %0.2f tick lengths after its request",
-                             what, ids[i], page_tag[pages[i]], watch_egr_status[ids[i]], taken_ticks[i]));
+        bench_fail($sformatf("%s: request %0d (tag %0d) left with status %0d, but its completion was taken %0.2f tick lengths of cycles with ats_rx_ready high after its request (%0.2f in all)",
+                             what, ids[i], page_tag[pages[i]], watch_egr_status[ids[i]], taken_ticks[i], waited_ticks[i]));
       end else begin
         bench_fail($sformatf("%s: request %0d (tag %0d) left with status %0d, but its completion was taken after the timeout",
                              what, ids[i], page_tag[pages[i]], watch_egr_status[ids[i]]));
       end
     end
-    $display("%s: %0d of %0d completions taken within three tick lengths, %0d after four", what, in_time, count, late);
+    $display("%s: %0d of %0d completions taken within three tick lengths, %0d of them held past four, %0d after four",
+             what, in_time, count, held_long, late);
 
     // Late tags are held for a second lifetime before the scale can change.
     cycles(int'(9.0 * tick / core_period_ns));
     host_latency_min = 20;
     host_latency_max = 40;
+  endtask
+
+  // ANSWERS HELD BEHIND A LOW ATS_RX_READY
+  // One-beat requests on 48 keys of queues drawn over all 256, a host that
+  // answers 2 to 30 cycles after each request, an invalidation about every
+  // 33 cycles and egress stalls of up to 400 cycles. Invalidations wait for
+  // their clear behind the stalled egress, so ats_rx_ready stays low for
+  // hundreds of cycles and the host's answers wait in its queue. A tag whose
+  // lifetime ran meanwhile would go out again for another page while its
+  // old answer still waits, and that answer would then translate the new
+  // request.
+  task automatic answers_behind_low_ready(int count);
+    int key_queue[48];
+    bit [VPAGE_BITS-1:0] key_page[48];
+    bit taken[QUEUES];
+    string what;
+    what = "answers held behind a low ats_rx_ready";
+    host_latency_min = 2;
+    host_latency_max = 30;
+    sink_pattern.set(READY_BURSTS, 0, 1, 250, 1, 400);
+    rx_low_longest = 0;
+    foreach (key_queue[k]) begin
+      int queue;
+      queue = rng.range(0, QUEUES - 1);
+      while (taken[queue]) queue = (queue + 1) % QUEUES;
+      taken[queue] = 1;
+      key_queue[k] = queue;
+      key_page[k] = fresh_page();
+    end
+    for (int i = 0; i < count; i++) begin
+      int k;
+      k = rng.range(0, 47);
+      void'(request(key_queue[k], 1, 0, queue_pasid(key_queue[k]), key_page[k]));
+    end
+
+    // INVALIDATIONS WHILE INGRESS RUNS
+    while (!source_idle()) begin
+      int k;
+      pcie_cycles(rng.range(1, 65));
+      k = rng.range(0, 47);
+      queue_invalidation(rng.chance(80), queue_pasid(key_queue[k]), key_page[k], rng.range(0, 2));
+    end
+    wait_drain(40000, what);
+    $display("%s: %0d requests, ats_rx_ready low for up to %0d cycles at a time", what, count, rx_low_longest);
+  endtask
+
+  // RUN: HELD ANSWERS
+  // The traffic of answers_behind_low_ready alone and twice as long, for
+  // trying seeds. It is not among the listed runs.
+  task automatic run_held_answers();
+    host_latency_min = 20;
+    host_latency_max = 40;
+    sink_pattern.set(READY_ALWAYS);
+    host_tx_pattern.set(READY_RANDOM, 80);
+    power_on();
+    configure(CFG_TIMEOUT, 0, 0, 0, 2);
+    wait_source(1000);
+    cycles(int'(SETTLE_NS / core_period_ns));
+    answers_behind_low_ready(3000);
   endtask
 
   task automatic run_faults();
@@ -1633,6 +1757,7 @@ module tmb_tb;
       end
     end
     wait_drain(40000, "completions behind stalled invalidations");
+    answers_behind_low_ready(1500);
     host_latency_min = 20;
     host_latency_max = 40;
     sink_pattern.set(READY_RANDOM, 80);
@@ -2854,6 +2979,7 @@ module tmb_tb;
       "invalidate": run_invalidate();
       "faults": run_faults();
       "timeout_held": run_timeout_held();
+      "held_answers": run_held_answers();
       "capacity": run_capacity();
       "steer": run_steer();
       "stress": run_stress();
