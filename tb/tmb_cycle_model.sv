@@ -1704,7 +1704,8 @@ module tmb_cycle_model
     taken_completion = accept && ats_rx_data[1:0] == ATS_RX_COMPLETION;
     taken_tag = ats_rx_data[2 +: ENTRY_BITS];
     taken_tag_state = tag_state[taken_tag];
-    taken_use = taken_tag_state == TAG_OUTSTANDING || taken_tag_state == TAG_EXPIRED;
+    taken_use = taken_tag_state == TAG_OUTSTANDING || taken_tag_state == TAG_EXPIRED
+                || (sent && sent_tag == taken_tag);
     taken_late = taken_tag_state == TAG_EXPIRED;
     passed = head_go && head_completion && head_use;
     if (accept && (rx_held == 0 || (rx_held == 1 && head_go))) begin
@@ -1760,10 +1761,10 @@ module tmb_cycle_model
       tick_half <= '0;
       tick_pulse <= '0;
       tick <= 0;
-    end else begin
+    end else if (rx_ready) begin
       bit [TICK_STAGES:0] pulse;
       pulse = tick_pulse;
-      pulse[0] = rx_ready;
+      pulse[0] = 1;
       for (int k = 0; k < TICK_STAGES; k++) begin
         tick_half[k] <= tick_half[k] ^ pulse[k];
         tick_pulse[k + 1] <= pulse[k] && tick_half[k];
@@ -1777,7 +1778,7 @@ module tmb_cycle_model
         tag_age[i] <= 0;
         long_hold[i] <= core_mask_sync[1][i];
       end else if (sent && sent_tag == i) begin
-        tag_state[i] <= TAG_OUTSTANDING;
+        tag_state[i] <= taken_completion && taken_tag == i ? TAG_ANSWERED : TAG_OUTSTANDING;
         tag_age[i] <= 0;
         long_hold[i] <= 0;
       end else if (taken_completion && taken_tag == i && taken_use) begin
@@ -1791,10 +1792,10 @@ module tmb_cycle_model
         tag_state[i] <= TAG_EXPIRED;
         tag_age[i] <= 0;
         long_hold[i] <= 1;
-      end else if (tick && tag_state[i] == TAG_OUTSTANDING) begin
+      end else if (tick && rx_ready && tag_state[i] == TAG_OUTSTANDING) begin
         if (tag_age[i] != 2'd3) tag_age[i] <= tag_age[i] + 1;
         else tag_state[i] <= TAG_TIMEOUT_DUE;
-      end else if (tick && tag_state[i] == TAG_EXPIRED) begin
+      end else if (tick && rx_ready && tag_state[i] == TAG_EXPIRED) begin
         if (tag_age[i] != 2'd3) tag_age[i] <= tag_age[i] + 1;
         else if (long_hold[i]) begin
           tag_age[i] <= 0;

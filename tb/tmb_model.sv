@@ -148,11 +148,14 @@ module tmb_model
     return real'(longint'(1) << (scale + 4));
   endfunction
 
-  // The tick passes through one flop per halving stage, so it reaches the
-  // tags up to scale + 5 cycles after the count that made it. While
-  // ats_rx_ready is low in those cycles, a tick lands that many open cycles
-  // early or late.
-  function automatic real tick_lag(real tick);
+  // The tag record takes a send one cycle after its transfer on ats_tx_,
+  // and a tick in that cycle does not count for the tag, so a timeout or
+  // release can come one open cycle after its tick lengths.
+  localparam real RECORD_CYCLES = 1.0;
+
+  // The tick chain starts from zero at a clk_pcie reset, and its first tick
+  // reaches the tags scale + 5 open cycles after one tick length.
+  function automatic real reset_lag(real tick);
     return real'($clog2(longint'(tick)) + 1);
   endfunction
 
@@ -191,22 +194,20 @@ module tmb_model
   // no tag is surely in use, and replaces it once no tag may be in use.
   function automatic bit tag_surely_idle(Translation t, real now);
     real answered_by;
-    real lag;
     if (t == null) return 1;
-    lag = tick_lag(t.tick_high);
-    if (t.orphan) return t.open_reuse >= 0.0 && open_now() >= t.open_reuse + t.tick_high + lag + SCALE_TAKE_NS;
+    if (t.orphan) return t.open_reuse >= 0.0 && open_now() >= t.open_reuse + t.tick_high + reset_lag(t.tick_high) + SCALE_TAKE_NS;
     if (t.answered) begin
       answered_by = served_time(t.t_answer);
       if (answered_by < 1.0e11 && now >= answered_by + SCALE_TAKE_NS) return 1;
     end
-    if (t.core_epoch < core_epoch) return open_now() >= open_at(t_core_assert) + 8.0 * t.tick_high + lag + SCALE_TAKE_NS;
-    return open_now() >= t.open_sent + 8.0 * t.tick_high + lag + SCALE_TAKE_NS;
+    if (t.core_epoch < core_epoch) return open_now() >= open_at(t_core_assert) + 8.0 * t.tick_high + SCALE_TAKE_NS;
+    return open_now() >= t.open_sent + 8.0 * t.tick_high + RECORD_CYCLES + SCALE_TAKE_NS;
   endfunction
 
   function automatic bit tag_surely_busy(Translation t, real now);
     if (t == null || t.answered) return 0;
     if (t.orphan) return t.open_reuse < 0.0 || open_now() < t.open_reuse;
-    return open_now() < t.open_sent + 7.0 * t.tick_low - tick_lag(t.tick_low);
+    return open_now() < t.open_sent + 7.0 * t.tick_low;
   endfunction
 
   task automatic follow_scale(real now);
@@ -255,7 +256,7 @@ module tmb_model
     if (t == null) return 1;
     if (t.orphan) return (t.open_reuse >= 0.0 && open_now() >= t.open_lifetime_end) || (t.answered && t.t_answer > t.t_orphan);
     if (t.answered) return 1;
-    return open_now() >= t.open_sent + 7.0 * t.tick_low - tick_lag(t.tick_low);
+    return open_now() >= t.open_sent + 7.0 * t.tick_low;
   endfunction
 
   function automatic bit uncertain_between(real from, real upto);
@@ -299,21 +300,19 @@ module tmb_model
     open_upto = open_at(upto);
     for (int i = 0; i < ENTRIES; i++) begin
       Translation t;
-      real lag;
       t = by_tag[i];
       if (t == null) continue;
-      lag = tick_lag(t.tick_high);
       if (t.orphan) begin
-        if (t.open_reuse >= 0.0 && t.open_reuse + t.tick_high + lag >= open_from && t.open_reuse - lag <= open_upto) count++;
+        if (t.open_reuse >= 0.0 && t.open_reuse + t.tick_high + reset_lag(t.tick_high) >= open_from && t.open_reuse <= open_upto) count++;
         continue;
       end
-      if (!(t.answered && t.open_answer < t.open_sent + 3.0 * t.tick_low - lag)) begin
-        if (t.open_sent + 4.0 * t.tick_high + lag >= open_from && t.open_sent + 3.0 * t.tick_low - lag <= open_upto) count++;
-        if (t.open_sent + 8.0 * t.tick_high + lag >= open_from && t.open_sent + 7.0 * t.tick_low - lag <= open_upto) count++;
+      if (!(t.answered && t.open_answer < t.open_sent + 3.0 * t.tick_low)) begin
+        if (t.open_sent + 4.0 * t.tick_high + RECORD_CYCLES >= open_from && t.open_sent + 3.0 * t.tick_low <= open_upto) count++;
+        if (t.open_sent + 8.0 * t.tick_high + RECORD_CYCLES >= open_from && t.open_sent + 7.0 * t.tick_low <= open_upto) count++;
       end
     end
     foreach (pcie_releases[i]) begin
-      if (pcie_releases[i] + 8.0 * pcie_release_tick[i] + tick_lag(pcie_release_tick[i]) >= open_from
+      if (pcie_releases[i] + 8.0 * pcie_release_tick[i] + reset_lag(pcie_release_tick[i]) >= open_from
           && pcie_releases[i] + 7.0 * pcie_release_tick[i] <= open_upto) count += ENTRIES;
     end
     return count;
@@ -465,18 +464,16 @@ module tmb_model
     real due;
     int ahead;
     int first;
-    open_due = t.open_sent + 4.0 * t.tick_high + tick_lag(t.tick_high);
-    due = open_time(open_due) + tick_lag(t.tick_high);
+    open_due = t.open_sent + 4.0 * t.tick_high + RECORD_CYCLES;
+    due = open_time(open_due);
     if (due >= 1.0e11) return 1.0e12;
     ahead = 1;
     foreach (sent_all[i]) begin
       Translation other;
-      real lag;
       other = sent_all[i];
-      lag = tick_lag(other.tick_high);
       if (other == t || other.open_sent > open_due + 8.0 * other.tick_high) continue;
-      if (other.answered && other.open_answer < other.open_sent + 3.0 * other.tick_low - lag) continue;
-      if (other.open_sent + 4.0 * other.tick_high + lag < open_due - 8.0 * t.tick_high) continue;
+      if (other.answered && other.open_answer < other.open_sent + 3.0 * other.tick_low) continue;
+      if (other.open_sent + 4.0 * other.tick_high + RECORD_CYCLES < open_due - 8.0 * t.tick_high) continue;
       ahead++;
     end
     first = rx_arrivals.size();
@@ -491,15 +488,13 @@ module tmb_model
     if (!by_key.exists(key)) return 0;
     for (int i = 0; i < by_key[key].size(); i++) begin
       Translation t;
-      real lag;
       real due;
       t = by_key[key][i];
       if (t.core_epoch != r.core_epoch) continue;
-      lag = tick_lag(t.tick_high);
-      if (t.orphan && t.open_orphan < t.open_sent + 3.0 * t.tick_low - lag) continue;
-      if (t.answered && t.open_answer < t.open_sent + 3.0 * t.tick_low - lag) continue;
-      if (open_now() < t.open_sent + 3.0 * t.tick_low - lag) continue;
-      due = open_time(t.open_sent + 4.0 * t.tick_high + lag) + lag;
+      if (t.orphan && t.open_orphan < t.open_sent + 3.0 * t.tick_low) continue;
+      if (t.answered && t.open_answer < t.open_sent + 3.0 * t.tick_low) continue;
+      if (open_now() < t.open_sent + 3.0 * t.tick_low) continue;
+      due = open_time(t.open_sent + 4.0 * t.tick_high + RECORD_CYCLES);
       if (due < 1.0e11 && r.t_last > served_time(due) + RACE_NS && r.t_last > timeout_served(t) + RACE_NS) continue;
       return 1;
     end
@@ -531,7 +526,7 @@ module tmb_model
       Completion c;
       c = completions_by_key[key][i];
       if (c.translation != only || c.t_arrival != only.t_answer) continue;
-      if (c.must_drop || c.open_arrival >= only.open_sent + 3.0 * only.tick_low - tick_lag(only.tick_low)) return null;
+      if (c.must_drop || c.open_arrival >= only.open_sent + 3.0 * only.tick_low) return null;
       return c;
     end
     return null;
@@ -559,8 +554,8 @@ module tmb_model
     tick = tick_of(scale_written);
     pcie_releases.push_back(open_now());
     pcie_release_tick.push_back(tick);
-    pcie_block_open = both_in_reset ? open_now() : open_now() + 8.0 * tick + tick_lag(tick);
-    pcie_held_open = both_in_reset ? open_now() : open_now() + 8.0 * tick + tick_lag(tick) + SCALE_TAKE_NS;
+    pcie_block_open = both_in_reset ? open_now() : open_now() + 8.0 * tick + reset_lag(tick);
+    pcie_held_open = both_in_reset ? open_now() : open_now() + 8.0 * tick + reset_lag(tick) + SCALE_TAKE_NS;
     for (int t = 0; t < ENTRIES; t++) begin
       Translation orphan;
       orphan = by_tag[t];
@@ -635,7 +630,7 @@ module tmb_model
         held.open_orphan = open_at(t_pcie_assert);
         held.open_reuse = -1.0;
       end else if (held.orphan && held.open_reuse >= 0.0 && !(held.answered && held.t_answer > held.t_orphan)
-                   && open_now() < held.open_reuse + held.tick_high + tick_lag(held.tick_high)) begin
+                   && open_now() < held.open_reuse + held.tick_high + reset_lag(held.tick_high)) begin
         // still held from an earlier reset, so the block holds it afresh
         held.open_reuse = -1.0;
       end
@@ -923,7 +918,7 @@ module tmb_model
             Translation other;
             other = by_key[key][i];
             if (!other.answered && !other.orphan && other.core_epoch == epoch
-                && open_now() < other.open_sent + 3.0 * other.tick_low - tick_lag(other.tick_low)
+                && open_now() < other.open_sent + 3.0 * other.tick_low
                 && !possibly_stale(other)) begin
               bench_fail($sformatf("second translation request (tag %0d) for %s while tag %0d asked at %0.3f ns is outstanding",
                                    tag, key_text(key), other.tag, other.t_sent));
@@ -994,7 +989,7 @@ module tmb_model
         t.open_answer = open_now();
         c.must_drop = 1;
         if (t.core_epoch != core_epoch || !rst_core_n) c.drop_reason = "its request was sent before a clk_core reset";
-        else if (open_now() > t.open_sent + 4.0 * t.tick_high + tick_lag(t.tick_high)) c.drop_reason = "it came after the timeout";
+        else if (open_now() > t.open_sent + 4.0 * t.tick_high + RECORD_CYCLES) c.drop_reason = "it came after the timeout";
         else if (stale_between(t.key, t.t_sent, now)) c.drop_reason = "an invalidation of its page came between request and completion";
         else c.must_drop = 0;
       end

@@ -290,6 +290,9 @@ module tmb_tb;
   bit [VPAGE_BITS-1:0] tag_page[ENTRIES];
   real tag_taken_ns[ENTRIES];               // first completion taken since the request
   longint tag_taken_open[ENTRIES];          // the same in cycles with ats_rx_ready high
+  longint tag_sent_edge[ENTRIES];           // clk_pcie edges from the start
+  longint tag_taken_edge[ENTRIES];
+  longint tag_watch_edges;
   int page_tag[bit [VPAGE_BITS-1:0]];
   real page_sent_ns[bit [VPAGE_BITS-1:0]];
   longint page_sent_open[bit [VPAGE_BITS-1:0]];
@@ -306,10 +309,12 @@ module tmb_tb;
   always @(posedge clk_pcie) begin
     int tag;
     bit [VPAGE_BITS-1:0] page;
+    tag_watch_edges++;
     if (ats_tx_valid === 1'b1 && ats_tx_ready === 1'b1 && ats_tx_data[1:0] == ATS_TX_REQUEST) begin
       tag = int'(ats_tx_data[2 +: ENTRY_BITS]);
       page = ats_tx_data[31 +: VPAGE_BITS];
       tag_sent_ns[tag] = $realtime;
+      tag_sent_edge[tag] = tag_watch_edges;
       tag_page[tag] = page;
       tag_taken_ns[tag] = -1.0;
       tag_taken_open[tag] = -1;
@@ -324,6 +329,7 @@ module tmb_tb;
       if (tag_taken_ns[tag] < 0.0) begin
         tag_taken_ns[tag] = $realtime;
         tag_taken_open[tag] = rx_open_cycles;
+        tag_taken_edge[tag] = tag_watch_edges;
       end
     end
   end
@@ -1546,7 +1552,6 @@ module tmb_tb;
     real taken_ticks[$];
     real waited_ticks[$];
     real tick;
-    real lag;
     real completion_ns;
     real stall_end_ns;
     int requests_before;
@@ -1558,7 +1563,6 @@ module tmb_tb;
     string what;
     what = $sformatf("completions held behind a low ats_rx_ready, scale %0d", scale);
     tick = real'(1 << (scale + 4));
-    lag = real'(scale + 5);
     configure(CFG_TIMEOUT, 0, 0, 0, scale);
     wait_source(1000);
     cycles(int'(SETTLE_NS / core_period_ns));
@@ -1607,9 +1611,8 @@ module tmb_tb;
     end
 
     // OUTCOME BY CYCLES WITH ATS_RX_READY HIGH
-    // The tick can reach a tag scale + 5 cycles after the count that made
-    // it, so a completion within that many cycles of either bound may go
-    // either way.
+    // The tag record takes the send a cycle after its transfer, so a
+    // completion one cycle past four tick lengths may still be used.
     in_time = 0;
     held_long = 0;
     late = 0;
@@ -1627,13 +1630,13 @@ module tmb_tb;
         continue;
       end
       open = real'(tag_taken_open[tag] - page_sent_open[pages[i]]);
-      if (open < 3.0 * tick - lag) begin
+      if (open < 3.0 * tick) begin
         expected[i] = 0;
         taken_ticks[i] = open / tick;
         waited_ticks[i] = (tag_taken_ns[tag] - page_sent_ns[pages[i]]) / tick;
         in_time++;
         if (waited_ticks[i] > 4.0) held_long++;
-      end else if (open > 4.0 * tick + lag) begin
+      end else if (open > 4.0 * tick + 1.0) begin
         expected[i] = 3;
         late++;
       end
@@ -1659,6 +1662,51 @@ module tmb_tb;
 
     // Late tags are held for a second lifetime before the scale can change.
     cycles(int'(9.0 * tick / core_period_ns));
+    host_latency_min = 20;
+    host_latency_max = 40;
+  endtask
+
+  // ANSWERS IN THE CYCLE AFTER THE REQUEST
+  // The host answers each translation request in the clk_pcie cycle right
+  // after its transfer on ats_tx_, which is the cycle in which the tag
+  // record takes the send. Every such completion must be used.
+  task automatic prompt_answers(int count);
+    int prompt;
+    string what;
+    what = "answers in the cycle after the request";
+    host_latency_min = 0;
+    host_latency_max = 0;
+    prompt = 0;
+    for (int i = 0; i < count; i++) begin
+      bit [VPAGE_BITS-1:0] page;
+      bit [PASID_BITS-1:0] pasid;
+      int queue;
+      int id;
+      int tag;
+      int waited;
+      queue = rng.range(0, QUEUES - 1);
+      page = fresh_page();
+      pasid = queue_pasid(queue);
+      id = request(queue, 1, 0, pasid, page, 0, 0, 0);
+      watched[id] = 1;
+      wait_host_requests(key_of(pasid, page, 0), 1, 2000, what);
+      tag = page_tag[page];
+      waited = 0;
+      while (tag_taken_ns[tag] < 0.0) begin
+        @(posedge clk_pcie);
+        if (++waited > 200) stop($sformatf("%s: no completion taken for tag %0d within %0d cycles", what, tag, waited));
+      end
+      if (tag_taken_edge[tag] == tag_sent_edge[tag] + 1) prompt++;
+      wait_drain(4000, what);
+      if (watch_egr_status[id] != 0) begin
+        bench_fail($sformatf("%s: request %0d (tag %0d) left with status %0d, but its completion was taken %0d cycles after its request",
+                             what, id, tag, watch_egr_status[id], tag_taken_edge[tag] - tag_sent_edge[tag]));
+      end
+    end
+    if (prompt < count / 2) begin
+      bench_fail($sformatf("%s: only %0d of %0d completions taken in the cycle after their request", what, prompt, count));
+    end
+    $display("%s: %0d of %0d completions taken in the cycle after their request", what, prompt, count);
     host_latency_min = 20;
     host_latency_max = 40;
   endtask
@@ -1863,6 +1911,7 @@ module tmb_tb;
 
     // TIMEOUTS BEHIND HELD MESSAGES
     run_timeout_held();
+    prompt_answers(8);
   endtask
 
   // Egress is stopped with a covered request in the top's buffer, so the
