@@ -223,6 +223,73 @@ its lifetime; that case is not written, and 109 stays open.
 All twelve runs pass on the RTL with the case in place (60.3 s wall for the list, reset_pcie
 6.7 s and 29 us simulated).
 
+Translation partition, later draw
+---------------------------------
+
+The partition's mutant check, run again on the current bench, left 4 (above) and two more.
+
+Mutant 25 inverts the state test in the branch of ``tmb_xlat_tags`` that frees an answered tag
+when its completion leaves the input stage. A tag whose completion waited a cycle or more in that
+stage then stays answered, and so busy, until it is sent again or ``clk_pcie`` is reset. The runs
+most likely missed it because the core hands out the lowest free tag, so an answered tag soon goes
+out again, and no ``clk_core`` reset or scale change came while one was still answered. After a ``clk_core``
+reset the ``clk_pcie`` side reports such a tag in use, the core keeps its entry stale, and since an
+answered tag has no ticks no release ever comes. The entry is lost.
+
+The new case in reset_core (answers held in the input stage before a ``clk_core`` reset) parks a
+translated request S at a stopped egress and holds 64 translations at the host, one on every tag,
+at scale 4. Two invalidations follow. The first waits for S to leave, the second waits behind it in
+the core, and the 64 answers are then released, so they back up through the FIFO into the input
+stage. The case fails unless ``ats_rx_ready`` stays low for at least 100 cycles at a time, so the
+answers did wait. Egress resumes after 600 ns, the block drains, and ``clk_core`` is reset. The
+count of the earlier case then follows (every entry back after the reset): 72 held pages must give
+exactly 64 translation requests while the host holds its answers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change
+     - case (run)
+     - first failure seen
+   * - 25
+     - ``state[i] == TAG_ANSWERED`` inverted where a passed completion frees its tag (all tags)
+     - answers held in the input stage before a ``clk_core`` reset (reset_core)
+     - every entry back after the ``clk_core`` reset that followed answers held in the input stage: 62 translation requests outstanding, expected 64
+
+We built the bench on a scratch copy of the RTL with the change written in, and ran reset_core
+with ``+verilator+error+limit+50``. The cycle model fails first, at the first request after the
+reset (clk_pcie edge 11036: ``ats_tx_data`` is ...028, expected ...020, so tag 10 went out where
+tag 8 was free), and the case's own count follows at 11289 ns. Two entries were lost. Without the
+mutant the case passes, with ``ats_rx_ready`` low for up to 599 cycles while egress was stopped.
+All twelve runs pass on the RTL with the case in place (65.4 s wall for the list). reset_core now
+simulates 16 us, against 12 us in the run time table below, and took 3.4 s.
+
+Control mutant 103 ties ``spare_late_now`` in ``tmb_xlat_pcie`` to 0, so a completion judged late
+(its tag expired) while it sits in the second place of the input stage goes to ``clk_core`` as a
+completion instead of a release. It changes no port behaviour, and no case can catch it:
+
+- ``head_use`` and the ``passed`` input of the tag records do not depend on it, so the tag record
+  moves as before. The message is written in the same cycle (``head_write`` holds for both
+  kinds), and only its kind and its page field differ.
+- At ``clk_core`` the head takes the same cycles for both kinds. A completion and a release of a
+  stale entry both free it with nothing sent to the banks, and of a free entry both do nothing.
+  They differ only for a pending entry, where a completion frees it and sends the page.
+- An expired tag's entry is never pending when that message is read. A tag expires in three ways.
+  After its timeout the notice was written ahead of the completion, so the core has already made
+  the entry stale. After a ``clk_pcie`` reset the tag expires only if the core reported the entry
+  in use, and the ``clk_pcie`` side writes nothing until the core has acknowledged that reset, by
+  which time every pending entry is stale. After a ``clk_core`` reset the tag is busy, so the
+  handover marks the entry stale. Where the two resets overlap, the ``clk_core`` reset lasts at
+  least 16 cycles, so either the core's mask reaches the ``clk_pcie`` side empty and the tag starts
+  idle, or the ``clk_pcie`` side's mask reaches the core before its reset ends and the entry starts
+  stale.
+- A stale entry is freed only by a completion or release of its tag, which only this message can
+  bring while the tag is expired, or by a ``clk_core`` reset, which keeps it stale since the tag is
+  busy. So the entry cannot be freed and allocated again before the message arrives.
+
+We did not build the bench on mutant 103.
+
 The bank's own check, run again
 -------------------------------
 

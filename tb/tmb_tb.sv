@@ -2930,6 +2930,72 @@ module tmb_tb;
     cycles(int'(SETTLE_NS / core_period_ns));
   endtask
 
+  // ANSWERS HELD IN THE INPUT STAGE BEFORE A CLK_CORE RESET
+  // Sixty-four held translations, one on every tag, are answered while
+  // invalidations wait for a clear behind stopped egress, so the answers
+  // back up into the clk_pcie side's input stage and wait there. Each tag
+  // must be idle once its completion has left that stage, so a clk_core
+  // reset that follows must give back every entry. The scale is 4 so that
+  // no held translation times out.
+  task automatic answers_held_before_reset();
+    bit [VPAGE_BITS-1:0] page_s;
+    bit [VPAGE_BITS-1:0] pages[ENTRIES];
+    real completion_ns;
+    real stall_end_ns;
+    int requests_before;
+    int sent;
+    string what;
+    what = "answers held in the input stage before a clk_core reset";
+    wait_drain(8000, what);
+    configure(CFG_TIMEOUT, 0, 0, 0, 4);
+    wait_source(1000);
+    cycles(int'(SETTLE_NS / core_period_ns));
+
+    // REQUEST S WAITS ON EGRESS
+    sink_pattern.set(READY_LOW);
+    page_s = fresh_page();
+    completion_ns = last_completion_ns;
+    void'(request(60, 1, 0, queue_pasid(60), page_s, 0, 0, 0));
+    wait_host_requests(key_of(queue_pasid(60), page_s, 0), 1, 2000, what);
+    while (last_completion_ns == completion_ns) @(posedge clk_core);
+    cycles(40);
+
+    // EVERY TAG HELD BY THE HOST
+    requests_before = host_requests;
+    for (int e = 0; e < ENTRIES; e++) begin
+      pages[e] = fresh_page();
+      hold_page(queue_pasid(64 + e), pages[e]);
+      void'(request(64 + e, 1, 0, queue_pasid(64 + e), pages[e], 0, 0, 0));
+    end
+    wait_host_total(requests_before + ENTRIES, 3000, what);
+
+    // TWO INVALIDATIONS, THEN THE ANSWERS
+    // The first waits for S to leave and the second waits behind it in the
+    // core, so the answers back up.
+    sent = host_inv_sent;
+    queue_invalidation(1, queue_pasid(60), page_s, 0);
+    queue_invalidation(1, queue_pasid(61), fresh_page(), 0);
+    while (host_inv_sent < sent + 2) @(posedge clk_pcie);
+    pcie_cycles(4);
+    rx_low_longest = 0;
+    foreach (pages[e]) release_page(queue_pasid(64 + e), pages[e]);
+    stall_end_ns = $realtime + 600.0;
+    while ($realtime < stall_end_ns) @(posedge clk_core);
+    if (rx_low_longest < 100) begin
+      bench_fail($sformatf("%s: ats_rx_ready low for only %0d cycles at a time while egress stopped", what,
+                           rx_low_longest));
+    end
+    sink_pattern.set(READY_RANDOM, 70);
+    wait_drain(8000, what);
+    $display("%s: ats_rx_ready low for up to %0d cycles", what, rx_low_longest);
+
+    // RESET, THEN EVERY ENTRY
+    cycles(100);
+    core_reset();
+    after_core_reset();
+    all_entries_back("clk_core reset that followed answers held in the input stage", 1);
+  endtask
+
   task automatic run_reset(int which);
     string name;
     name = which == 0 ? "clk_core reset" : (which == 1 ? "clk_pcie reset" : "both resets");
@@ -3005,6 +3071,7 @@ module tmb_tb;
     if (which == 1) late_tag_behind_held_clear();
     if (which == 0) lost_completion_reset();
     if (which != 2) all_entries_back($sformatf("%s with a tag reserved", name), 1);
+    if (which == 0) answers_held_before_reset();
 
     // IN EACH CYCLE OF A TRANSFER BETWEEN THE CLOCKS
     crossing_sweep(which, 16);
