@@ -226,7 +226,9 @@ All twelve runs pass on the RTL with the case in place (60.3 s wall for the list
 Translation partition, later draw
 ---------------------------------
 
-The partition's mutant check, run again on the current bench, left 4 (above) and two more.
+The partition's mutant check in S21 (r130) left 4 (above), 25, 103 and the control mutants 108 and
+111. A partial run after S21 with the case below in the bench (``--only bench,coverage,mutants``,
+eight cores, 697 s for the mutants) left the same five.
 
 Mutant 25 inverts the state test in the branch of ``tmb_xlat_tags`` that frees an answered tag
 when its completion leaves the input stage. A tag whose completion waited a cycle or more in that
@@ -264,6 +266,16 @@ tag 8 was free), and the case's own count follows at 11289 ns. Two entries were 
 mutant the case passes, with ``ats_rx_ready`` low for up to 599 cycles while egress was stopped.
 All twelve runs pass on the RTL with the case in place (65.4 s wall for the list). reset_core now
 simulates 16 us, against 12 us in the run time table below, and took 3.4 s.
+
+The sign-off command writes its mutant 25 for one tag index, and that form still survives the case
+in the partial run. Which tag it touches was not traced in its mutated netlist, so the case does not
+yet reach it; it stays open.
+
+Control mutant 108 holds ``spare_use`` at 1 where the second place's outcome is kept, so a completion
+that was judged dropped (an idle tag, or a notice due) and waits more than a cycle in the second place
+is then used. Where its tag's timeout notice is still due, the core would take it as a completion of
+a pending entry. No case holds a late completion in the second place at that moment; it stays open.
+Control mutant 111 is the earlier 107 (the scale not taken during a ``clk_pcie`` reset), not run.
 
 Control mutant 103 ties ``spare_late_now`` in ``tmb_xlat_pcie`` to 0, so a completion judged late
 (its tag expired) while it sits in the second place of the input stage goes to ``clk_core`` as a

@@ -119,3 +119,11 @@ r120,tmb_top,route,,,,,,,"top on r119 with the grid of commit c1b45d0 (M7 pairs 
 r121,tmb_top,route,,,,,,,"top on r119 with r113's grid, from an empty build folder: placement +87.6 ps and tree stage +18.1 ps as r115 and r117; global route -110.8 ps unrepaired; 11471 violations after the third detailed-routing iteration, 10082 of them M7 shorts; stopped"
 r122,tmb_top,grt,-146.0,,,,,,"top on r119 with the new M8/M9 mesh and r113's M7 straps: placement +77.2 ps; tree stage +51.2 ps; global route -146.0 ps unrepaired; stopped at detailed routing once r121 had shown the same stall on r113's grid"
 r123,tmb_top,eco,0.3,0.0,4.2,0,0,15329,"top on the rebuilt r107 bank and r112's translation partition with the grid of commit c1b45d0 (run I7) and r113's flow otherwise, from an empty build folder; placement +59.9 ps; tree stage +18.1 ps with 6040 hold buffers; global route -191.3 ps unrepaired; detailed route clean in 21 minutes at -94.5 ps; the routed ECO held at about -48 ps on the egress main clock gate enable until rounds 56 and 57 closed it (+10.9 ps, 57 rounds); the last fixes repaired 63 nets (52 over 290 ps); flow +0.3 ps setup, +6.4/+4.2 ps hold, 81167 cells, 0 router violations"
+r124,tmb_xlat,eco,36.9,0.0,7.7,,0,,"translation partition with the first version of the tag record judged at transfer and the tick counted only while ats_rx_ready is high (commit b8ad838): placement +55.3 ps; tree stage +43.1 ps; route +36.4 ps; the floorplan and scan check passed (the 65-load net of r112 gone); the sign-off command's crossings check failed it on two chains ending on u_tag_mask_sync first stages, since the stitch never paired bus-wide synchronizer stages whose brackets the database escapes; superseded"
+r125,tmb_top,route,,,,,,,"top on r124: placement +34.6 ps; tree stage -73.7 ps (ingress clock gate enables); global route -126.6 ps; stopped in detailed routing once r124's chains were found to end on synchronizer stages"
+r126,tmb_xlat,eco,32.6,0.0,6.9,,0,,"r124 with the stitch pairing escaped synchronizer names (commit 8af29ee): every synchronizer's first stage directly ahead of its second; floorplan and scan check passed; the sign-off command's layout checks passed (partial run); superseded by the RTL's corrections"
+r127,tmb_top,eco,,,,,,,"top on r126: placement +36.2 ps; tree stage -57.3 ps; global route -156.2 ps; detailed route clean at -72.7 ps; the routed ECO at +1.6 ps after 19 rounds, 4209 pins at or over limits; stopped when the testbench showed two gaps of the RTL's first version"
+r128,tmb_xlat,eco,18.3,0.0,8.2,,0,7746.0,"translation partition with the completion taken right after its request's send used and the tick chain moving only in open cycles (commit 562186e): in2reg from ats_rx_data into the judged outcome +21.1 ps, the worst clk_pcie paths; partial sign-off passed every layout check; superseded, since the top could not meet that path"
+r129,tmb_top,eco,,,,,,,"top on r128: placement -2.4 ps; tree stage -129.9 ps; global route -156.5 ps; detailed route clean in 15.5 minutes at -103.5 ps; the routed ECO held at -6.2 ps on u_xlat/ats_rx_data[5] for ten rounds (76 ps of top wire and buffers from the east pin against the 50 ps that the partition's budget leaves); stopped"
+r130,tmb_xlat,eco,53.0,0.0,7.8,,0,7783.1,"translation partition with the completion judged in the cycle after its transfer from the states of the transfer's cycle (commit 481024e), the RTL of S21: the ats_rx_ pins reach only the input stage's registers again; worst paths are scan inputs (+53.0 ps); 1533 hold buffers, 51461 cells; the floorplan and scan check lists one scan enable net of 65 loads again (r126 and r128 had none); S21 SIGNOFF PASS (+52.5 ps setup, +4.1 ps hold, 15.4 mW)"
+r131,tmb_top,eco,6.6,0.0,5.6,0,0,15226.9,"top on r130 with the second pass of the last fixes; placement +32.6 ps; tree stage -51.9 ps with 5611 hold buffers; global route -131.5 ps unrepaired; the first detailed-routing pass stalled on M7 pairs (7,892 violations after its ninth iteration, 683 after its tenth) and the pair hook cleared 31 pairs (clean, 66 minutes); detailed route -60.4 ps; the routed ECO held at about -21 ps on the egress main clock gate enable until round 52 (+5.2 ps); the last fixes repaired 34 nets, the second listing found 7 more (two over 320 ps) and the second pass repaired them; flow +6.6 ps setup, +7.3/+5.6 ps hold, 80308 cells, 0 router violations"

@@ -81,7 +81,8 @@ lengths are 448 cycles), with egress stalls of up to 400 cycles and an invalidat
 for longer than seven tick lengths, so a prompt host cannot deliver its answer in time. The tag is
 released and sent again, and the old answer is taken for the new request. This is a third hazard,
 not covered by either fix: the interface bounds the host's answer time without counting the time in
-which the block itself refuses ``ats_rx_``. It stays open, and the seed is not among the listed runs.
+which the block itself refuses ``ats_rx_``. It was mended with r128 (section "Answers held behind a
+refusing ats_rx_" below), and the seed is now a listed run.
 
 Layout and sign-off
 -------------------
@@ -138,3 +139,31 @@ S14 ran with ``--record`` on eight cores:
 The lock check had nothing to compare in S14, since the working copy that it ran in had no locked
 files beside it. ``signoff lock`` run afterwards in a working copy that has them found the project's
 copies equal.
+
+Answers held behind a refusing ats_rx_ (r128)
+----------------------------------------------
+
+A host that had its answer ready at once could still have it taken for a later request. The tag
+timers counted ticks in every ``clk_pcie`` cycle, also while the block held ``ats_rx_ready`` low
+behind invalidations that waited for their clear, so a tag timed out and was released while its
+answer waited at the host. The answer was then taken while the tag was idle, and since the outcome
+was decided only when the completion left the two-place stage, it was passed on as the completion of
+the tag's next request, whose waiters took another page's physical page. Traffic of 48 keys at scale 2,
+with an invalidation about every 33 ``clk_pcie`` cycles and egress stalls of up to 400 cycles, did this
+in about 3 runs of 16.
+
+Fix (commits b8ad838 and 562186e):
+
+- The tick chain, and the tags' use of its tick, move only in cycles in which ``ats_rx_ready`` is
+  high. The interface's Completion timeout now counts every time in those cycles only, for the block
+  and the host alike.
+- A completion is judged by its tag's state in the cycle in which it is taken on ``ats_rx_``: passed
+  on (outstanding), dropped with a release (expired), or dropped (idle, or a notice due). The outcome
+  travels with the message through the two places, and a used completion's tag is answered, with no
+  ticks, until the completion leaves. This replaces the stopped timer of r112.
+- The record takes a send a cycle after the transfer on ``ats_tx_``. The first version judged a
+  completion taken in that cycle against an idle tag and dropped it, which the testbench showed with a
+  host that answers at once; such a completion is now used. In the first version the tick chain's
+  pulses also ran on through its registers while ``ats_rx_ready`` was low, so a tick could land up to
+  ``s + 5`` counted cycles early. Both were mended before layout r128.
+
