@@ -10,7 +10,7 @@ the structure and budgets behind them in the Reinosa-TMB design
 specification.
 
 In the frozen revision the two partitions are signed off (``tmb_bank`` in
-S18 on r107's layout, ``tmb_xlat`` in S19 on r112, whose tag timers differ
+S18 on r107's layout, ``tmb_xlat`` in S21 on r130, whose tag record differs
 from r107's); the top and the ECO revision are not.
 Layout figures below come from r104, the clean build of commit b906adb,
 unless another run is named; r107 and r108 changed the partitions' port
@@ -18,9 +18,9 @@ buffer names, the bank's ``in_ready`` budget, the bank master and the top's
 chain ports of bank2 and bank3 (bank2 on the west edge at its scan pins,
 bank3 on the north edge), r111 the top's repeaters between the
 partitions, with the pins of r108, and r113 the top's last fixes after its
-routed ECO, on r112's translation partition, and r123 the top's supply grid
-and bump sites. Run ids are rows of the run table in
-``runs/``.
+routed ECO, on r112's translation partition, r123 the top's supply grid
+and bump sites, and r131 the top on r130's translation partition. Run ids
+are rows of the run table in ``runs/``.
 
 Revisions
 ---------
@@ -323,7 +323,8 @@ The effects in full are in the interface (Resets).
 The timeout scale should be written once after reset, because a new value
 takes effect only while no translation is outstanding. The host must answer
 every translation request within seven tick lengths of that scale, 459 us at
-the reset value (interface, Completion timeout).
+the reset value, where cycles in which ``ats_rx_ready`` is low do not count
+(interface, Completion timeout).
 
 Scan
 ----
@@ -396,20 +397,20 @@ models.
      - 0.5%
      - 0.49% / 0.36% (S15, r107)
    * - ``tmb_xlat``
-     - 15.1 mW (S14, r112)
+     - 15.4 mW (S21, r130)
      - 0.5%
-     - 0.29% / 0.22% (S14, r112)
+     - 0.31% / 0.24% (S21, r130)
    * - ``tmb_top``, with each partition at its own power
      - not judged alone
      - 2.0%
-     - 1.84% / 1.62% (S20, r123)
+     - 1.84% / 1.62% (S22, r131)
 
 The top's sign-off configuration states each partition's power from its own
-sign-off run. With it, the top's grid drops 1.84% on VDD at bank2 and 1.62%
-on VSS at bank1 (r123), so a bank's cells see about 2.3% and 2.0% in all,
+sign-off run. With it, the top's grid drops 1.84% on VDD and 1.62% on VSS
+(r131, the same as r123), so a bank's cells see about 2.3% and 2.0% in all,
 within the 2.5% per rail. The ECO bank draws 55.3 mW on the workload and
-drops 0.497% on VDD and 0.364% on VSS (S13); the ECO top reads the same
-1.84% and 1.62%.
+drops 0.497% on VDD and 0.364% on VSS (S13); the ECO top read the same
+1.84% and 1.62% on r123's layout and has not been judged on r131.
 
 Outline
 -------
@@ -442,20 +443,23 @@ Open items
 
 The full list with figures is ``signoff/pending``. For integration:
 
-- The top (r123) passes its whole sign-off run (S20) but for one pin over
-  the slew limit at SS, 335.3 ps against 320 ps; its drop with the
-  partitions' power is 1.84% on VDD and 1.62% on VSS.
-- Flat timing across the levels (F7, r123) misses hold on the top's ports:
-  ``egr_data`` by up to 15.6 ps at FF and ``ing_data`` by 7.5 ps at SS,
-  against the banks' register clock. Clock arrival across the
-  levels spreads 76.7 ps at SS and 50.8 ps at FF against our own 25 ps.
+- The top (r131) has had a partial sign-off run (S22, every check but drc
+  and mutants). Its slack check misses setup at SS by 3.9 ps on one end,
+  the enable of the ingress west clock gate; every other check run passes,
+  the slew limit included. Its drop with the partitions' power is given in
+  Power. It has had no whole run.
+- Flat timing across the levels (F8, r131) misses setup at SS by 7.9 ps
+  on the same clock gate enable, and hold on ``egr_data`` at FF by up to
+  19.8 ps against the banks' register clock.
+- Clock arrival across the levels spreads 69.4 ps at SS and 51.6 ps at FF
+  against our own 25 ps (r131).
 - The translation partition's scan enable tree has one net of 65 loads,
   over the project's 64 (floorplan check).
-- With a short timeout scale, egress stalls longer than seven tick lengths
-  can hold ``ats_rx_ready`` low for longer than the host's answer time, and
-  a tag can then be reused before its old answer is taken (tag timers
-  record). At the reset scale (a tick of 65.5 us) this needs a stall of
-  about 0.46 ms.
-- The ECO revision's bank (r110) is signed off (S13). Its top on r123
-  passes the slack and ir checks, has the frozen top's one slew pin and has
-  had no whole run.
+- A lookup that allocates an entry in the cycle in which an invalidation
+  covering its key is decided leaves that entry stale with no request sent,
+  and nothing frees it until a reset. Each such coincidence loses one of the
+  64 entries for the rest of the run (testbench, ``+test=faults +seed=7``,
+  not a listed run).
+- The ECO revision's bank (r110) is signed off (S13). Its top has not
+  been built on r131; on r123's layout it passed the slack and ir checks,
+  and it has had no whole run.

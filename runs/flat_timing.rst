@@ -397,7 +397,29 @@ paths inside each partition pass (hold at least +4.2 ps at the fast corner). The
 spread of clock arrival across the levels, which grew on r123 (76.7 ps at the slow corner and
 50.8 ps at the fast one, against 64.4 and 45.7 ps on r113); F6 on r113 passed with +4.9 ps.
 
+Eighth flat run
+---------------
+
+Run F8 read r131's top from its partial sign-off run S22, the bank from S18 and the translation
+partition of r130 from S21:
+
+.. code-block:: text
+
+   flat slow/func: setup_wns -7.9 setup_tns -10.0 hold_wns 8.0 hold_tns 0.0
+   flat slow/shift: setup_wns 6019.6 setup_tns 0.0 hold_wns 8.0 hold_tns 0.0
+   flat fast/func: setup_wns 193.0 setup_tns 0.0 hold_wns -19.8 hold_tns -3451.8
+   flat fast/shift: setup_wns 6653.1 setup_tns 0.0 hold_wns -19.8 hold_tns -3451.8
+
+Setup misses at the slow corner on the enable of the ingress west clock gate
+(``u_ingress.bank_valid[2]`` to ``u_ingress.u_west_gate.u_icg``, -7.9 ps), the end that the top's
+own run S22 reads at -3.9 ps. Hold misses at the fast corner on the egress outputs (``egr_data``,
+-19.8 ps), which the top's own run reads at +4.9 ps, for the cause given under F7: the ports'
+budgets are held against a register clock inside a bank. The paths inside each partition and the
+crossings pass (hold at least +8.5 ps in the banks and +10.7 ps in the translation partition at the
+fast corner, where the partition's own run reads +4.1 ps). The slow corner's hold, -7.5 ps on F7,
+passes at +8.0 ps.
+
 Open
 ----
 
-- F7 fails on the top's port hold (row ``flat_timing``).
+- F8 fails on the top's port hold and on one clock gate enable (row ``flat_timing``).

@@ -503,9 +503,72 @@ pending list (the drop items' texts are from its ``report.json``):
 
 The ir row was removed and the slew pin listed (``tmb_top_eco:electrical``).
 
+S21: tmb_xlat (r130)
+--------------------
+
+S21 judged r130, the translation partition with the tag record judged at transfer and lifetimes
+counted only while ``ats_rx_ready`` is high (record of the tag timers), with ``--record``, on eight
+cores, in 33 minutes, with the locked files beside the working copy. Every check passed:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  electrical   13 of 13 items passed, 187 s
+   PASS  slack        30 of 30 items passed, 194 s
+   PASS  bench        16 of 16 items passed, 1154 s
+   PASS  coverage     7 of 7 items passed, 1346 s
+   PASS  drc          3 of 3 items passed, 1494 s
+   PASS  ir           2 of 2 items passed, 1594 s
+   PASS  mutants      2 of 2 items passed, 1974 s
+           note: survivor 4 (all): rtl/tmb_xlat_link.sv:90: u_link.core_reset_history[5] stuck at 0
+           note: survivor 25 (all): rtl/tmb_xlat_tags.sv:133: 'state[i] == TAG_ANSWERED' inverted
+           note: survivor 103 (control): rtl/tmb_xlat_pcie.sv:228: u_pcie.spare_late_now stuck at 0
+   figures: ... cell_area_um2=7783.1 ... power_mw=15.412 period_ns=0.851 setup_slack_ns=0.052476
+            hold_slack_ns=0.004113
+   SIGNOFF PASS tmb_xlat: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals,
+   faults, record
+
+The hold margin at the fast corner is +4.1 ps (S19: +7.4 ps). Survivors 25 and 103 sit in the new
+decision logic (record of mutant cases).
+
+S22: tmb_top (r131), partial
+----------------------------
+
+S22 ran every check of the top but drc and mutants on r131, on fourteen cores, in 43 minutes, with
+the locked files beside the working copy, S18 and S21 beside it, and without the pending row of
+r123's slew pin:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 795 s
+   FAIL  slack        35 of 36 items passed, 810 s
+           fail setup/func/SS: -0.003852 ns (at least 0), u_ingress.bank_valid[2]$_SDFFE_PP0P_/QN to
+           u_ingress.u_west_gate.u_icg/ENA; 1 of 56899 endpoints miss, by 0.003852 ns in all
+   PASS  ir           2 of 2 items passed, 2062 s
+   FAIL  levels       1 of 2 items passed, 0 s
+           fail tmb_bank: build/signoff/tmb_bank/report.json says PASS, but changed since:
+           rtl/tmb_xlat_pcie.sv, rtl/tmb_xlat_tags.sv
+   figures: ... cell_area_um2=15227 ... power_mw=282.91 period_ns=0.851 setup_slack_ns=-0.003852
+            hold_slack_ns=0.004935
+   SIGNOFF FAIL tmb_top (not signed off): 25 passed; failed: slack, levels; not run: mutants,
+   frozen, antenna, drc, rebuilt, faults, record
+
+The drop is 1.84% on VDD and 1.62% on VSS with the banks at 55.3 mW and the translation partition
+at 15.4 mW (the same as r123's). The slack miss is listed (``tmb_top:slack:setup/func/SS``); the
+flow's extraction reads that end at +8.7 ps. The levels check finds S18 older than the mended RTL,
+which the bank's bench reads too. The bank's design, rtl, bench, coverage, gatesim and mutants
+checks were run again on this RTL and bench (``--only``, eight cores, 1,481 s) and pass, but the
+bank had no whole run after it, so ``tmb_top:levels`` is listed. The other passed checks: lock,
+size, structure, placement, design, crossings, grid, equiv, rtl, bench, macros, coverage,
+parasitics, corners, gatesim, power, lvs, exceptions, clocks, constrained, sdc, routing and goals.
+
+A partial run of the translation partition's bench, coverage and mutants after S21, with the
+reset_core case for mutant 25 in the bench, passed with the same survivors (record of mutant cases).
+
 Open
 ----
 
-- The top: one pin over the slew limit (``tmb_top:electrical``); S20 otherwise passes.
-- The ECO revision's top: no whole run; the same pin (``tmb_top_eco:electrical``).
+- The top (r131): one setup miss of 3.9 ps at sign-off (``tmb_top:slack:setup/func/SS``), the
+  bank's whole run older than the RTL (``tmb_top:levels``), and no whole run with drc and mutants.
+- The ECO revision's top: not built on r131, no whole run.
 - The partitions' runs with the release bars.

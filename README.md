@@ -9,45 +9,48 @@ in place of the virtual one. The design is built on ASAP7 at 1.175 GHz as
 three hardened levels: `tmb_bank` (used four times), `tmb_xlat` and
 `tmb_top`.
 
-![Placed top of r123: four banks, the translation partition in the east column and the stream strip along the south edge](doc/images/tmb_top_place.png)
+![Placed top of r131: four banks, the translation partition in the east column and the stream strip along the south edge](doc/images/tmb_top_place.png)
 
 ## State
 
 Two levels are signed off: `tmb_bank` passed its whole sign-off run S18
 on its layout rebuilt from the committed files (r107's layout, with S10's
-and S15's figures), and `tmb_xlat` passed S19 on r112, the translation
-partition with mended tag timers (SIGNOFF PASS, figures recorded). The
-mend stops a tag's timer while a completion of it waits in the `clk_pcie`
-side's input stage, so a completion taken within three tick lengths is
-always used, and holds the tags that the core still holds for two phases
-after a `clk_pcie` reset, so no tag is reused while the host may still
-answer (`runs/tmb_xlat_tags.rst`). The testbench has a case for each that
-fails on the frozen RTL. The project's floorplan check misses one target
-on r112, a scan enable net of 65 loads against 64 (listed as pending): a
-placement step that splits such nets passes the check, but every top built
-on the split partition stalled in detailed routing (r120, r121), so it is
-not in the flow.
+and S15's figures), and `tmb_xlat` passed S21 on r130 (SIGNOFF PASS,
+figures recorded). In r130 the translation partition's tag lifetimes count
+only `clk_pcie` cycles in which `ats_rx_ready` is high, and a completion is
+judged by its tag's state in the cycle in which it is taken on `ats_rx_`, so
+an answer that the host holds behind refused messages is used for its own
+request or dropped, never taken for a later request of its tag
+(`runs/tmb_xlat_tags.rst`). The interface's Completion timeout states the
+host's answer time in those cycles. The testbench's listed faults run
+(`+test=faults +seed=3`) fails on the RTL before this mend and passes on it.
+The bank's layout did not change. S18 ran before the mend, whose RTL the
+bank's bench also reads; the bank's design, rtl, bench, coverage, gate
+simulation and mutant checks were run again on the mended RTL and bench and
+pass (partial run), but it has had no whole run since. The project's floorplan check misses one
+target on r130, a scan enable net of 65 loads against 64 (listed as
+pending; r126 and r128, built from earlier versions of the mend, had none).
 
-The top, r123, is built on those partitions with a new supply grid
-(`runs/tmb_top_ir.rst`): M7 straps in VSS and VDD pairs astride each
-bank's middle line, 2.0 um M8 and M9 pairs every 6.25 um, and the bump
-columns moved so that no bank's middle line is more than 17 um from a bump
-column of either rail. With each partition's power from its own sign-off
-run, the grid's static drop is 1.84% on VDD and 1.62% on VSS against the
-top's 2.0% (r113's grid: 3.13% and 3.40%). The flow ends at +0.3 ps of setup and
-+6.4 / +4.2 ps of hold with a clean route (`runs/tmb_top_r123.rst`).
-The top's whole sign-off run S20 passes 26 checks, slack among them
-(+9.9 ps setup, +1.3 ps hold at the fast corner), drc, lvs and the
-mutant draw; it failed its drop and levels checks only on their pending
-rows, which are now removed, and reads one pin over the slew limit
-(335.3 ps against 320 ps), which is listed. So the top is not signed off.
-Flat timing across the levels (F7) misses hold on the top's ports by up to
-15.6 ps at the fast corner, where the top's own run reads +1.3 ps; the
-clock arrival across the levels spreads 76.7 ps (open, as on r113).
-The ECO revision's bank is signed off (S13, r110 on r107's frozen bank);
-its top, r123's
-layout with the ECO bank, passes the slack and ir checks and has the frozen
-top's one slew pin; it has had no whole run. Release 1.0 has not been made.
+The top, r131, is built on those partitions with r123's flow and grid, a
+scan stitch that pairs the stages of bus-wide synchronizers, and a second
+pass of the last fixes (`runs/tmb_top_r131.rst`). Its first detailed-routing
+pass stalled on pairs of nets on one M7 track over the lower banks until its
+tenth iteration, and the pair hook then closed it. The flow ends at +6.6 ps
+of setup and +7.3 / +5.6 ps of hold with a clean route. The top has had a
+partial sign-off run, S22, of every check but drc and mutants: its
+electrical check passes (r123's slew pin is gone), and so do bench,
+coverage, equiv, lvs, crossings and ir (1.84% VDD, 1.62% VSS with each
+partition's power from its own run). Its slack check reads -3.9 ps of setup
+at SS on one end, the enable of the ingress west clock gate, which the
+flow's extraction reads at +8.7 ps, and its levels check finds the bank's
+whole run S18 older than the mended RTL, which the bank's bench also reads
+(both listed). So the top is not signed off, and it has had no whole run on
+r131. Flat timing across the levels (F8) misses setup at SS by 7.9 ps on the
+same enable and hold on the top's `egr_data` ports by up to 19.8 ps at the
+fast corner, where the top's own run reads +4.9 ps (open; F7 on r123 read
+-15.6 ps). The clock arrival across the levels spreads 69.4 ps (open, as on
+r123). The ECO revision's bank is signed off (S13, r110 on r107's frozen
+bank); its top has not been built on r131. Release 1.0 has not been made.
 
 The table gives the requirements' targets against what has been measured,
 with the run that measured it (run ids are rows of `runs/runs.csv`; sign-off
@@ -56,63 +59,87 @@ runs are in `runs/signoff.rst`, flat runs in `runs/flat_timing.rst`).
 | target | required | measured | run |
 |---|---|---|---|
 | clk_core, bank | 0.851 ns at SS with 5% OCV | sign-off +6.7 ps setup, +8.5 ps hold, SIGNOFF PASS; flow extraction +9.5 ps | S18 (as S10 and S15), r107 rebuilt |
-| clk_core and clk_pcie, translation partition | 0.851 ns, 1.0 ns | sign-off +46.7 ps setup, +7.4 ps hold, SIGNOFF PASS; flow extraction +46.2 ps | S19 (as S14), r112 |
-| clk_core and clk_pcie, top | 0.851 ns, 1.0 ns | sign-off +9.9 ps setup, +1.3 ps hold (FF), both modes; one pin over the slew limit (335.3 ps against 320 ps, open); flow extraction +0.3 ps, +6.4 / +4.2 ps hold, 0 router violations | S20, r123 |
-| flat timing across the levels | met | setup +11.7 ps; hold misses on the top's ports, -7.5 ps slow and -15.6 ps fast, where the top's own run reads +1.3 ps (open; F6 on r113 passed) | F7 on r123 |
-| egress throughput | 601 Gb/s | 601.2 Gb/s in Verilator, which runs clk_core at 0.852 ns for 0.851; the four-state simulator gives 600.73 to 600.84 Gb/s; traffic of 32 queues over the 256, each sending from one page for about sixteen requests, one to four beats and then one beat a request, host answering in 80 to 88 clk_pcie cycles, `egr_ready` always high; banks 0 to 3 carry 27.8%, 21.6%, 31.4% and 19.1% of the beats, so no bank is near the slots' bound of about a third (specification, Payload port and bandwidth, for the bounds on other traffic) | S18, S19, S20 bench, +test=workload |
-| completion to first egress beat | 16 clk_core cycles | 15 | S18, S19, S20 bench, +test=latency |
-| coverage | 90% of lines and branches | every level passes the sign-off coverage check | S18, S19, S20 |
-| mutants | 26 of 30, 14 of 20 | every level's draw passes (survivors listed in `runs/mutant_cases.rst`) | S18, S19, S20 |
-| SLVT share | at most 28% of cells | 0% at every level (LVT only) | own check on r123 |
-| starting utilization | 62% bank, 60% xlat | 61.5%, 59.5% | r107 rebuilt, r112 |
-| top channels | at most 12 um | 15 channels and edges within the limit | own check on r123 |
-| clock arrival across levels | 25 ps (own limit) | 76.7 ps slow, 50.8 ps fast on r123 (open; r113 64.4 and 45.7 ps) | own check on r123 |
-| scan chains | one domain, at most 2,500 flops | 61 chains, at most 2,220 flops; the translation partition misses the scan enable fanout of 64 by one load (open) | floorplan check, r107, r112, r123 |
-| static IR drop | 0.5% per partition, 2.0% top | bank 0.49% VDD, 0.36% VSS; translation partition 0.29% VDD, 0.22% VSS; top 1.84% VDD, 1.62% VSS with the banks at 55.3 mW and the translation partition at 15.1 mW from their own runs | S18, S19, S20 |
+| clk_core and clk_pcie, translation partition | 0.851 ns, 1.0 ns | sign-off +52.5 ps setup, +4.1 ps hold, SIGNOFF PASS; flow extraction +53.0 ps | S21, r130 |
+| clk_core and clk_pcie, top | 0.851 ns, 1.0 ns | sign-off -3.9 ps setup at SS on one clock gate enable (listed, open), hold +4.9 ps (FF); electrical passes; flow extraction +6.6 ps, +7.3 / +5.6 ps hold, 0 router violations | S22 (partial), r131 |
+| flat timing across the levels | met | setup -7.9 ps at SS on the ingress west clock gate enable; hold misses on the top's `egr_data` ports by up to 19.8 ps at the fast corner, where the top's own run reads +4.9 ps (open; F7 on r123 read -15.6 ps) | F8 on r131 |
+| egress throughput | 601 Gb/s | 601.2 Gb/s in Verilator, which runs clk_core at 0.852 ns for 0.851; the four-state simulator gives 600.73 to 600.84 Gb/s; traffic of 32 queues over the 256, each sending from one page for about sixteen requests, one to four beats and then one beat a request, host answering in 80 to 88 clk_pcie cycles, `egr_ready` always high; banks 0 to 3 carry 27.8%, 21.6%, 31.4% and 19.1% of the beats, so no bank is near the slots' bound of about a third (specification, Payload port and bandwidth, for the bounds on other traffic) | S21 bench, +test=workload |
+| completion to first egress beat | 16 clk_core cycles | 15 | S21 bench, +test=latency |
+| coverage | 90% of lines and branches | the bank's and the translation partition's coverage checks pass on this RTL, and so does the top's (partial run) | S21, bank partial run, S22 |
+| mutants | 26 of 30, 14 of 20 | the bank's and the translation partition's draws pass on this RTL (survivors listed in `runs/mutant_cases.rst`); the top's draw was not run on r131 (S20's draw on r123 passed) | S21, bank partial run, S20 |
+| SLVT share | at most 28% of cells | 0% at every level (LVT only) | own check on r131 |
+| starting utilization | 62% bank, 60% xlat | 61.5%, 59.3% | r107 rebuilt, r130 |
+| top channels | at most 12 um | 15 channels and edges within the limit | own check on r131 |
+| clock arrival across levels | 25 ps (own limit) | 69.4 ps slow, 51.6 ps fast on r131 (open; r123 76.7 and 50.8 ps) | own check on r131 |
+| scan chains | one domain, at most 2,500 flops | 61 chains, at most 2,220 flops; the translation partition misses the scan enable fanout of 64 by one load (open) | floorplan check, r107, r130, r131 |
+| static IR drop | 0.5% per partition, 2.0% top | bank 0.49% VDD, 0.36% VSS; translation partition 0.31% VDD, 0.24% VSS; top 1.84% VDD, 1.62% VSS with the banks at 55.3 mW and the translation partition at 15.4 mW from their own runs | S18, S21, S22 (partial) |
 | proposed outline | 159,900 to 159,950 um2 | 490.32 x 326.16 um, 159,923 um2 | specification, Proposed outline |
-| ECO revision | 150 gates, loop met, equivalent | on r107's bank: 148 gates as counted, loop +18.7 ps (+26.5 ps on sign-off parasitics), setup +2.5 ps, sign-off +6.6 ps setup and +8.5 ps hold, equivalent, SIGNOFF PASS at the bank (S13); its top on r123 passes the slack and ir checks (1.84% VDD, 1.62% VSS) and has the frozen top's one slew pin, no whole run (open) | r110, S13, r123 (partial run) |
+| ECO revision | 150 gates, loop met, equivalent | on r107's bank: 148 gates as counted, loop +18.7 ps (+26.5 ps on sign-off parasitics), setup +2.5 ps, sign-off +6.6 ps setup and +8.5 ps hold, equivalent, SIGNOFF PASS at the bank (S13); its top on r131 has not been judged (open) | r110, S13 |
 
-![Routed top of r123](doc/images/tmb_top_final.png)
+![Routed top of r131](doc/images/tmb_top_final.png)
 
 What this work changed:
 
-- The top's supply grid (above and `runs/tmb_top_ir.rst`). On r113's grid
-  the drop with the partitions' power was 3.13% on VDD and 3.40% on VSS.
-  `scripts/power_sources.py` follows the new pitches and bump sites.
-- The scan enable split was tried again with the top built from an empty
-  folder and taken back again: the last records had put the routing stall
-  of the tops on the split partition down to a used build folder, but it
-  came back from an empty one (r121).
-- The bank and the translation partition were judged whole again (S18,
-  S19) in a working copy with the locked files beside it, so that the
-  top's run finds their runs on the same GDS.
+- The translation partition's tag record (above). Three versions were laid
+  out: the first judged a completion in the cycle of its transfer and
+  dropped one taken right after its request's send (the testbench showed
+  it), the second put a 64-way pick of the tag record behind the `ats_rx_`
+  pins, which the top's wire from its east pins could not meet (r129 held
+  at -6.2 ps), and the third, r130, judges a completion in the cycle after
+  its transfer from the states of the transfer's cycle.
+- The scan stitch now pairs the stages of bus-wide synchronizers, whose
+  names the database escapes; on the first mended partition two chains had
+  ended on a synchronizer's first stage, which the sign-off command's
+  crossings check failed.
+- The top's last fixes list the nets over their slew target a second time
+  after repairing, and repair what is left in a second pass.
+- The specification states the slots' bound on throughput beside the macro
+  port's and the translation partition's.
 
-Every open item stands in `signoff/pending` with its reason. Known
-weaknesses: with egress stalls longer than seven tick lengths (a short
-timeout scale), invalidations waiting for their clear hold `ats_rx_ready`
-low for longer than the host's answer time, so a tag can be released and
-reused before its old answer is taken, which is then used for the new
-request (`+test=faults +seed=3`, not among the listed runs; the interface
-bounds the host without counting the time in which the block refuses
-`ats_rx_`); the ECO revision's testbench checks live in the shared
-testbench under `+eco`, not as a patch in `eco/`; the ECO script's setup
-margin is +2.5 ps; the bank's VDD drop (0.49%, 0.497% in the ECO revision)
-is close to its 0.5% limit; survivors of the mutant draws are listed in
-`runs/mutant_cases.rst`; the throughput figure rests on the simulator's
-rounding of the clock period; the partitions' GDS files carry the date they
-were written, so a rebuilt GDS is not the one that their whole runs
-judged; the top's routing depends on small changes upstream (pairs of nets
-on one M7 track over the lower banks, which stalled every top on the split
-translation partition); the top's last fixes list the nets over their slew
-target once, before repairing, so a net that the repair makes slower stays
-over it (the one slew pin of r123); the top's hold margin at the fast
-corner is +1.3 ps at sign-off. Layout figures come from the runs named in
-the table: r107 for the bank (rebuilt from the committed files with the
-same figures), r112 for the translation partition and r123 for the top,
-built from an empty build folder with this commit's layout files; sign-off
-figures come from S18, S19 and S20 and from the partial run of the ECO
-revision's top named in `runs/signoff.rst`; records are from the commit
-that carries this README.
+Every open item stands in `signoff/pending` with its reason. Known weaknesses:
+
+- The translation core loses an entry when a lookup allocates it in the
+  cycle in which an invalidation covering its key is decided (the entry is
+  made stale with no request sent, and nothing frees it until a reset;
+  `+test=faults +seed=7` fails on it, not among the listed runs).
+- Mutants 25 and 108 of the translation partition's draw survive (a case
+  catches mutant 25 written for every tag, not the sign-off command's
+  single-tag form); 103 changes no port, by the argument in
+  `runs/mutant_cases.rst`, and 111 was not traced.
+- After a timeout scale is taken while `ats_rx_ready` is low, a tick pending
+  from the old scale can count for the first tag sent, so its timeout can
+  come after about two tick lengths of the new scale (the scale is meant to
+  be written once after reset; no case covers it).
+- The tick chain's movement only in cycles with `ats_rx_ready` high is not
+  seen at the ports by any listed run.
+- The translation partition's hold margin at the fast corner is +4.1 ps at
+  sign-off (S21), within the 4 to 6 ps by which flat timing can read a
+  block's hold worse.
+- The sign-off command reads the top's ingress west clock gate enable 12.6
+  ps worse than the flow's extraction.
+- The ECO revision's testbench checks live in the shared testbench under
+  `+eco`, not as a patch in `eco/`.
+- The ECO script's setup margin is +2.5 ps.
+- The bank's VDD drop (0.49%, 0.497% in the ECO revision) is close to its
+  0.5% limit.
+- The throughput figure rests on the simulator's rounding of the clock
+  period.
+- The partitions' GDS files carry the date they were written, so a rebuilt
+  GDS is not the one that their whole runs judged.
+- The top's first detailed-routing pass stalls on M7 pairs over the lower
+  banks on some placements (r131 took 66 minutes, r127 and r129 about 15)
+  until the pair hook acts.
+- The last fixes list the nets over their slew target twice and make no
+  third listing.
+- The testbench repeats one eight-line sequence (request S parked at a
+  stopped egress) in two cases.
+
+Layout figures come from the runs named in the table: r107 for the bank
+(rebuilt from the committed files with the same figures), r130 for the
+translation partition and r131 for the top, built with this commit's layout
+files (r131 in a used build folder, whose floorplan stage empties the flow's
+folder first); sign-off figures come from S18, S21 and the partial run S22,
+named in `runs/signoff.rst`; records are from the commit that carries this
+README.
 
 ## Documents
 
@@ -180,7 +207,7 @@ the flow figure that its row gives (`scripts/slack_gate.sh`). A miss of the
 floorplan check passes only where a `floorplan_check` row names it.
 
 The parts run side by side (`CI_JOBS` recipes at once, each at a pinned
-core count). CI on the landing of r113's flow passed in 107 minutes. On
-this machine the top of r123 took 21 minutes to route and about 90 minutes for
-its routed ECO and last fixes, so we expect CI to take about two and a half
-hours. The 30-minute aim is not met.
+core count). CI on the landing of r123's flow passed in 139 minutes. On
+this machine the top of r131 took 66 minutes to route and about 80 minutes
+for its routed ECO and two passes of last fixes, so we expect CI to take
+about three hours. The 30-minute aim is not met.
