@@ -565,6 +565,59 @@ parasitics, corners, gatesim, power, lvs, exceptions, clocks, constrained, sdc, 
 A partial run of the translation partition's bench, coverage and mutants after S21, with the
 reset_core case for mutant 25 in the bench, passed with the same survivors (record of mutant cases).
 
+S23: tmb_bank (r107 rebuilt), on the mended RTL
+-----------------------------------------------
+
+S23 judged the bank whole again after the translation partition's tag record was mended, since the
+bank's bench reads that RTL too and the top's levels check found S18 older than it. The bank's layout
+is S18's (every stage of the bank up to date against the committed files). It ran on eight cores in
+44 minutes with ``--record``; the figures it wrote to ``runs/signoff.csv`` equal S15's and S18's:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 328 s
+   PASS  slack        36 of 36 items passed, 331 s
+   PASS  bench        15 of 15 items passed, 1549 s
+   PASS  coverage     3 of 3 items passed, 1556 s
+   PASS  drc          3 of 3 items passed, 2254 s
+   PASS  ir           2 of 2 items passed, 2297 s
+   PASS  gatesim      24 of 24 items passed, 2364 s
+   PASS  mutants      2 of 2 items passed, 2620 s
+   figures: ... power_mw=55.268 period_ns=0.851 setup_slack_ns=0.006668 hold_slack_ns=0.008504
+   SIGNOFF PASS tmb_bank: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+The mutant draw caught 30 of 30 and 17 of 20 in control logic; the survivors are 91, 94 and 106, as
+in the bank's earlier runs (record of mutant cases).
+
+S24: tmb_top (r132)
+-------------------
+
+S24 judged the top whole on r132, with S23 and S21 beside it, without the pending rows of r131's
+setup end and of the bank's older run. It ran on ten cores in 70 minutes with ``--record``:
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed, 558 s
+   PASS  electrical   13 of 13 items passed, 972 s
+   PASS  slack        36 of 36 items passed, 977 s
+   PASS  ir           2 of 2 items passed, 1801 s
+   PASS  lvs          7 of 7 items passed, 1842 s
+   PASS  mutants      2 of 2 items passed, 2887 s
+   PASS  drc          3 of 3 items passed, 4196 s
+   PASS  levels       2 of 2 items passed, 0 s
+   figures: ... cell_area_um2=15226 power_mw=282.91 period_ns=0.851 setup_slack_ns=0.00737
+            hold_slack_ns=0.004934 timed_endpoints=1.1536e+05
+   SIGNOFF PASS tmb_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Setup is +7.4 ps and hold +4.9 ps (FF). The drop is 1.84% on VDD (at ``u_bank2``) and 1.62% on VSS
+(at ``u_bank1``) with the banks at 55.3 mW and the translation partition at 15.4 mW. The mutant draw
+over all modules caught 28 of 30 (two more proved equivalent) and 20 of 20 in control logic; its
+survivors are 8 (``u_xlat.u_link.pcie_cleared``) and 19 (a bank reset mux's ``scan_mode`` pin),
+which the top's earlier draws kept too (record of mutant cases). The drc deck ran on 330 of the
+die's 1,650 windows, as the command draws them; its markers lie in the 13 rules that stock blocks
+break too. A run of the slack and electrical checks alone on r132 (``--only slack,electrical``, six
+cores) had read the same slack before it.
+
 Open
 ----
 

@@ -1,5 +1,5 @@
-Top on the mended translation partition (r131)
-==============================================
+Top on the mended translation partition (r131, r132)
+====================================================
 
 r131 builds the top on the rebuilt r107 bank and r130, the translation partition whose tag record
 judges a completion in the cycle after its transfer (record of the tag timers). The flow is r123's,
@@ -58,3 +58,45 @@ Own checks on r131
 - SLVT share and the top's channels: pass (0% SLVT; 15 channels and edges within 12 um).
 - Clock arrival across the levels fails: 69.4 ps at the slow corner and 51.6 ps at the fast one
   (r123: 76.7 and 50.8 ps), from the translation partition (earliest) to bank2 (latest).
+
+r132: the enable gate of the ingress clock gates
+------------------------------------------------
+
+The partial sign-off run S22 read -3.9 ps of setup at SS on r131 from ``u_ingress.bank_valid[2]``
+to the enable of the ingress west clock gate, and +2.0 ps from the same register to the ingress main
+clock gate; the flow's extraction read the west gate's path at +8.7 ps. Both paths ran through one OA331 (``_051324_``) that
+placement had put in the strip between the lower and upper banks, at (249.4, 190.1) um. Two of its
+inputs come from the upper banks' ``in_ready`` pins in that strip, with 135 ps to spare; the late
+input from ``bank_valid[2]`` and two more come from the south strip, and its load goes back there.
+The path climbed 130 um over bank 1 and came down again, through three repeaters of its own, at
+about 44 ps a long stretch.
+
+r132 is r131's routed ECO output with a new section of the last fixes: the gate becomes an OA331x2
+beside its load in the south strip, the three repeaters of the climb go, bank 2's ``in_ready`` gets
+a BUFx12f beside its pin and bank 3's ready repeater in the middle strip grows from BUFx6f to
+BUFx12f. The section checks each cell and connection by name and stops if they differ. The flow
+from floorplan to placement, run again from the committed files in a clean folder, gave r131's
+placement byte for byte, and the stages after it are repeatable at six threads.
+
+=============================== ================== ==================
+Flow extraction, SS             r131               r132
+=============================== ================== ==================
+west gate enable                +8.7 ps            +109.3 ps
+main gate enable                +6.6 ps            +7.8 ps
+(from ``ing_valid``)
+level (worst end)               +6.6 ps            +5.1 ps
+                                (``ing_valid``)    (``egr_ready`` into
+                                                   the egress main gate)
+hold SS / FF                    +7.3 / +5.6 ps     +6.3 / +5.7 ps
+nets over 290 ps, first listing 34                 34
+nets over 290 ps, second        7                  3, worst 323.4 ps
+cells                           80,308             80,301
+router violations               0                  0
+=============================== ================== ==================
+
+A first trial added the two ready wires to the nets of the slew repair: it built its own chain of
+four buffers on bank 2's wire, made the new BUFx12f a BUFx2 and bank 3's repeater a BUFx2, and bank
+2's ready path then read -10.3 ps. The section now leaves both wires held in that repair.
+
+The sign-off command's own slack and electrical checks on r132 (a run of those two alone) read
++7.4 ps of setup and +4.9 ps of hold, with every pin within its limits.
