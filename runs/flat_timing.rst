@@ -419,7 +419,31 @@ crossings pass (hold at least +8.5 ps in the banks and +10.7 ps in the translati
 fast corner, where the partition's own run reads +4.1 ps). The slow corner's hold, -7.5 ps on F7,
 passes at +8.0 ps.
 
+Ninth flat run
+--------------
+
+Run F9 read r132's top from its whole run S24, the bank from S23 and the translation partition of
+r130 from S21 (``make flat-timing FLAT_THREADS=5``):
+
+.. code-block:: text
+
+   flat slow/func: setup_wns 17.5 setup_tns 0.0 hold_wns 8.0 hold_tns 0.0
+   flat slow/shift: setup_wns 6022.6 setup_tns 0.0 hold_wns 8.0 hold_tns 0.0
+   flat fast/func: setup_wns 190.5 setup_tns 0.0 hold_wns -19.0 hold_tns -3190.0
+   flat fast/shift: setup_wns 6653.7 setup_tns 0.0 hold_wns -19.0 hold_tns -3190.0
+
+Setup passes in every session: the ingress west clock gate enable, -7.9 ps on F8, is gone with the
+moved enable gate, and the worst setup path is now inside a bank (+17.5 ps, against +6.7 ps in the
+bank's own run). Hold still misses at the fast corner on the egress outputs only (all twenty listed
+paths end on ``egr_data``, worst ``u_egress_stage.main_data[204]`` to ``egr_data[204]``, -19.0 ps),
+where the top's own run S24 reads +4.9 ps. As on F7 and F8, the output budget is held against a
+register inside a bank (``u_bank0/u_ingress.g_entry[1].data[42]``), whose clock flat timing puts at
+388.8 ps at FF, while the launching register's comes at 324.0 ps. Delaying the egress registers' clock by the 20 to 30 ps
+that the ports need would move the miss to their inputs: in the flow's extraction of r132 the data
+inputs of ``u_egress_stage.main_data`` keep +14.8 ps of hold at FF and their scan inputs +7.0 ps.
+The crossings keep +5.6 ps of hold and the paths inside each partition at least +8.5 ps.
+
 Open
 ----
 
-- F8 fails on the top's port hold and on one clock gate enable (row ``flat_timing``).
+- F9 fails on the top's port hold at the fast corner (row ``flat_timing``).
