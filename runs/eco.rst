@@ -410,10 +410,29 @@ taken with the ECO bank's 55.3 mW a bank (S13):
            fail drop/VDD: 3.1329 % (at most 2), 21.9 mV at u_bank1 (322.92, 128.52)
            fail drop/VSS: 3.402 % (at most 2), 23.8 mV at u_bank0 (106.912, 126.36)
 
-Not run on r110:
+On r132, the frozen top signed off in S24, the ECO revision was judged whole at both levels. The
+bank's run S25 repeated S13 on the patched copy of the current RTL (the patch applies to the same
+bank RTL; the translation partition's mended RTL, which the bench also reads, comes with the copy),
+with the same figures. ``make eco-patch`` gave the same patch as before byte for byte. The top's run
+S26 (record of sign-off runs) passes every check that runs, the levels check on S25 through the
+banks' ``report`` entry, with the frozen top's slack (+7.4 ps setup, +4.9 ps hold) and drop (1.84% /
+1.62% at 55.3 mW a bank). Its frozen check does not run:
 
-- A whole sign-off run of the top's ECO revision and flat timing across its levels. The frozen top
-  (r113) is itself open on its static drop.
+.. code-block:: text
+
+   ERROR frozen       0 of 1 items passed, 18 s
+           error run: frozen.start is the final layout itself
+
+The ECO changes only the banks, so the ECO top's own DEF is the frozen top's, and the sign-off command
+refuses to compare a layout with itself (a configuration that names the ECO top's own copy of the DEF
+gets the same error). The goals ``cells_added`` and ``cells_moved`` are that check's figures and are
+not measured either. Both stay as ``tool:`` rows. Standing in, ``make eco-top-views`` compares the
+ECO top's LEF and netlist with the frozen top's byte for byte (``cmp``); they are equal on r132, and
+the comparison fails on a copy of the netlist with one BUFx2 made a BUFx3. Flat timing across the
+ECO revision's levels (F10, record of flat timing) passes.
+
+Not run on r132:
+
 - ``make handoff``.
 
 First build (r103)

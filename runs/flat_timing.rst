@@ -443,7 +443,34 @@ that the ports need would move the miss to their inputs: in the flow's extractio
 inputs of ``u_egress_stage.main_data`` keep +14.8 ps of hold at FF and their scan inputs +7.0 ps.
 The crossings keep +5.6 ps of hold and the paths inside each partition at least +8.5 ps.
 
+Tenth flat run: the ECO revision
+--------------------------------
+
+Run F10 read the ECO revision's levels: the ECO bank of r110 from its whole run S25 (its netlist and
+parasitics in place of the frozen bank's), the translation partition from S21 and r132's top from
+S24, whose layout the ECO top shares (``make flat-timing FLAT_THREADS=3 FLAT_DIR=build/flat_eco``
+with ``FLAT_NETLIST.tmb_bank``, ``FLAT_SPEF.tmb_bank.slow``, ``FLAT_SPEF.tmb_bank.fast`` and
+``FLAT_OWN_REPORTS`` pointed at S25):
+
+.. code-block:: text
+
+   flat slow/func: setup_wns 11.8 setup_tns 0.0 hold_wns 8.6 hold_tns 0.0
+   flat slow/shift: setup_wns 6019.4 setup_tns 0.0 hold_wns 8.6 hold_tns 0.0
+   flat fast/func: setup_wns 189.7 setup_tns 0.0 hold_wns 4.9 hold_tns 0.0
+   flat fast/shift: setup_wns 6653.0 setup_tns 0.0 hold_wns 4.9 hold_tns 0.0
+   FLAT TIMING PASS
+
+The same egress path, ``u_egress_stage.main_data[204]`` to ``egr_data[204]``, holds by +4.9 ps
+here. With the ECO bank's netlist (145 cells added), the register that the budget counts from,
+the one nearest the mean clock arrival at both corners, is a top register, ``u_buffer1.g_entry[6].stored[40]``, whose clock comes at
+389.5 ps at FF, about as late as F9's bank register (388.8 ps). Its clock path shares the top's
+tree with the launching register's, which gives back 24.6 ps of reconvergence pessimism; the bank
+register's shares only the root. The frozen revision's miss in F9 thus rests on which register the
+budget counts from, within the spread of clock arrival across the levels. ``make flat-timing``
+judges the frozen revision, so the ``flat_timing`` row stands.
+
 Open
 ----
 
-- F9 fails on the top's port hold at the fast corner (row ``flat_timing``).
+- F9 fails on the top's port hold at the fast corner (row ``flat_timing``); F10, the ECO
+  revision's levels, passes.

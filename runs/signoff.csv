@@ -42,6 +42,21 @@ tmb_top,setup_slack_ns,0.00737
 tmb_top,synth_cells,47018
 tmb_top,timed_endpoints,115356
 tmb_top,wire_length_um,1.80832e+06
+tmb_top_eco,bench_completion_latency_cycles,15
+tmb_top_eco,bench_egress_gbps,601.06
+tmb_top_eco,cell_area_um2,15226.3
+tmb_top_eco,core_area_um2,96479.9
+tmb_top_eco,die_area_um2,159923
+tmb_top_eco,excepted_endpoints,4
+tmb_top_eco,exceptions,8
+tmb_top_eco,hold_slack_ns,0.004934
+tmb_top_eco,max_delays_ns,1.851
+tmb_top_eco,period_ns,0.851
+tmb_top_eco,power_mw,282.885
+tmb_top_eco,setup_slack_ns,0.00737
+tmb_top_eco,synth_cells,47018
+tmb_top_eco,timed_endpoints,115356
+tmb_top_eco,wire_length_um,1.80832e+06
 tmb_xlat,bench_completion_latency_cycles,15
 tmb_xlat,bench_egress_gbps,601.2
 tmb_xlat,cell_area_um2,7783.14

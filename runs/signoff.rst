@@ -618,10 +618,69 @@ die's 1,650 windows, as the command draws them; its markers lie in the 13 rules 
 break too. A run of the slack and electrical checks alone on r132 (``--only slack,electrical``, six
 cores) had read the same slack before it.
 
+S25: tmb_bank_eco (r110), on the mended RTL
+-------------------------------------------
+
+S25 judged the ECO revision's bank again on the same r110 database, with the patched copy of the
+current RTL (the frozen bank's RTL with the ECO patch, beside the mended translation partition that
+the bank's bench reads) and ``--record``, on nine cores in 29 minutes, so that the ECO top's levels
+check finds a whole run of that bank on the same GDS and RTL. Its figures equal S13's:
+
+.. code-block:: text
+
+   PASS  frozen       5 of 5 items passed, 173 s
+   PASS  equiv        6 of 6 items passed, 194 s
+   PASS  slack        36 of 36 items passed, 214 s
+   PASS  bench        15 of 15 items passed, 832 s
+   PASS  ir           2 of 2 items passed, 1524 s
+   PASS  mutants      2 of 2 items passed, 1726 s
+   PASS  goals        2 of 2 items passed, 0 s
+   figures: ... power_mw=55.291 period_ns=0.851 setup_slack_ns=0.006598 hold_slack_ns=0.008504
+   SIGNOFF PASS tmb_bank_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The drop is 0.497% on VDD and 0.364% on VSS; the goals count 145 cells added (at most 154) and 2
+moved. The mutant survivors are the frozen bank's 91, 94 and 106.
+
+S26: tmb_top_eco (r132 with r110's bank)
+----------------------------------------
+
+S26 judged the ECO revision's top whole: r132's layout with the ECO bank's GDS and views (``make
+eco-top-gds eco-top-views``, whose LEF and netlist equal the frozen top's), with S25 and S21 beside
+it through the banks' ``report`` entry, on twelve cores in 58 minutes with ``--record``. A run of
+its slack and electrical checks alone on r132 had passed before it (four cores), so its pending row
+of the electrical check was removed first.
+
+.. code-block:: text
+
+   ERROR frozen       0 of 1 items passed, 18 s
+           error run: frozen.start is the final layout itself
+   PASS  electrical   13 of 13 items passed, 627 s
+   PASS  slack        36 of 36 items passed, 633 s
+   PASS  ir           2 of 2 items passed, 1730 s
+   PASS  mutants      2 of 2 items passed, 2528 s
+   PASS  drc          3 of 3 items passed, 3390 s
+   PASS  levels       2 of 2 items passed, 0 s
+   ERROR goals        4 of 6 items passed, 0 s
+           error cells_added: this run measured no figure cells_added; ...
+           error cells_moved: this run measured no figure cells_moved; ...
+   figures: bench_egress_gbps=601.06 ... power_mw=282.88 period_ns=0.851 setup_slack_ns=0.00737
+            hold_slack_ns=0.004934
+   SIGNOFF FAIL tmb_top_eco (not signed off): 28 passed; failed: frozen, goals; not applicable:
+   antenna, rebuilt, faults, record
+
+Every check that ran passes, with the frozen top's slack (+7.4 ps, +4.9 ps) and drop (1.84% /
+1.62%), 601.06 Gb/s on the ECO revision's bench, and the mutant draw of S24 (28 of 30, 20 of 20,
+survivors 8 and 19). The frozen check does not run: the ECO leaves the top's own layout unchanged,
+so the configuration's start and its final layout are the same DEF, and the command refuses to
+compare a layout with itself; the goals ``cells_added`` and ``cells_moved`` are that check's
+figures. Pointing the configuration at the ECO top's own copy of that DEF (the one its GDS is made
+from) gave the same error, so the command compares content. Both are listed as ``tool:`` rows
+(``tmb_top_eco:frozen``, ``tmb_top_eco:goals``); the configuration is unchanged but for the banks'
+``report`` entry.
+
 Open
 ----
 
-- The top (r131): one setup miss of 3.9 ps at sign-off (``tmb_top:slack:setup/func/SS``), the
-  bank's whole run older than the RTL (``tmb_top:levels``), and no whole run with drc and mutants.
-- The ECO revision's top: not built on r131, no whole run.
+- The ECO revision's top: S26 passes every check that runs; frozen and goals cannot be judged on a
+  top that the ECO leaves unchanged (``tool:`` rows). It is not signed off.
 - The partitions' runs with the release bars.

@@ -87,6 +87,8 @@ driver = "BUFx2_ASAP7_75t_L"
 name = "tmb_bank"
 lef = "build/tmb_bank_eco/views/tmb_bank.lef"
 gds = "build/tmb_bank_eco/final.gds"
+# The ECO bank's own whole run judges this GDS and RTL.
+report = "build/signoff/tmb_bank_eco/report.json"
 lib = { slow = "build/tmb_bank_eco/views/tmb_bank_slow.lib", typical = "build/tmb_bank_eco/views/tmb_bank_typical.lib", fast = "build/tmb_bank_eco/views/tmb_bank_fast.lib" }
 
 [[macro]]
