@@ -9,9 +9,12 @@ Ports, formats and outcomes are given in the Interface of Reinosa-TMB, and
 the structure and budgets behind them in the Reinosa-TMB design
 specification.
 
-In the frozen revision the two partitions are signed off (``tmb_bank`` in
-S18 on r107's layout, ``tmb_xlat`` in S21 on r130, whose tag record differs
-from r107's); the top and the ECO revision are not.
+In the frozen revision every level is signed off: ``tmb_bank`` in S23 on
+r107's layout, ``tmb_xlat`` in S21 on r130, whose tag record differs from
+r107's, and ``tmb_top`` in S24 on r132. In the ECO revision the bank is
+signed off (S13, S25), and the top passes every check of its whole run S26
+that the sign-off command can judge on it, but not the frozen check (see
+`Open items`_).
 Layout figures below come from r104, the clean build of commit b906adb,
 unless another run is named; r107 and r108 changed the partitions' port
 buffer names, the bank's ``in_ready`` budget, the bank master and the top's
@@ -19,7 +22,8 @@ chain ports of bank2 and bank3 (bank2 on the west edge at its scan pins,
 bank3 on the north edge), r111 the top's repeaters between the
 partitions, with the pins of r108, and r113 the top's last fixes after its
 routed ECO, on r112's translation partition, r123 the top's supply grid
-and bump sites, and r131 the top on r130's translation partition. Run ids
+and bump sites, r131 the top on r130's translation partition, and r132
+its last fixes (the ingress clock gates' enable gate). Run ids
 are rows of the run table in ``runs/``.
 
 Revisions
@@ -57,7 +61,8 @@ uses the DMA engine's write-combining revision, which needs whole requests
 on ``egr_``. Both revisions have the same pins by construction, because
 the ECO leaves the top untouched. Its targets check found the bank's
 floorplan, pins, macros and clock tree unchanged (r110, on r107's frozen
-bank), and its bank is signed off (S13); its top is not (see `Open items`_).
+bank), and its bank is signed off (S13, S25); its top is not (see
+`Open items`_).
 
 Hand-off files
 --------------
@@ -403,14 +408,14 @@ models.
    * - ``tmb_top``, with each partition at its own power
      - not judged alone
      - 2.0%
-     - 1.84% / 1.62% (S22, r131)
+     - 1.84% / 1.62% (S24, r132)
 
 The top's sign-off configuration states each partition's power from its own
 sign-off run. With it, the top's grid drops 1.84% on VDD and 1.62% on VSS
-(r131, the same as r123), so a bank's cells see about 2.3% and 2.0% in all,
+(r132, the same as r123), so a bank's cells see about 2.3% and 2.0% in all,
 within the 2.5% per rail. The ECO bank draws 55.3 mW on the workload and
-drops 0.497% on VDD and 0.364% on VSS (S13); the ECO top read the same
-1.84% and 1.62% on r123's layout and has not been judged on r131.
+drops 0.497% on VDD and 0.364% on VSS (S13, S25); the ECO top reads the
+same 1.84% and 1.62% on r132 (S26).
 
 Outline
 -------
@@ -443,16 +448,12 @@ Open items
 
 The full list with figures is ``signoff/pending``. For integration:
 
-- The top (r131) has had a partial sign-off run (S22, every check but drc
-  and mutants). Its slack check misses setup at SS by 3.9 ps on one end,
-  the enable of the ingress west clock gate; every other check run passes,
-  the slew limit included. Its drop with the partitions' power is given in
-  Power. It has had no whole run.
-- Flat timing across the levels (F8, r131) misses setup at SS by 7.9 ps
-  on the same clock gate enable, and hold on ``egr_data`` at FF by up to
-  19.8 ps against the banks' register clock.
-- Clock arrival across the levels spreads 69.4 ps at SS and 51.6 ps at FF
-  against our own 25 ps (r131).
+- Flat timing across the levels (F9, r132) passes setup and misses hold on
+  ``egr_data`` at FF by up to 19.0 ps against a bank register's clock,
+  where the top's own run, which counts the budget from the mean clock
+  arrival of the top's own registers, reads +4.9 ps.
+- Clock arrival across the levels spreads 69.3 ps at SS and 51.5 ps at FF
+  against our own 25 ps (r132).
 - The translation partition's scan enable tree has one net of 65 loads,
   over the project's 64 (floorplan check).
 - A lookup that allocates an entry in the cycle in which an invalidation
@@ -460,6 +461,9 @@ The full list with figures is ``signoff/pending``. For integration:
   and nothing frees it until a reset. Each such coincidence loses one of the
   64 entries for the rest of the run (testbench, ``+test=faults +seed=7``,
   not a listed run).
-- The ECO revision's bank (r110) is signed off (S13). Its top has not
-  been built on r131; on r123's layout it passed the slack and ir checks,
-  and it has had no whole run.
+- The ECO revision's bank (r110) is signed off (S13, S25). Its top on r132
+  passes every check of its whole run (S26) that runs, flat timing across
+  its levels too (F10); the frozen check, and the two goals that read its
+  figures, cannot be judged by the sign-off command on a top that the ECO
+  leaves unchanged, so the ECO revision is not signed off. Its LEF and
+  netlist equal the frozen top's byte for byte.
