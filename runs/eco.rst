@@ -431,9 +431,8 @@ ECO top's LEF and netlist with the frozen top's byte for byte (``cmp``); they ar
 the comparison fails on a copy of the netlist with one BUFx2 made a BUFx3. Flat timing across the
 ECO revision's levels (F10, record of flat timing) passes.
 
-Not run on r132:
-
-- ``make handoff``.
+``make handoff`` then built nothing (every stage of both revisions up to date) and collected 85
+files of both revisions under ``build/handoff/``, its manifest naming commit c28d66d, clean.
 
 First build (r103)
 ------------------

@@ -51,8 +51,10 @@ the ECO leaves the top's own layout unchanged, and the command refuses to
 compare a layout with itself. That check and the goals that read its
 figures are listed as `tool:` rows, and a byte comparison of the ECO top's
 LEF and netlist with the frozen top's stands in, so the ECO revision is not
-signed off. Flat timing across its levels (F10) passes. `make handoff` has
-not run on these layouts. Release 1.0 has not been made.
+signed off. Flat timing across its levels (F10) passes. `make handoff`
+collected both revisions' 85 files from commit c28d66d, whose build folders
+held these layouts, with every stage up to date. Release 1.0 has not been
+made.
 
 The table gives the requirements' targets against what has been measured,
 with the run that measured it (run ids are rows of `runs/runs.csv`; sign-off
