@@ -326,3 +326,15 @@ What was not checked
   earlier than the sign-off parasitics do.
 - Flat timing across the levels and the sign-off command's timing on the new trunk.
 - The clk_pcie trunk to the translation partition has no repeater (its pin is beside the root).
+
+Delay steps on r132's trunks (reckoned, not built)
+--------------------------------------------------
+
+The own check on r132 reads each copy's mean arrival against the top's own registers: at SS bank0
+-18.9, bank1 -55.8, bank2 +6.5, bank3 -33.8 and the translation partition -62.8 ps; at FF -1.7,
+-15.8, +28.5, +10.6 and -23.0 ps. Adding or taking away BUFx4 delay buffers (about 25.5 ps at SS and
+14.6 ps at FF each) on the trunks and on the top's own root chain moves a copy at both corners in that
+ratio. Over every set of -3 to +4 buffers for the six clock paths, the smallest spread is 25.5 ps at
+both corners, just over the 25 ps limit, and it needs seven changes, some of them on bank2's trunk,
+whose crossing paths were repaired against its present arrival. So the spread needs a new tree at
+the top, with trunks that carry less wire delay, rather than delay steps on the routed top.
