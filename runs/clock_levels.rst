@@ -334,7 +334,8 @@ The own check on r132 reads each copy's mean arrival against the top's own regis
 -18.9, bank1 -55.8, bank2 +6.5, bank3 -33.8 and the translation partition -62.8 ps; at FF -1.7,
 -15.8, +28.5, +10.6 and -23.0 ps. Adding or taking away BUFx4 delay buffers (about 25.5 ps at SS and
 14.6 ps at FF each) on the trunks and on the top's own root chain moves a copy at both corners in that
-ratio. Over every set of -3 to +4 buffers for the six clock paths, the smallest spread is 25.5 ps at
-both corners, just over the 25 ps limit, and it needs seven changes, some of them on bank2's trunk,
-whose crossing paths were repaired against its present arrival. So the spread needs a new tree at
+ratio. Over every set of -3 to +4 buffers for the six clock paths, the smallest spread is 25.6 ps at
+SS and 25.2 ps at FF, just over the 25 ps limit. The cheapest such set changes five buffers (one off
+the top's root chain, two off bank2's trunk, one more on bank1's and on the translation partition's),
+and moves the crossings that were repaired against the present arrivals. So the spread needs a new tree at
 the top, with trunks that carry less wire delay, rather than delay steps on the routed top.
