@@ -123,6 +123,7 @@ module tmb_xlat_core
   logic                      hit;
   logic                      allocate;
   logic                      allocate_stale;
+  logic                      allocate_closed;
   logic [ENTRY_BITS-1:0]     join_entry;
   logic [ENTRY_BITS-1:0]     allocate_entry;
   logic [ENTRY_BITS-1:0]     decide_entry;
@@ -349,7 +350,14 @@ module tmb_xlat_core
   // to the lookup decided then.
   assign allocate_entry = (ahead_allocate && candidate[0] == ahead_entry) ? candidate[1] : candidate[0];
   assign decide_entry = hit ? join_entry : allocate_entry;
-  assign allocate_stale = pcie_reset || hold || (inv_go && inv_covers_next);
+  // An entry allocated while an invalidation covering its key is decided is
+  // written stale, and its translation request is still sent, so that its
+  // tag's completion or release frees it. One allocated while the FIFO
+  // halves are closed (in the first cycles of a pcie reset, by the lookups
+  // then in flight) sends none: it reaches the clk_pcie side in the mask that
+  // its reset takes, and the release of that tag frees it.
+  assign allocate_closed = pcie_reset || hold;
+  assign allocate_stale = allocate_closed || (inv_go && inv_covers_next);
 
   always_comb begin
     allocate_select = '0;
@@ -613,7 +621,7 @@ module tmb_xlat_core
   end
 
   // MESSAGES TO CLK_PCIE
-  assign request_write = allocate && !allocate_stale;
+  assign request_write = allocate && !allocate_closed;
   assign done_write = done_pending && !request_write && !tx_full && !hold && !pcie_reset;
   assign tx_write = request_write || done_write;
   assign tx_done = !request_write;

@@ -58,6 +58,8 @@ module tmb_xlat_tags
   logic                   timeout_ready;
   logic                   release_ready;
   logic                   all_idle;
+  logic                   scale_take;
+  logic                   scale_change;
 
   // TIMEOUT SCALE
   // The scale is quasi-static. It is taken once two samples agree and no
@@ -71,9 +73,12 @@ module tmb_xlat_tags
     .sync_out (scale_sync)
   );
 
+  assign scale_take = scale_sync == scale_seen && (!rst_pcie_n || all_idle);
+  assign scale_change = scale_take && scale_sync != scale;
+
   always_ff @(posedge clk_pcie) begin
     scale_seen <= scale_sync;
-    if (scale_sync == scale_seen && (!rst_pcie_n || all_idle)) begin
+    if (scale_take) begin
       scale <= scale_sync;
     end
   end
@@ -84,7 +89,9 @@ module tmb_xlat_tags
   // The chain and the tags' use of its tick move only in cycles in which
   // ats_rx_ready is high, so no lifetime runs while the block refuses the
   // host's messages, and the chain's latency stays a fixed count of those
-  // cycles.
+  // cycles. The tick register is cleared in the cycle in which a new scale
+  // is taken, so a tick drawn from the old scale's stage never counts under
+  // the new one and a tag's first tick comes from the scale in force.
   assign pulse[0] = 1'b1;
   assign tick_taken = tick && open;
 
@@ -93,12 +100,18 @@ module tmb_xlat_tags
       half <= '0;
       pulse[TICK_STAGES:1] <= '0;
       tick <= 1'b0;
-    end else if (open) begin
-      for (int k = 0; k < TICK_STAGES; k++) begin
-        half[k] <= half[k] ^ pulse[k];
-        pulse[k + 1] <= pulse[k] && half[k];
+    end else begin
+      if (open) begin
+        for (int k = 0; k < TICK_STAGES; k++) begin
+          half[k] <= half[k] ^ pulse[k];
+          pulse[k + 1] <= pulse[k] && half[k];
+        end
       end
-      tick <= pulse[{1'b0, scale} + 5'd4];
+      if (scale_change) begin
+        tick <= 1'b0;
+      end else if (open) begin
+        tick <= pulse[{1'b0, scale} + 5'd4];
+      end
     end
   end
 
