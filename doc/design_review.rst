@@ -25,10 +25,11 @@ their plusarg.
      - Reads of a started request win the port and ingress to that bank
        waits, so a backlog drains at one beat per cycle. The bound
        ``R <= 1/(2 s_max)`` follows from the required memories and is
-       recorded as a limit (601 Gb/s while no bank carries more than half of
-       the beats, 300.8 Gb/s for one queue alone).
+       recorded as a limit (300.8 Gb/s for one queue alone). The slots add
+       a second limit on one-beat traffic (specification, Payload port and
+       bandwidth).
      - ``+test=drain`` (one start per cycle, half-rate bound for one busy
-       queue), ``+test=workload`` (601 Gb/s over four banks)
+       queue), ``+test=workload`` (601.2 Gb/s over four banks on its listed draw)
    * - R2
      - ECO revision: ingress writes to a bank took the port in the middle
        of a started four-beat request, and ``egr_valid`` dropped inside it.
