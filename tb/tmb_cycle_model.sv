@@ -566,6 +566,7 @@ module tmb_cycle_model
     bit [ENTRY_BITS-1:0]  allocate_entry;
     bit [ENTRY_BITS-1:0]  decide_entry;
     bit                   allocate_stale;
+    bit                   allocate_closed;
     bit                   rx_empty;
     rx_t                  rx_data;
     bit                   head_open;
@@ -1385,7 +1386,8 @@ module tmb_cycle_model
     inv_go = head_open && head.kind == RX_INVALIDATE && !inv_busy && !done_pending && inv_checked;
     head_load = !rx_empty && !xlat_hold && !xlat_pcie_reset && (!head_valid || head_entry_go || inv_go);
     all_go = inv_all_pending && !inv_busy && !xlat_hold && !xlat_pcie_reset && xmq_count <= XMQ_DEPTH - 2;
-    allocate_stale = xlat_pcie_reset || xlat_hold || (inv_go && inv_covers_next);
+    allocate_closed = xlat_pcie_reset || xlat_hold;
+    allocate_stale = allocate_closed || (inv_go && inv_covers_next);
     inv_stale = inv_covered;
     if (ahead_allocate && inv_covers_ahead) inv_stale[ahead_entry] = 1;
 
@@ -1455,7 +1457,11 @@ module tmb_cycle_model
     else inv_checked <= head_valid && head.kind == RX_INVALIDATE && !head_load;
 
     // messages to clk_pcie
-    request_write = allocate && !allocate_stale;
+    // An entry written stale by a covering invalidation still sends its
+    // request, so that the tag's completion or release frees it. One written
+    // while the FIFO halves are closed sends none, and the clk_pcie reset's
+    // mask frees it.
+    request_write = allocate && !allocate_closed;
     done_write = done_pending && !request_write && !tx_full && !xlat_hold && !xlat_pcie_reset;
     tx_write = request_write || done_write;
     tx_data = '{done: !request_write, tag: allocate_entry, key: decide_key};
@@ -1613,6 +1619,7 @@ module tmb_cycle_model
     set_t                  busy;
     set_t                  queued;
     bit                    all_idle;
+    bit                    scale_take;
 
     pcie_edge_count++;
     run = pcie_chain[3];
@@ -1756,20 +1763,26 @@ module tmb_cycle_model
     scale_sync[0] <= scale_core;
     scale_sync[1] <= scale_sync[0];
     scale_seen <= scale_sync[1];
-    if (scale_sync[1] == scale_seen && (!run || all_idle)) scale <= scale_sync[1];
+    scale_take = scale_sync[1] == scale_seen && (!run || all_idle);
+    if (scale_take) scale <= scale_sync[1];
     if (!run) begin
       tick_half <= '0;
       tick_pulse <= '0;
       tick <= 0;
-    end else if (rx_ready) begin
+    end else begin
       bit [TICK_STAGES:0] pulse;
       pulse = tick_pulse;
       pulse[0] = 1;
-      for (int k = 0; k < TICK_STAGES; k++) begin
-        tick_half[k] <= tick_half[k] ^ pulse[k];
-        tick_pulse[k + 1] <= pulse[k] && tick_half[k];
+      if (rx_ready) begin
+        for (int k = 0; k < TICK_STAGES; k++) begin
+          tick_half[k] <= tick_half[k] ^ pulse[k];
+          tick_pulse[k + 1] <= pulse[k] && tick_half[k];
+        end
       end
-      tick <= pulse[int'(scale) + 4];
+
+      // A tick held from the old scale never counts under a new one
+      if (scale_take && scale_sync[1] != scale) tick <= 0;
+      else if (rx_ready) tick <= pulse[int'(scale) + 4];
     end
     for (int i = 0; i < entry_count; i++) begin
       if (run && tag_state[i] == TAG_IDLE && !(sent && sent_tag == i)) continue;
