@@ -1298,6 +1298,70 @@ module tmb_tb;
                          rng.range(0, 3), pcie_cycle + 40 * i);
     end
     wait_drain(40000, "random invalidations");
+    invalidation_at_allocation(128);
+  endtask
+
+  // INVALIDATION DECIDED WITH AN ALLOCATION
+  // One request at a time looks up a page whose invalidation the host offers
+  // 0 to 15 clk_pcie cycles after the request's beat, so in some races the
+  // invalidation is decided in the cycle in which the lookup allocates an
+  // entry. That entry is written stale, and it must still send
+  // its translation request, or no completion or release will ever free it.
+  // Sixty-four held translations of new keys then need every entry.
+  task automatic invalidation_at_allocation(int races);
+    bit [PASID_BITS-1:0] pasid;
+    bit [VPAGE_BITS-1:0] page;
+    bit [VPAGE_BITS-1:0] pages[ENTRIES];
+    int requests_before;
+    string what;
+    what = "invalidation decided with an allocation";
+    pasid = 20'h0_5150;
+    page = 52'h16bbb5;
+    host_latency_min = 8;
+    host_latency_max = 40;
+    sink_pattern.set(READY_ALWAYS);
+    host_tx_pattern.set(READY_ALWAYS);
+    configure(CFG_RETRY, 0, 0, 15);
+
+    for (int race = 0; race < races; race++) begin
+      int id;
+      int left;
+      int done;
+      int waited;
+      left = requests_left;
+      done = host_inv_done;
+      id = request(90, 1, 1, pasid, page, 0, 0, 0);
+      watched[id] = 1;
+      waited = 0;
+      while (!watch_ing_last.exists(id)) begin
+        @(posedge clk_core);
+        if (++waited > 1000) stop($sformatf("%s, race %0d: the request was not taken on ingress", what, race));
+      end
+      queue_invalidation(1, pasid, page, 0, pcie_cycle + race % 16);
+      wait_left(left + 1, 4000, what);
+      wait_invalidations_done(done + 1, 4000, what);
+    end
+    wait_drain(4000, what);
+    cycles(200);
+
+    // EVERY ENTRY FREE AGAIN
+    requests_before = host_requests;
+    for (int e = 0; e < ENTRIES; e++) begin
+      pages[e] = fresh_page();
+      hold_page(queue_pasid(91), pages[e]);
+      void'(request(bank_queue(e % BANKS, 23), 1, 0, queue_pasid(91), pages[e]));
+    end
+    wait_parked(ENTRIES, 4000, what);
+    cycles(int'(SETTLE_NS / core_period_ns));
+    if (host_requests - requests_before != ENTRIES) begin
+      bench_fail($sformatf("%s: %0d translation requests after %0d races for %0d held translations of new keys, expected %0d",
+                           what, host_requests - requests_before, races, ENTRIES, ENTRIES));
+    end
+    for (int e = 0; e < ENTRIES; e++) release_page(queue_pasid(91), pages[e]);
+    wait_drain(4000, what);
+    configure(CFG_RETRY, 0, 0, 3);
+    host_latency_min = 30;
+    host_latency_max = 60;
   endtask
 
   // EVERY TAG TIMES OUT
@@ -1912,6 +1976,190 @@ module tmb_tb;
     // TIMEOUTS BEHIND HELD MESSAGES
     run_timeout_held();
     prompt_answers(8);
+    scale_taken_while_refused(32, 1);
+  endtask
+
+  // NEW SCALE TAKEN WHILE ATS_RX_READY IS LOW
+  // Scale 0 is in force and egress is stopped with request S in the top's
+  // buffer. Fifteen invalidations, the first covering S, fill the way toward
+  // clk_core, so ats_rx_ready falls. The new scale is then taken with no tag
+  // in use, and two translation requests leave while ats_rx_ready is still
+  // low. A tick left over from scale 0 must not count for them. The host
+  // loses the first one and answers the second after 2.75 tick lengths of
+  // cycles with ats_rx_ready high, so the first must time out within three
+  // to four tick lengths and the second must be used. Probe requests, one
+  // every 24 cycles, then show when the lost one's tag is free again.
+  // Each round starts the burst at another phase of the scale 0 tick, so
+  // one round in sixteen finds a tick pending when ats_rx_ready falls.
+  task automatic scale_taken_while_refused(int rounds, int scale);
+    bit [PASID_BITS-1:0] pasid;
+    real tick;
+    real timeout_low;
+    real timeout_high;
+    real reuse_low;
+    real reuse_high;
+    string what;
+    what = $sformatf("scale %0d taken while ats_rx_ready is low", scale);
+    tick = real'(1 << (scale + 4));
+    pasid = queue_pasid(70);
+    timeout_low = 1.0e9;
+    timeout_high = 0.0;
+    reuse_low = 1.0e9;
+    reuse_high = 0.0;
+    host_latency_min = 8;
+    host_latency_max = 20;
+    sink_pattern.set(READY_ALWAYS);
+    host_tx_pattern.set(READY_ALWAYS);
+    configure(CFG_TIMEOUT, 0, 0, 0, 0);
+    wait_source(1000);
+    cycles(int'(SETTLE_NS / core_period_ns));
+
+    for (int round = 0; round < rounds; round++) begin
+      bit [VPAGE_BITS-1:0] page_s;
+      bit [VPAGE_BITS-1:0] page_lost;
+      bit [VPAGE_BITS-1:0] page_answered;
+      PagePolicy policy;
+      real completion_ns;
+      real lost_sent_ns;
+      longint lost_open;
+      longint answered_open;
+      longint left_open;
+      longint reuse_open;
+      int lost_id;
+      int answered_id;
+      int lost_tag;
+      int probes;
+      int waited;
+      int low;
+
+      // REQUEST S WAITS ON EGRESS
+      sink_pattern.set(READY_LOW);
+      page_s = fresh_page();
+      completion_ns = last_completion_ns;
+      void'(request(70, 1, 0, pasid, page_s, 0, 0, 0));
+      wait_host_requests(key_of(pasid, page_s, 0), 1, 2000, what);
+      waited = 0;
+      while (last_completion_ns == completion_ns) begin
+        @(posedge clk_core);
+        if (++waited > 1000) stop($sformatf("%s, round %0d: no completion for S", what, round));
+      end
+      cycles(40);
+
+      // INVALIDATIONS AT THE ROUND'S PHASE
+      waited = 0;
+      do begin
+        @(posedge clk_pcie);
+        if (++waited > 1000) stop($sformatf("%s, round %0d: ats_rx_ready stayed low before the burst", what, round));
+      end while (!(ats_rx_ready === 1'b1 && rx_open_cycles % 16 == round % 16));
+      queue_invalidation(1, pasid, page_s, 0, pcie_cycle);
+      for (int i = 0; i < 14; i++) queue_invalidation(1, queue_pasid(71), fresh_page(), 0, pcie_cycle);
+      low = 0;
+      waited = 0;
+      while (low < 8) begin
+        @(posedge clk_pcie);
+        low = ats_rx_ready === 1'b1 ? 0 : low + 1;
+        if (++waited > 400) stop($sformatf("%s, round %0d: ats_rx_ready did not fall behind the invalidations", what, round));
+      end
+
+      // NEW SCALE, THEN TWO TRANSLATIONS WHILE REFUSED
+      configure(CFG_TIMEOUT, 0, 0, 0, scale);
+      wait_source(1000);
+      cycles(int'(SCALE_TAKE_NS / core_period_ns) + 8);
+      page_lost = fresh_page();
+      policy = policy_of(page_key_of(pasid, page_lost));
+      policy.answer = ANSWER_DROP;
+      page_answered = fresh_page();
+      hold_page(pasid, page_answered);
+      lost_id = request(71, 1, 0, pasid, page_lost, 0, 0, 3);
+      answered_id = request(72, 1, 0, pasid, page_answered, 0, 0, 0);
+      watched[lost_id] = 1;
+      watched[answered_id] = 1;
+      wait_host_requests(key_of(pasid, page_lost, 0), 1, 2000, what);
+      wait_host_requests(key_of(pasid, page_answered, 0), 1, 2000, what);
+      if (ats_rx_ready === 1'b1) begin
+        bench_fail($sformatf("%s, round %0d: ats_rx_ready rose before both translation requests had left", what, round));
+      end
+      lost_tag = page_tag[page_lost];
+      lost_sent_ns = page_sent_ns[page_lost];
+      lost_open = page_sent_open[page_lost];
+      answered_open = page_sent_open[page_answered];
+      cycles(20);
+      sink_pattern.set(READY_ALWAYS);
+
+      // ANSWER INSIDE THREE TICK LENGTHS
+      waited = 0;
+      while (rx_open_cycles < answered_open + longint'(2.75 * tick)) begin
+        @(posedge clk_pcie);
+        if (++waited > int'(20.0 * tick) + 2000) stop($sformatf("%s, round %0d: ats_rx_ready stayed low", what, round));
+      end
+      release_page(pasid, page_answered);
+
+      // TIMEOUT OF THE LOST ONE
+      // The model holds the answered request to its completion, which must
+      // be taken inside three tick lengths for the round to count.
+      waited = 0;
+      while (tag_taken_open[page_tag[page_answered]] < 0) begin
+        @(posedge clk_pcie);
+        if (++waited > int'(8.0 * tick)) stop($sformatf("%s, round %0d: the answer was never taken", what, round));
+      end
+      if (real'(tag_taken_open[page_tag[page_answered]] - answered_open) >= 3.0 * tick) begin
+        bench_fail($sformatf("%s, round %0d: the answer was taken %0d cycles with ats_rx_ready high after its request, not inside three tick lengths",
+                             what, round, tag_taken_open[page_tag[page_answered]] - answered_open));
+      end
+      waited = 0;
+      while (!watch_egr_first.exists(lost_id)) begin
+        @(posedge clk_core);
+        if (++waited > int'(8.0 * tick / core_period_ns) + 2000) stop($sformatf("%s, round %0d: the lost translation never timed out", what, round));
+      end
+      left_open = rx_open_cycles - lost_open;
+      if (real'(left_open) / tick < timeout_low) timeout_low = real'(left_open) / tick;
+      if (real'(left_open) / tick > timeout_high) timeout_high = real'(left_open) / tick;
+      if (real'(left_open) > 4.0 * tick + 64.0) begin
+        bench_fail($sformatf("%s, round %0d: the lost translation's request left %0d cycles with ats_rx_ready high after it, more than 64 past four tick lengths",
+                             what, round, left_open));
+      end
+
+      // RELEASE SEEN BY PROBES
+      reuse_open = -1;
+      probes = 0;
+      while (reuse_open < 0) begin
+        if (real'(rx_open_cycles - lost_open) > 8.0 * tick + 100.0) begin
+          bench_fail($sformatf("%s, round %0d: tag %0d not sent again %0d cycles with ats_rx_ready high after its lost request, more than 100 past eight tick lengths",
+                               what, round, lost_tag, rx_open_cycles - lost_open));
+          break;
+        end
+        void'(request(73 + probes % 8, 1, 0, pasid, fresh_page(), 0, 0, 0));
+        probes++;
+        repeat (24) begin
+          @(posedge clk_core);
+          if (tag_sent_ns[lost_tag] != lost_sent_ns) begin
+            reuse_open = rx_open_cycles - lost_open;
+            break;
+          end
+        end
+      end
+      if (reuse_open >= 0) begin
+        if (real'(reuse_open) / tick < reuse_low) reuse_low = real'(reuse_open) / tick;
+        if (real'(reuse_open) / tick > reuse_high) reuse_high = real'(reuse_open) / tick;
+      end
+      wait_drain(4000, what);
+
+      // SCALE 0 AGAIN
+      // The model takes the old scale back only once the lost tag may no
+      // longer be in use, eight tick lengths after its request.
+      waited = 0;
+      while (real'(rx_open_cycles - lost_open) < 8.0 * tick + 64.0) begin
+        @(posedge clk_pcie);
+        if (++waited > int'(10.0 * tick) + 2000) stop($sformatf("%s, round %0d: ats_rx_ready stayed low", what, round));
+      end
+      configure(CFG_TIMEOUT, 0, 0, 0, 0);
+      wait_source(1000);
+      cycles(int'(SCALE_TAKE_NS / core_period_ns) + 8);
+    end
+    $display("%s: %0d rounds, lost translations left %0.2f to %0.2f tick lengths after their request, their tags went out again after %0.2f to %0.2f",
+             what, rounds, timeout_low, timeout_high, reuse_low, reuse_high);
+    host_latency_min = 20;
+    host_latency_max = 40;
   endtask
 
   // Egress is stopped with a covered request in the top's buffer, so the
