@@ -349,7 +349,7 @@ Where requests meet:
    * - Case
      - Outcome
    * - same pasid, page and access, while the first translation is
-       outstanding
+       outstanding and no invalidation has covered it
      - the later request joins it; one ATS request is sent
    * - same page and pasid, different access
      - separate translations; each request is checked against its own
