@@ -59,16 +59,16 @@ tmb_top_eco,timed_endpoints,115356
 tmb_top_eco,wire_length_um,1.80832e+06
 tmb_xlat,bench_completion_latency_cycles,15
 tmb_xlat,bench_egress_gbps,601.2
-tmb_xlat,cell_area_um2,7783.14
+tmb_xlat,cell_area_um2,7775.28
 tmb_xlat,core_area_um2,12111.9
 tmb_xlat,die_area_um2,12769.7
 tmb_xlat,excepted_endpoints,2092
 tmb_xlat,exceptions,8
-tmb_xlat,hold_slack_ns,0.004113
+tmb_xlat,hold_slack_ns,0.007067
 tmb_xlat,max_delays_ns,10.851
 tmb_xlat,period_ns,0.851
-tmb_xlat,power_mw,15.4119
-tmb_xlat,setup_slack_ns,0.052476
-tmb_xlat,synth_cells,45923
+tmb_xlat,power_mw,15.2416
+tmb_xlat,setup_slack_ns,0.032878
+tmb_xlat,synth_cells,46083
 tmb_xlat,timed_endpoints,41492
-tmb_xlat,wire_length_um,337649
+tmb_xlat,wire_length_um,352035

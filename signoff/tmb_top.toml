@@ -81,7 +81,7 @@ lib = { slow = "build/tmb_xlat/views/tmb_xlat_slow.lib", typical = "build/tmb_xl
 # since the static drop of the top's grid is judged with the partitions' current.
 [power]
 macro_mw.tmb_bank = 55.3
-macro_mw.tmb_xlat = 15.4
+macro_mw.tmb_xlat = 15.2
 
 # The banks' memories, which the top simulates inside the banks' RTL.
 [[macro]]

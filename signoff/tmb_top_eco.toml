@@ -101,7 +101,7 @@ lib = { slow = "build/tmb_xlat/views/tmb_xlat_slow.lib", typical = "build/tmb_xl
 # the ECO revision's bank's for the banks.
 [power]
 macro_mw.tmb_bank = 55.3
-macro_mw.tmb_xlat = 15.4
+macro_mw.tmb_xlat = 15.2
 
 # The banks' memories, which the top simulates inside the banks' RTL.
 [[macro]]
