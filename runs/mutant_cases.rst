@@ -164,6 +164,23 @@ for two phases, seven to eight tick lengths after the reset, as the RTL does (ea
 said three to four). The model and mutant 16's case hold it to the host's bound of seven tick
 lengths after the request.
 
+Translation partition (S27 draw)
+--------------------------------
+
+The RTL of r133 adds the scale's take signal to the partition, so the sign-off command drew again.
+S27 caught 27 of 30 (90%, at least 85) and 18 of 20 control mutants (90%, at least 70) and passes
+its bars. The survivors were not given new cases in this work:
+
+- 4, ``core_reset_history[5]`` stuck at 0 where ``core_cleared`` is cleared, the same change as the
+  S3 draw's 4 above.
+- 14, ``!rst_pcie_n`` stuck at 0 in ``scale_take``: during a ``clk_pcie`` reset the scale is then
+  taken only while every tag is idle, so a scale written just before a reset that leaves tags
+  expired waits for their release. No case writes the scale around a reset.
+- 26, ``state[i] == TAG_ANSWERED`` inverted where a used completion leaves the input stage: an
+  answered tag then stays answered until it is sent again, which the send's branch allows, so only
+  the scale's take (every tag idle) and the ``clk_pcie`` reset's mask see it. Not traced to a port.
+- 103 and 108 (control), as listed for earlier draws (README, known weaknesses).
+
 Top (tmb_top draw)
 ------------------
 

@@ -128,3 +128,5 @@ r129,tmb_top,eco,,,,,,,"top on r128: placement -2.4 ps; tree stage -129.9 ps; gl
 r130,tmb_xlat,eco,53.0,0.0,7.8,,0,7783.1,"translation partition with the completion judged in the cycle after its transfer from the states of the transfer's cycle (commit 481024e), the RTL of S21: the ats_rx_ pins reach only the input stage's registers again; worst paths are scan inputs (+53.0 ps); 1533 hold buffers, 51461 cells; the floorplan and scan check lists one scan enable net of 65 loads again (r126 and r128 had none); S21 SIGNOFF PASS (+52.5 ps setup, +4.1 ps hold, 15.4 mW)"
 r131,tmb_top,eco,6.6,0.0,5.6,0,0,15226.9,"top on r130 with the second pass of the last fixes; placement +32.6 ps; tree stage -51.9 ps with 5611 hold buffers; global route -131.5 ps unrepaired; the first detailed-routing pass stalled on M7 pairs (7,892 violations after its ninth iteration, 683 after its tenth) and the pair hook cleared 31 pairs (clean, 66 minutes); detailed route -60.4 ps; the routed ECO held at about -21 ps on the egress main clock gate enable until round 52 (+5.2 ps); the last fixes repaired 34 nets, the second listing found 7 more (two over 320 ps) and the second pass repaired them; flow +6.6 ps setup, +7.3/+5.6 ps hold, 80308 cells, 0 router violations"
 r132,tmb_top,eco,5.1,0.0,5.7,0,0,15226.3,"r131's routed ECO output with the enable gate of the ingress clock gates moved in the last fixes (OA331x2 beside its load in the south strip, the three repeaters of its climb over bank 1 removed, a BUFx12f at bank 2's in_ready, bank 3's ready repeater grown to BUFx12f): the west gate's enable +8.7 -> +109.3 ps in the flow's extraction; the last fixes repaired 34 nets, the second listing found 3 (one over 320 ps) and the second pass repaired them; worst path egr_ready into the egress main clock gate (+5.1 ps); flow +5.1 ps setup, +6.3/+5.7 ps hold, 80301 cells, 0 router violations; a trial that let the slew repair buffer the two ready wires read -10.3 ps on bank 2's ready path"
+r133,tmb_xlat,eco,31.9,0.0,7.8,,0,7775.3,"translation partition with the tick cleared when a different scale is taken and the request sent for an entry made stale by an invalidation decided in its allocation cycle (commit 01222cd): placement +79.3 ps; tree stage +44.6 ps; detailed route +31.7 ps; worst paths are scan inputs into u_core.core_mask (+31.9 ps); 1096 hold buffers, 51007 cells; the floorplan and scan check passes (scan enable at most 64 loads a net)"
+r134,tmb_top,eco,5.9,0.0,5.9,0,0,15127.3,"top on r133 with r132's flow, the enable gate's move left out of the last fixes (placement put that gate beside its load); placement +44.2 ps; tree stage -36.0 ps with 4926 hold buffers; global route -105.1 ps unrepaired; detailed route clean in 20 minutes at -51.7 ps; the routed ECO held at -30.6 to -20.6 ps on the egress main clock gate enable until round 54 (+10.5 ps); the last fixes repaired 30 nets and then 6; flow +5.9 ps setup, +6.3/+5.9 ps hold, 79615 cells, 0 router violations"
