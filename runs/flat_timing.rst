@@ -469,8 +469,35 @@ register's shares only the root. The frozen revision's miss in F9 thus rests on 
 budget counts from, within the spread of clock arrival across the levels. ``make flat-timing``
 judges the frozen revision, so the ``flat_timing`` row stands.
 
+
+F11 and F12: r134
+-----------------
+
+F11 read r134 from S28's extraction (the layout that S30 judged again after the bank's S29; S30's
+netlist is the same file and its parasitics differ only in the SPEF's date line), the
+bank from S29 and the translation partition from S27 (``make flat-timing FLAT_THREADS=3`` with
+``FLAT_RUNS`` pointing at those three run folders). F12 read the ECO revision's levels on the same
+top and partition, the ECO bank's netlist and parasitics from S25 (r110, unchanged since):
+
+.. code-block:: text
+
+   F11 flat fast/func: setup_wns 187.7 setup_tns 0.0 hold_wns -22.6 hold_tns -4903.6
+   F11 flat slow/func: setup_wns 12.8 setup_tns 0.0 hold_wns 4.4 hold_tns 0.0
+   F11 FLAT TIMING OPEN: negative slack at fast/func hold -22.6 ps; fast/shift hold -22.6 ps
+   F12 flat fast/func: setup_wns 187.9 setup_tns 0.0 hold_wns -22.5 hold_tns -4843.3
+   F12 flat slow/func: setup_wns 11.8 setup_tns 0.0 hold_wns 5.0 hold_tns 0.0
+
+Every partition's own paths match its run (hold inside the bank 8.5 ps, inside the partition 7.0
+ps). The miss is F9's: ``u_egress_stage.main_data[396]`` to ``egr_data[396]``, launched at 318.0
+ps at FF and judged against a bank register's clock (``u_bank0/u_slots.g_slot[31].pasid[16]`` at
+387.0 ps in F11, ``u_bank0/u_ingress.g_entry[7].data[260]`` at 394.9 ps in F12), the registers
+nearest the mean arrival at both corners, whose clocks share only the root with the launching
+register's. On r134 both revisions count from a bank register, so F12 misses where F10 passed. The
+clock arrival across the levels spreads 72.5 / 53.0 ps on r134 against 69.3 / 51.5 ps on r132, and
+the miss grew by 3.6 ps.
+
 Open
 ----
 
-- F9 fails on the top's port hold at the fast corner (row ``flat_timing``); F10, the ECO
-  revision's levels, passes.
+- F11 fails on the top's port hold at the fast corner by 22.6 ps (row ``flat_timing``), and F12,
+  the ECO revision's levels on the same top, by 22.5 ps.

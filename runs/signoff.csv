@@ -29,19 +29,19 @@ tmb_bank_eco,timed_endpoints,69238
 tmb_bank_eco,wire_length_um,666130
 tmb_top,bench_completion_latency_cycles,15
 tmb_top,bench_egress_gbps,601.2
-tmb_top,cell_area_um2,15226.3
+tmb_top,cell_area_um2,15127.3
 tmb_top,core_area_um2,96479.9
 tmb_top,die_area_um2,159923
 tmb_top,excepted_endpoints,4
 tmb_top,exceptions,8
-tmb_top,hold_slack_ns,0.004934
+tmb_top,hold_slack_ns,0.003456
 tmb_top,max_delays_ns,1.851
 tmb_top,period_ns,0.851
-tmb_top,power_mw,282.905
-tmb_top,setup_slack_ns,0.00737
+tmb_top,power_mw,282.54
+tmb_top,setup_slack_ns,0.012433
 tmb_top,synth_cells,47018
 tmb_top,timed_endpoints,115356
-tmb_top,wire_length_um,1.80832e+06
+tmb_top,wire_length_um,1.80246e+06
 tmb_top_eco,bench_completion_latency_cycles,15
 tmb_top_eco,bench_egress_gbps,601.06
 tmb_top_eco,cell_area_um2,15226.3

@@ -678,6 +678,98 @@ from) gave the same error, so the command compares content. Both are listed as `
 (``tmb_top_eco:frozen``, ``tmb_top_eco:goals``); the configuration is unchanged but for the banks'
 ``report`` entry.
 
+
+S27: tmb_xlat (r133)
+--------------------
+
+S27 judged the translation partition r133 whole (commit 01222cd's RTL, the bench with the cases of
+a scale taken while ``ats_rx_ready`` is low and of an invalidation decided with an allocation), on
+eight cores in 22 minutes with ``--record``. A run of its layout checks alone had passed before it.
+
+.. code-block:: text
+
+   PASS  slack        30 of 30 items passed, 234 s
+   PASS  bench        16 of 16 items passed, 710 s
+   PASS  coverage     7 of 7 items passed, 840 s
+   PASS  drc          3 of 3 items passed, 858 s
+   PASS  ir           2 of 2 items passed, 974 s
+   PASS  gatesim      24 of 24 items passed, 1143 s
+   PASS  mutants      2 of 2 items passed, 1272 s
+   figures: bench_egress_gbps=601.2 bench_completion_latency_cycles=15 synth_cells=46083
+            cell_area_um2=7775.3 power_mw=15.242 setup_slack_ns=0.032878 hold_slack_ns=0.007067
+   SIGNOFF PASS tmb_xlat: 25 passed; not applicable: lock, frozen, macros, antenna, rebuilt,
+   levels, goals, faults, record
+
+Setup holds by +32.9 ps and hold by +7.1 ps (S21 on r130: +52.5 and +4.1 ps). The mutant check
+caught 27 of 30 and 18 of 20 of a new draw (survivors 4, 14, 26, 103, 108; record of the mutant
+survivors).
+
+
+S28: tmb_top (r134)
+-------------------
+
+S28 judged the top r134 whole with S27 beside it, on twelve cores in 64 minutes with ``--record``.
+A run of its slack and electrical checks alone had passed before it.
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 679 s
+   PASS  ir           2 of 2 items passed, 1805 s
+   PASS  mutants      2 of 2 items passed, 2734 s
+   PASS  drc          3 of 3 items passed, 3805 s
+   FAIL  levels       1 of 2 items passed, 0 s
+           fail tmb_bank: build/signoff/tmb_bank/report.json says PASS, but changed since:
+           rtl/tmb_xlat_core.sv, rtl/tmb_xlat_tags.sv
+   figures: bench_egress_gbps=601.2 ... power_mw=282.54 period_ns=0.851 setup_slack_ns=0.012433
+            hold_slack_ns=0.003456
+   SIGNOFF FAIL tmb_top (not signed off): 27 passed; failed: levels; not applicable: lock, frozen,
+   antenna, rebuilt, faults, record
+
+Every other check passes: setup +12.4 ps at SS (``ing_valid`` into the ingress main clock gate's
+enable), hold +3.5 ps at FF (``scan_in[25]`` into ``u_bank2/scan_in[5]``), drop 1.84% / 1.62%, and
+the mutant draw of S24 (28 of 30, 20 of 20, survivors 8 and 19). The levels check failed because
+the bank's bench runs through the top and so reads the translation partition's RTL, which changed
+after S23. The bank was judged again (S29) and the top after it.
+
+
+S29: tmb_bank (r107 rebuilt), on r133's RTL
+-------------------------------------------
+
+S29 judged the bank whole again, since its bench runs through the top and reads the translation
+partition's RTL, on fourteen cores in 30 minutes with ``--record``. The layout is r107's, unchanged.
+
+.. code-block:: text
+
+   figures: bench_egress_gbps=601.2 bench_completion_latency_cycles=15 synth_cells=45987
+            cell_area_um2=10751 power_mw=55.268 setup_slack_ns=0.006668 hold_slack_ns=0.008504
+   SIGNOFF PASS tmb_bank: 26 passed; not applicable: lock, frozen, antenna, rebuilt, levels,
+   goals, faults, record
+
+S23's figures stand: +6.7 ps setup, +8.5 ps hold, drop 0.49% / 0.36%, mutants 30 of 30 and 17 of
+20, coverage 100% of lines and branches.
+
+
+S30: tmb_top (r134)
+-------------------
+
+S30 judged the top r134 whole again, with S29 and S27 beside it, on twelve cores in 66 minutes with
+``--record``.
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  levels       2 of 2 items passed
+   figures: bench_egress_gbps=601.2 ... power_mw=282.54 period_ns=0.851 setup_slack_ns=0.012433
+            hold_slack_ns=0.003456
+   SIGNOFF PASS tmb_top: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+The figures are S28's: setup +12.4 ps at SS (``ing_valid`` into the ingress main clock gate's
+enable; S24 on r132 +7.4 ps), hold +3.5 ps at FF (``scan_in[25]`` into ``u_bank2/scan_in[5]``; S24
++4.9 ps), drop 1.84% / 1.62%, mutants 28 of 30 and 20 of 20 (survivors 8 and 19).
+
 Open
 ----
 
