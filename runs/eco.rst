@@ -434,6 +434,15 @@ ECO revision's levels (F10, record of flat timing) passes.
 ``make handoff`` then built nothing (every stage of both revisions up to date) and collected 85
 files of both revisions under ``build/handoff/``, its manifest naming commit c28d66d, clean.
 
+On r134, the top built on the translation partition r133, the ECO bank was judged whole again
+(S31, SIGNOFF PASS with S25's figures), since its bench reads the partition's RTL. ``make
+eco-top-gds eco-top-views`` rebuilt the ECO top from r134's DEF, and the comparison of its LEF and
+netlist with the frozen top's found them equal. A partial run of the ECO top, S32, passes slack
+(+12.4 ps setup, +2.9 ps hold at FF), electrical, ir (1.84% / 1.62%) and levels, and the frozen
+check stops with the same error as in S26. Flat timing across the ECO revision's levels (F12) now
+misses hold on ``egr_data`` at FF by 22.5 ps, as the frozen revision's F11 does. No whole run of the
+ECO top was made on r134.
+
 First build (r103)
 ------------------
 

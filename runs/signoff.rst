@@ -770,9 +770,56 @@ The figures are S28's: setup +12.4 ps at SS (``ing_valid`` into the ingress main
 enable; S24 on r132 +7.4 ps), hold +3.5 ps at FF (``scan_in[25]`` into ``u_bank2/scan_in[5]``; S24
 +4.9 ps), drop 1.84% / 1.62%, mutants 28 of 30 and 20 of 20 (survivors 8 and 19).
 
+
+S31: tmb_bank_eco (r110), on r133's RTL
+---------------------------------------
+
+S31 judged the ECO revision's bank whole again on the patched copy of the current RTL (``make
+eco-rtl eco-designs eco-synth`` first), since its bench reads the translation partition's RTL too,
+on fourteen cores in 29 minutes with ``--record``. The database is r110's, unchanged.
+
+.. code-block:: text
+
+   PASS  frozen       5 of 5 items passed, 264 s
+   PASS  slack        36 of 36 items passed, 288 s
+   PASS  ir           2 of 2 items passed, 1344 s
+   PASS  mutants      2 of 2 items passed, 1365 s
+   PASS  goals        2 of 2 items passed, 0 s
+   figures: bench_egress_gbps=601.06 ... power_mw=55.291 setup_slack_ns=0.006598
+            hold_slack_ns=0.008504
+   SIGNOFF PASS tmb_bank_eco: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults,
+   record
+
+The figures are S25's: +6.6 ps setup, +8.5 ps hold, drop 0.497% / 0.364%, 145 cells added and 2
+moved.
+
+
+S32: tmb_top_eco (r134 with r110's bank), partial
+-------------------------------------------------
+
+S32 ran the ECO revision's top on r134 (``make eco-top-gds eco-top-views``, whose LEF and netlist
+equal the frozen top's) for the checks that its new top, partition and bank runs can move: frozen,
+levels, slack, electrical and ir, on fourteen cores in 23 minutes. It is not a whole run.
+
+.. code-block:: text
+
+   OPEN  frozen       0 of 1 items passed, 14 s
+           error run: frozen.start is the final layout itself [open: tool: ...]
+   PASS  electrical   13 of 13 items passed, 389 s
+   PASS  slack        36 of 36 items passed, 391 s
+   PASS  ir           2 of 2 items passed, 1342 s
+   PASS  levels       2 of 2 items passed, 0 s
+   SIGNOFF PARTIAL tmb_top_eco (not signed off): 4 passed; open: frozen; not run: lock, design,
+   bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, placement, ...
+
+The frozen check stops as in S26, with the same version of the command (1.6d). Setup holds by
++12.4 ps and hold by +2.9 ps at FF (the same scan input into ``u_bank2/scan_in[5]``), the drop is
+1.84% / 1.62%, and levels passes on S31 and S27.
+
 Open
 ----
 
-- The ECO revision's top: S26 passes every check that runs; frozen and goals cannot be judged on a
-  top that the ECO leaves unchanged (``tool:`` rows). It is not signed off.
+- The ECO revision's top: S26 on r132 passed every check that ran, and S32, a partial run on r134,
+  passes slack, electrical, ir and levels; frozen and goals cannot be judged on a top that the ECO
+  leaves unchanged (``tool:`` rows). It is not signed off, and no whole run was made on r134.
 - The partitions' runs with the release bars.

@@ -123,3 +123,24 @@ Own checks on r134
 - Clock arrival across the levels fails: 72.5 ps at the slow corner and 53.0 ps at the fast one,
   from bank1 (earliest, its clock pin at 249.9 ps) to bank2 (latest, 322.5 ps). r132 read 69.3 and
   51.5 ps, so the spread is 3.2 and 1.5 ps worse on this tree.
+
+Sign-off
+--------
+
+=========== ======================== ====================================================
+Run         Level                    Verdict and figures
+=========== ======================== ====================================================
+S27         ``tmb_xlat`` r133         SIGNOFF PASS, +32.9 ps setup, +7.1 ps hold, 15.2 mW
+S28         ``tmb_top`` r134          SIGNOFF FAIL on levels alone (the bank's S23
+                                     predated this RTL); every other check passed
+S29         ``tmb_bank`` r107         SIGNOFF PASS, S23's figures
+S30         ``tmb_top`` r134          SIGNOFF PASS, +12.4 ps setup, +3.5 ps hold (FF),
+                                     drop 1.84% / 1.62%
+F11         flat, r134               setup +12.8 ps; hold -22.6 ps at FF on ``egr_data``
+                                     (F9 on r132: -19.0 ps)
+F12         flat, ECO levels, r134   hold -22.5 ps at FF on ``egr_data`` (F10: +4.9 ps)
+=========== ======================== ====================================================
+
+Open after this work: flat timing and the clock arrival across the levels, both a little worse on
+r134's new tree than on r132's (rows ``flat_timing`` and ``clock_levels``). The ECO revision's runs
+are in the ECO record.
