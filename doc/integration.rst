@@ -9,12 +9,11 @@ Ports, formats and outcomes are given in the Interface of Reinosa-TMB, and
 the structure and budgets behind them in the Reinosa-TMB design
 specification.
 
-In the frozen revision every level is signed off: ``tmb_bank`` in S23 on
-r107's layout, ``tmb_xlat`` in S21 on r130, whose tag record differs from
-r107's, and ``tmb_top`` in S24 on r132. In the ECO revision the bank is
-signed off (S13, S25), and the top passes every check of its whole run S26
-that the sign-off command can judge on it, but not the frozen check (see
-`Open items`_).
+In the frozen revision every level is signed off: ``tmb_bank`` in S29 on
+r107's layout, ``tmb_xlat`` in S27 on r133, and ``tmb_top`` in S30 on
+r134. In the ECO revision the bank is signed off (S13, S25, S31), and its top
+passes the checks of a partial run (S32) but not the frozen check, which
+the sign-off command cannot judge on it (see `Open items`_).
 Layout figures below come from r104, the clean build of commit b906adb,
 unless another run is named; r107 and r108 changed the partitions' port
 buffer names, the bank's ``in_ready`` budget, the bank master and the top's
@@ -22,8 +21,8 @@ chain ports of bank2 and bank3 (bank2 on the west edge at its scan pins,
 bank3 on the north edge), r111 the top's repeaters between the
 partitions, with the pins of r108, and r113 the top's last fixes after its
 routed ECO, on r112's translation partition, r123 the top's supply grid
-and bump sites, r131 the top on r130's translation partition, and r132
-its last fixes (the ingress clock gates' enable gate). Run ids
+and bump sites, r133 the translation partition's tick and entry mends,
+and r134 the top on r133. Run ids
 are rows of the run table in ``runs/``.
 
 Revisions
@@ -61,7 +60,7 @@ uses the DMA engine's write-combining revision, which needs whole requests
 on ``egr_``. Both revisions have the same pins by construction, because
 the ECO leaves the top untouched. Its targets check found the bank's
 floorplan, pins, macros and clock tree unchanged (r110, on r107's frozen
-bank), and its bank is signed off (S13, S25); its top is not (see
+bank), and its bank is signed off (S13, S25, S31); its top is not (see
 `Open items`_).
 
 Hand-off files
@@ -325,11 +324,12 @@ the ninth ``clk_core`` edge after ``rst_core_n`` is asserted, and
 ``rst_pcie_n``, until the reset handshake between the two sides has ended.
 The effects in full are in the interface (Resets).
 
-The timeout scale should be written once after reset, because a new value
-takes effect only while no translation is outstanding. The host must answer
-every translation request within seven tick lengths of that scale, 459 us at
-the reset value, where cycles in which ``ats_rx_ready`` is low do not count
-(interface, Completion timeout).
+The timeout scale can be written at any time. A new value takes effect once
+no translation is outstanding and no tag waits for its release, so a scale
+written under load may wait for a lull. The host must answer every
+translation request within seven tick lengths of the scale in force, 459 us
+at the reset value, where cycles in which ``ats_rx_ready`` is low do not
+count (interface, Completion timeout).
 
 Scan
 ----
@@ -402,20 +402,20 @@ models.
      - 0.5%
      - 0.49% / 0.36% (S15, r107)
    * - ``tmb_xlat``
-     - 15.4 mW (S21, r130)
+     - 15.2 mW (S27, r133)
      - 0.5%
-     - 0.31% / 0.24% (S21, r130)
+     - 0.33% / 0.23% (S27, r133)
    * - ``tmb_top``, with each partition at its own power
      - not judged alone
      - 2.0%
-     - 1.84% / 1.62% (S24, r132)
+     - 1.84% / 1.62% (S30, r134)
 
 The top's sign-off configuration states each partition's power from its own
 sign-off run. With it, the top's grid drops 1.84% on VDD and 1.62% on VSS
-(r132, the same as r123), so a bank's cells see about 2.3% and 2.0% in all,
+(r134, the same as r123 and r132), so a bank's cells see about 2.3% and 2.0% in all,
 within the 2.5% per rail. The ECO bank draws 55.3 mW on the workload and
-drops 0.497% on VDD and 0.364% on VSS (S13, S25); the ECO top reads the
-same 1.84% and 1.62% on r132 (S26).
+drops 0.497% on VDD and 0.364% on VSS (S13, S25, S31); the ECO top reads the same 1.84% and 1.62% on r134
+(S32).
 
 Outline
 -------
@@ -448,22 +448,21 @@ Open items
 
 The full list with figures is ``signoff/pending``. For integration:
 
-- Flat timing across the levels (F9, r132) passes setup and misses hold on
-  ``egr_data`` at FF by up to 19.0 ps against a bank register's clock,
+- Flat timing across the levels (F11, r134) passes setup and misses hold on
+  ``egr_data`` at FF by up to 22.6 ps against a bank register's clock,
   where the top's own run, which counts the budget from the mean clock
-  arrival of the top's own registers, reads +4.9 ps.
-- Clock arrival across the levels spreads 69.3 ps at SS and 51.5 ps at FF
-  against our own 25 ps (r132).
-- The translation partition's scan enable tree has one net of 65 loads,
-  over the project's 64 (floorplan check).
-- A lookup that allocates an entry in the cycle in which an invalidation
-  covering its key is decided leaves that entry stale with no request sent,
-  and nothing frees it until a reset. Each such coincidence loses one of the
-  64 entries for the rest of the run (testbench, ``+test=faults +seed=7``,
-  not a listed run).
-- The ECO revision's bank (r110) is signed off (S13, S25). Its top on r132
-  passes every check of its whole run (S26) that runs, flat timing across
-  its levels too (F10); the frozen check, and the two goals that read its
-  figures, cannot be judged by the sign-off command on a top that the ECO
-  leaves unchanged, so the ECO revision is not signed off. Its LEF and
-  netlist equal the frozen top's byte for byte.
+  arrival of the top's own registers, reads +3.5 ps. The ECO revision's
+  levels miss the same way (F12, 22.5 ps).
+- Clock arrival across the levels spreads 72.5 ps at SS and 53.0 ps at FF
+  against our own 25 ps (r134; r132 read 69.3 and 51.5 ps).
+- The required 601 Gb/s holds on the workload run's listed draw of its
+  queues; over twelve draws the egress rate is 595.4 to 601.6 Gb/s
+  (specification, Payload port and bandwidth).
+- The ECO revision's bank (r110) is signed off (S13, S25, S31). Its top on
+  r134 passes slack, electrical, ir and levels in a partial run (S32), and
+  its whole run on r132 (S26) passed every check but two; the frozen check,
+  and the two goals that read its figures, cannot be judged by the sign-off
+  command on a top that the ECO leaves unchanged, so the ECO revision is
+  not signed off. Its LEF and netlist equal the frozen top's byte for byte.
+  Flat timing across its levels misses hold on ``egr_data`` at FF by
+  22.5 ps (F12).

@@ -9,52 +9,52 @@ in place of the virtual one. The design is built on ASAP7 at 1.175 GHz as
 three hardened levels: `tmb_bank` (used four times), `tmb_xlat` and
 `tmb_top`.
 
-![Placed top of r132 (r131's placement): four banks, the translation partition in the east column and the stream strip along the south edge](doc/images/tmb_top_place.png)
+![Placed top of r134: four banks, the translation partition in the east column and the stream strip along the south edge](doc/images/tmb_top_place.png)
 
 ## State
 
 Every level of the frozen revision is signed off. `tmb_bank` passed its
-whole run S23 on the RTL of the mended tag record (r107's layout, rebuilt
-from the committed files, with S15's and S18's figures), `tmb_xlat` passed
-S21 on r130 and `tmb_top` passed S24 on r132, each with SIGNOFF PASS and its
-figures recorded (`runs/signoff.rst`).
+whole run S29 (r107's layout, rebuilt from the committed files), `tmb_xlat`
+passed S27 on r133 and `tmb_top` passed S30 on r134, each with SIGNOFF PASS
+and its figures recorded (`runs/signoff.rst`).
 
-In r130 the translation partition's tag lifetimes count only `clk_pcie`
-cycles in which `ats_rx_ready` is high, and a completion is judged by its
-tag's state in the cycle in which it is taken on `ats_rx_`, so an answer
-that the host holds behind refused messages is used for its own request or
-dropped, never taken for a later request of its tag
-(`runs/tmb_xlat_tags.rst`). The interface's Completion timeout states the
-host's answer time in those cycles. The testbench's listed faults run
-(`+test=faults +seed=3`) fails on the RTL before this mend and passes on it.
+The translation partition's tag lifetimes count only `clk_pcie` cycles in
+which `ats_rx_ready` is high, a completion is judged by its tag's state in
+the cycle in which it is taken on `ats_rx_`, and a tick drawn under one
+timeout scale never counts under the next, so the timeout falls between
+three and four tick lengths of the scale in force and no tag is released
+before seven (`runs/tmb_xlat_tags.rst`, `runs/tmb_xlat_r133.rst`). An entry
+allocated as an invalidation of its key is decided is written stale and
+still sends its translation request, so its tag frees it. The testbench's
+listed faults and invalidate runs hold a case for each.
 
-The top, r132, is r131 (the top on r130, with r123's flow and grid) with
-one more section in its last fixes: the OA331 that joins the upper banks'
-ready signals with `u_ingress.bank_valid[2]` moves from the strip between
-the banks to its load in the south strip, so the path to the ingress clock
-gates' enables no longer climbs over bank 1 and back
-(`runs/tmb_top_r131.rst`). S22, a partial run on r131, had read -3.9 ps of
-setup on the west gate's enable; S24 reads +7.4 ps of setup and +4.9 ps of
-hold on r132.
+The top, r134, is built on r133 with r132's flow, and its placement puts
+the gate of the ingress clock gates' enables beside its load. The last
+fixes' move of that gate, which r132 needed, is kept outside the build in
+`flow/retired/tmb_top_enable_gate.tcl` and runs at commit 64f8e3e.
 
-Three project checks stay open, each listed in `signoff/pending`: flat
-timing across the levels (F9) misses hold on the top's `egr_data` outputs by
-up to 19.0 ps at the fast corner, where the top's own run reads +4.9 ps;
-the clock arrival across the levels spreads 69.3 ps at SS and 51.5 ps at FF
-against our own 25 ps; and the translation partition's scan enable tree has
-one net of 65 loads against 64.
+Two project checks stay open, each listed in `signoff/pending`: flat timing
+across the levels (F11) misses hold on the top's `egr_data` outputs by up
+to 22.6 ps at the fast corner, where the top's own run reads +3.5 ps, and
+the clock arrival across the levels spreads 72.5 ps at SS and 53.0 ps at FF
+against our own 25 ps. Both are worse on r134 than on r132 (19.0 ps and
+69.3 / 51.5 ps), since the top's tree was built anew, and both need a new
+top tree. The translation partition's scan enable tree keeps within 64
+loads a net on r133. The egress rate of 601 Gb/s holds on the listed draw
+of the workload's queues, not on every draw (a stated limit, known
+weaknesses).
 
-The ECO revision's bank passed its whole run again on this RTL (S25, as
-S13). Its top, r132's layout with that bank, passes every check of its whole
-run S26 that runs, but the sign-off command cannot judge its frozen check:
-the ECO leaves the top's own layout unchanged, and the command refuses to
-compare a layout with itself. That check and the goals that read its
-figures are listed as `tool:` rows, and a byte comparison of the ECO top's
-LEF and netlist with the frozen top's stands in, so the ECO revision is not
-signed off. Flat timing across its levels (F10) passes. `make handoff`
-collected both revisions' 85 files from commit c28d66d, whose build folders
-held these layouts, with every stage up to date. Release 1.0 has not been
-made.
+The ECO revision's bank passed its whole run again on this RTL (S31, as
+S13 and S25). Its top, r134's layout with that bank, had a partial run
+(S32): slack, electrical, ir and levels pass, and the sign-off command
+still cannot judge its frozen check, since the ECO leaves the top's own
+layout unchanged and the command refuses to compare a layout with itself.
+That check and the goals that read its figures are listed as `tool:` rows,
+and a byte comparison of the ECO top's LEF and netlist with the frozen
+top's stands in, so the ECO revision is not signed off; its top had no
+whole run on r134 (S26 on r132 had passed every check but those two).
+Flat timing across its levels (F12) misses as the frozen revision's does.
+`make handoff` has not been run on r134. Release 1.0 has not been made.
 
 The table gives the requirements' targets against what has been measured,
 with the run that measured it (run ids are rows of `runs/runs.csv`; sign-off
@@ -62,66 +62,49 @@ runs are in `runs/signoff.rst`, flat runs in `runs/flat_timing.rst`).
 
 | target | required | measured | run |
 |---|---|---|---|
-| clk_core, bank | 0.851 ns at SS with 5% OCV | sign-off +6.7 ps setup, +8.5 ps hold, SIGNOFF PASS; flow extraction +9.5 ps | S23 (as S10, S15 and S18), r107 rebuilt |
-| clk_core and clk_pcie, translation partition | 0.851 ns, 1.0 ns | sign-off +52.5 ps setup, +4.1 ps hold, SIGNOFF PASS; flow extraction +53.0 ps | S21, r130 |
-| clk_core and clk_pcie, top | 0.851 ns, 1.0 ns | sign-off +7.4 ps setup, +4.9 ps hold (FF), SIGNOFF PASS; flow extraction +5.1 ps, +6.3 / +5.7 ps hold, 0 router violations | S24, r132 |
-| flat timing across the levels | met | setup +17.5 ps at SS; hold misses on the top's `egr_data` ports by up to 19.0 ps at the fast corner, where the top's own run reads +4.9 ps (open; F8 on r131 read -19.8 ps); the ECO revision's levels on the same top pass (+4.9 ps), where the budget counts from a top register | F9, F10 on r132 |
-| egress throughput | 601 Gb/s | 601.2 Gb/s in Verilator, which runs clk_core at 0.852 ns for 0.851; the four-state simulator gives 600.73 to 600.84 Gb/s; traffic of 32 queues over the 256, each sending from one page for about sixteen requests, one to four beats and then one beat a request, host answering in 80 to 88 clk_pcie cycles, `egr_ready` always high; banks 0 to 3 carry 27.8%, 21.6%, 31.4% and 19.1% of the beats, so no bank is near the slots' bound of about a third (specification, Payload port and bandwidth, for the bounds on other traffic) | S21 bench, +test=workload |
-| completion to first egress beat | 16 clk_core cycles | 15 | S21 bench, +test=latency |
-| coverage | 90% of lines and branches | every level's coverage check passes on this RTL | S23, S21, S24 |
-| mutants | 26 of 30, 14 of 20 | bank 30 of 30 and 17 of 20, translation partition and top pass (the top 28 of 30 and 20 of 20); survivors listed in `runs/mutant_cases.rst` | S23, S21, S24 |
-| SLVT share | at most 28% of cells | 0% at every level (LVT only) | own check on r132 |
-| starting utilization | 62% bank, 60% xlat | 61.5%, 59.3% | r107 rebuilt, r130 |
-| top channels | at most 12 um | 15 channels and edges within the limit | own check on r132 |
-| clock arrival across levels | 25 ps (own limit) | 69.3 ps slow, 51.5 ps fast on r132 (open; r123 76.7 and 50.8 ps) | own check on r132 |
-| scan chains | one domain, at most 2,500 flops | 61 chains, at most 2,220 flops; the translation partition misses the scan enable fanout of 64 by one load (open) | floorplan check, r107, r130, r132 |
-| static IR drop | 0.5% per partition, 2.0% top | bank 0.49% VDD, 0.36% VSS; translation partition 0.31% VDD, 0.24% VSS; top 1.84% VDD, 1.62% VSS with the banks at 55.3 mW and the translation partition at 15.4 mW from their own runs | S23, S21, S24 |
+| clk_core, bank | 0.851 ns at SS with 5% OCV | sign-off +6.7 ps setup, +8.5 ps hold, SIGNOFF PASS; flow extraction +9.5 ps | S29 (as S10 to S23), r107 rebuilt |
+| clk_core and clk_pcie, translation partition | 0.851 ns, 1.0 ns | sign-off +32.9 ps setup, +7.1 ps hold, SIGNOFF PASS; flow extraction +31.9 ps | S27, r133 |
+| clk_core and clk_pcie, top | 0.851 ns, 1.0 ns | sign-off +12.4 ps setup, +3.5 ps hold (FF), SIGNOFF PASS; flow extraction +5.9 ps, +6.3 / +5.9 ps hold, 0 router violations | S30, r134 |
+| flat timing across the levels | met | setup +12.8 ps at SS; hold misses on the top's `egr_data` ports by up to 22.6 ps at the fast corner, where the top's own run reads +3.5 ps (open; F9 on r132 read -19.0 ps); the ECO revision's levels on the same top miss by 22.5 ps (F12) | F11, F12 on r134 |
+| egress throughput | 601 Gb/s | 601.2 Gb/s on the listed draw of the workload run's queues in Verilator, which runs clk_core at 0.852 ns for 0.851 (the four-state simulator gives 600.73 to 600.84 Gb/s); traffic of 32 queues over the 256, each sending from one page for about sixteen requests, one to four beats and then one beat a request, host answering in 80 to 88 clk_pcie cycles, `egr_ready` always high; banks 0 to 3 carry 27.8%, 21.6%, 31.4% and 19.1% of the beats. Over twelve draws of the queues 595.4 to 601.6 Gb/s, four of them at 601 Gb/s or more, since a bank that carries a quarter to a third of the one-beat requests fills its slots at times (a stated limit: specification, Payload port and bandwidth) | S27 bench, +test=workload; seeds 1 to 12 on r133's RTL |
+| completion to first egress beat | 16 clk_core cycles | 15 | S27 bench, +test=latency |
+| coverage | 90% of lines and branches | every level's coverage check passes on this RTL | S29, S27, S30 |
+| mutants | 26 of 30, 14 of 20 | bank 30 of 30 and 17 of 20, translation partition 27 of 30 and 18 of 20, top 28 of 30 and 20 of 20; survivors listed in `runs/mutant_cases.rst` | S29, S27, S30 |
+| SLVT share | at most 28% of cells | 0% at every level (LVT only) | own check on r134 |
+| starting utilization | 62% bank, 60% xlat | 61.5%, 60.3% | r107 rebuilt, r133 |
+| top channels | at most 12 um | 15 channels and edges within the limit | own check on r134 |
+| clock arrival across levels | 25 ps (own limit) | 72.5 ps slow, 53.0 ps fast on r134 (open; worse than r132's 69.3 and 51.5 ps) | own check on r134 |
+| scan chains | one domain, at most 2,500 flops | 61 chains, at most 2,220 flops; scan enable at most 64 loads a net at every level | floorplan check, r107, r133, r134 |
+| static IR drop | 0.5% per partition, 2.0% top | bank 0.49% VDD, 0.36% VSS; translation partition 0.33% VDD, 0.23% VSS; top 1.84% VDD, 1.62% VSS with the banks at 55.3 mW and the translation partition at 15.2 mW from their own runs | S29, S27, S30 |
 | proposed outline | 159,900 to 159,950 um2 | 490.32 x 326.16 um, 159,923 um2 | specification, Proposed outline |
-| ECO revision | 150 gates, loop met, equivalent | on r107's bank: 148 gates as counted, loop +18.7 ps (+26.5 ps on sign-off parasitics), setup +2.5 ps, sign-off +6.6 ps setup and +8.5 ps hold, equivalent, SIGNOFF PASS at the bank (S13, S25); its top on r132 passes every check that runs (S26) but frozen and goals, which the sign-off command cannot judge there (`tool:` rows, open) | r110, S25, S26 |
+| ECO revision | 150 gates, loop met, equivalent | on r107's bank: 148 gates as counted, loop +18.7 ps (+26.5 ps on sign-off parasitics), setup +2.5 ps, sign-off +6.6 ps setup and +8.5 ps hold, equivalent, SIGNOFF PASS at the bank (S13, S25, S31); its top on r134 passes slack, electrical, ir and levels in a partial run (S32) but not frozen and goals, which the sign-off command cannot judge there (`tool:` rows, open) | r110, S31, S32 |
 
-![Routed top of r132](doc/images/tmb_top_final.png)
-
-What this work changed:
-
-- The translation partition's tag record (above), laid out as r130 after
-  two earlier versions (r124, r128; record of the tag timers).
-- The scan stitch pairs the stages of bus-wide synchronizers, whose names
-  the database escapes; on the first mended partition two chains had ended
-  on a synchronizer's first stage, which the crossings check failed.
-- The top's last fixes list the nets over their slew target a second time
-  after repairing and repair what is left in a second pass, and move the
-  ingress clock gates' enable gate to its load (r132).
-- The bank was judged whole again on the mended RTL (S23), the top whole on
-  r132 (S24), and flat timing ran on the three whole runs (F9).
-- The specification states the slots' bound on throughput beside the macro
-  port's and the translation partition's.
+![Routed top of r134](doc/images/tmb_top_final.png)
 
 Every open item stands in `signoff/pending` with its reason. Known weaknesses:
 
-- The translation core loses an entry when a lookup allocates it in the
-  cycle in which an invalidation covering its key is decided (the entry is
-  made stale with no request sent, and nothing frees it until a reset;
-  `+test=faults +seed=7` fails on it, not among the listed runs).
-- Mutants 25 and 108 of the translation partition's draw survive (a case
-  catches mutant 25 written for every tag, not the sign-off command's
-  single-tag form); 103 changes no port, by the argument in
-  `runs/mutant_cases.rst`, and 111 was not traced.
-- After a timeout scale is taken while `ats_rx_ready` is low, a tick pending
-  from the old scale can count for the first tag sent, so its timeout can
-  come after about two tick lengths of the new scale (the scale is meant to
-  be written once after reset; no case covers it).
+- Mutants 4, 14, 26, 103 and 108 of the translation partition's draw in
+  S27 survive and have no case of their own: 14 (the scale taken in a
+  `clk_pcie` reset only while every tag is idle) and 26 (an answered tag
+  kept busy until it is sent again) were not traced to a port, and 103
+  changes no port, by the argument in `runs/mutant_cases.rst`.
+- The testbench catches an entry lost to an invalidation race only by its
+  end effect (64 new keys must get 64 translation requests); no model
+  checks that a lookup waits while an entry is free. The scale case hits
+  the old tick twice a run at a fixed delay between the invalidation burst
+  and the fall of `ats_rx_ready`, so a timing change could make it miss.
 - The tick chain's movement only in cycles with `ats_rx_ready` high is not
   seen at the ports by any listed run.
-- The translation partition's hold margin at the fast corner is +4.1 ps at
-  sign-off (S21), within the 4 to 6 ps by which flat timing can read a
-  block's hold worse.
-- The last fixes find the enable gate that they move, its repeaters and
-  its drivers by the instance names of this layout and stop if they
-  differ, so a top placed or routed anew needs that section drawn again.
-- The top's sign-off setup margin is +7.4 ps; its worst flow path is
-  `egr_ready` into the egress main clock gate (+5.1 ps), and the sign-off
-  command read r131's west gate enable 12.6 ps worse than the flow's
-  extraction.
+- The top's hold margin at the fast corner is +3.5 ps at sign-off (S30,
+  a scan input into bank 2), within the 4 to 6 ps by which flat timing can
+  read a block's hold worse.
+- The top's routed ECO holds for about 50 rounds on the egress main clock
+  gate's enable from `egr_ready` before it closes it (r123, r131, r134).
+- The required 601 Gb/s holds on the workload run's listed draw of its
+  queues, and 4 of 12 draws reach it (595.4 to 601.6 Gb/s), since a bank
+  that carries a quarter to a third of the one-beat requests fills its 46
+  slots at times (specification, Payload port and bandwidth; record of
+  slots and the egress goal).
 - The ECO revision's testbench checks live in the shared testbench under
   `+eco`, not as a patch in `eco/`.
 - The ECO script's setup margin is +2.5 ps.
@@ -138,19 +121,20 @@ Every open item stands in `signoff/pending` with its reason. Known weaknesses:
   third listing.
 - Flat timing counts the port budgets from the register whose clock comes
   nearest the mean arrival at both corners. Within the spread of clock
-  arrival across the levels, that choice decides the `egr_data` hold: a
-  bank register in F9 (-19.0 ps), a top register that shares the launching
-  register's clock tree in F10 (+4.9 ps).
+  arrival across the levels, that choice decides the `egr_data` hold: on
+  r132 a bank register in F9 (-19.0 ps) and a top register that shares the
+  launching register's clock tree in F10 (+4.9 ps); on r134 a bank register
+  in both revisions (F11 -22.6 ps, F12 -22.5 ps).
 - The testbench repeats one eight-line sequence (request S parked at a
   stopped egress) in two cases.
 
 Layout figures come from the runs named in the table: r107 for the bank
-(rebuilt from the committed files with the same figures), r130 for the
-translation partition and r132 for the top, built with this commit's layout
-files (the top's flow, run again from the committed files in a clean folder,
-gave r131's placement byte for byte; r132 is r131's routed ECO output
-through this commit's last fixes); sign-off figures come from S23, S21 and
-S24, and for the ECO revision S25 and S26, named in `runs/signoff.rst`; flat timing from F9 in
+(rebuilt from the committed files with the same figures), r133 for the
+translation partition and r134 for the top, in a build folder whose every
+stage was up to date with the committed files of commit b23ac8a and of the
+commit that carries this README;
+sign-off figures come from S29, S27 and S30, and for the ECO revision
+S31 and S32, named in `runs/signoff.rst`; flat timing from F11 and F12 in
 `runs/flat_timing.rst`; records are from the commit that carries this README.
 
 ## Documents
@@ -219,7 +203,6 @@ the flow figure that its row gives (`scripts/slack_gate.sh`). A miss of the
 floorplan check passes only where a `floorplan_check` row names it.
 
 The parts run side by side (`CI_JOBS` recipes at once, each at a pinned
-core count). CI on the landing of r131's flow (commit bacff39) passed in
-173 minutes, most of it the top's route (66 minutes) and routed ECO; this
-commit adds one section to the top's last fixes, so we expect about the
-same. The 30-minute aim is not met.
+core count). CI on commit 64f8e3e passed in 93 minutes (5,592 s). r134's
+top routes clean in 20 minutes here and its routed ECO takes 54 rounds, so
+we expect about the same. The 30-minute aim is not met.
