@@ -441,7 +441,8 @@ netlist with the frozen top's found them equal. A partial run of the ECO top, S3
 (+12.4 ps setup, +2.9 ps hold at FF), electrical, ir (1.84% / 1.62%) and levels, and the frozen
 check stops with the same error as in S26. Flat timing across the ECO revision's levels (F12) now
 misses hold on ``egr_data`` at FF by 22.5 ps, as the frozen revision's F11 does. No whole run of the
-ECO top was made on r134.
+ECO top was made on r134. ``make handoff`` then built nothing and collected 85 files of both
+revisions, its manifest naming commit c32dd81, clean.
 
 First build (r103)
 ------------------

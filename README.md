@@ -54,7 +54,9 @@ and a byte comparison of the ECO top's LEF and netlist with the frozen
 top's stands in, so the ECO revision is not signed off; its top had no
 whole run on r134 (S26 on r132 had passed every check but those two).
 Flat timing across its levels (F12) misses as the frozen revision's does.
-`make handoff` has not been run on r134. Release 1.0 has not been made.
+`make handoff` built nothing and collected both revisions' 85 files from
+commit c32dd81, whose build folders held these layouts, with every stage
+up to date. Release 1.0 has not been made.
 
 The table gives the requirements' targets against what has been measured,
 with the run that measured it (run ids are rows of `runs/runs.csv`; sign-off
